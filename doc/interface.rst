@@ -1,0 +1,426 @@
+=========
+Interface
+=========
+
+This page gives everything that can be seen at the ports of ``pimd``: the ports, the transfer rules, the
+registers, the status codes and what a reset of each domain does. The arithmetic of the data path is in
+``plan.rst`` under Arithmetic.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - core_clk
+     - in
+     - 1
+     - 
+     - north
+     - 1228.8 MHz core clock; in scan shift the shift clock
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - north
+     - synchronous reset, active low
+   * - tx_in_valid
+     - in
+     - 1
+     - core_clk
+     - west
+     - transmit sample valid
+   * - tx_in_ready
+     - out
+     - 1
+     - core_clk
+     - west
+     - the injector takes a sample at this edge if valid is high
+   * - tx_in_i, tx_in_q
+     - in
+     - 16 each
+     - core_clk
+     - west
+     - transmit sample, signed
+   * - tx_out_valid
+     - out
+     - 1
+     - core_clk
+     - east
+     - corrected sample valid
+   * - tx_out_ready
+     - in
+     - 1
+     - core_clk
+     - east
+     - the DAC transport takes the sample
+   * - tx_out_i, tx_out_q
+     - out
+     - 16 each
+     - core_clk
+     - east
+     - corrected sample, signed
+   * - orx_clk
+     - in
+     - 1
+     - 
+     - south
+     - 614.4 MHz observation clock, asynchronous
+   * - orx_rst_n
+     - in
+     - 1
+     - orx_clk
+     - south
+     - synchronous reset of the FIFO write side, active low
+   * - orx_valid
+     - in
+     - 1
+     - orx_clk
+     - south
+     - coupler word valid
+   * - orx_data
+     - in
+     - 64
+     - orx_clk
+     - south
+     - two coupler samples, the earlier in bits 31:0, I in the upper half of each
+   * - aclk
+     - in
+     - 1
+     - 
+     - north
+     - 614.4 MHz register clock, rising edges on core_clk rising edges
+   * - s_axi_aresetn
+     - in
+     - 1
+     - aclk
+     - north
+     - synchronous reset of the AXI4-Lite slave, active low
+   * - s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*, s_axi_r*
+     - 
+     - 
+     - aclk
+     - north
+     - AXI4-Lite slave: 12-bit addresses, 32-bit data, wstrb; no prot signals
+   * - irq
+     - out
+     - 1
+     - aclk
+     - north
+     - interrupt, active high, level
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - north
+     - 1 selects the shift clock on every clock root
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - north
+     - shift enable
+   * - scan_in, scan_out
+     - 
+     - 16 each
+     - scan_clk
+     - north
+     - sixteen scan chains
+
+Transmit stream
+===============
+
+Both transmit interfaces follow the valid and ready rules of AXI4-Stream: a sample moves at a rising edge
+of core_clk where valid and ready are both high, valid never waits for ready, and a source holds its
+sample and valid until it moves.
+
+The sample accepted at edge k leaves at edge k + 12 when tx_out_ready is high from edge k + 12 on and the
+pipeline has not stalled. The pipeline stalls as a whole, and only when its two-entry output buffer would
+otherwise overflow. tx_in_ready and the pipeline's advance are both registered copies of "the output
+buffer will have a free entry in the next cycle", so tx_in_ready is high after reset whatever
+tx_out_ready does, and a sink that raises ready only after it sees valid is served. With tx_in_valid and
+tx_out_ready held high the block moves one sample a cycle in and out.
+
+Memory taps count accepted samples: a gap at the input is not a sample. tx_in_ready is low while the
+core side is in reset, from the edge at which core_rst_n is first sampled low, and tx_out_valid is low from
+the following edge.
+
+Observation stream
+==================
+
+The observation link sends one 64-bit word per orx_clk cycle with orx_valid high. After orx_rst_n or a
+core reset the write side waits for the first orx_valid, then writes every cycle. Once the FIFO has
+started, any cycle with orx_valid low is a slip, as is an overflow or underflow. A slip flushes the FIFO,
+which restarts at the next orx_valid. Every start and every slip sets STATUS.ALIGN_STALE, and a slip
+invalidates a capture in progress.
+
+Registers
+=========
+
+Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. A write
+with any wstrb bit low, an address not listed or a read-only register written completes with SLVERR and
+changes nothing. Reset values are those after core_rst_n, unless the table says otherwise; no register is
+reset by s_axi_aresetn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50494D44
+     - block identifier
+   * - 0x004
+     - PARAMS
+     - RO
+     - 
+     - TAPS [1:0], B [7:4], S [12:8]
+   * - 0x010
+     - CTRL
+     - RW
+     - 0
+     - CORR_EN [0]
+   * - 0x014
+     - CMD
+     - WO
+     - 
+     - CAPTURE [0], UPDATE [1], SWAP [2]
+   * - 0x018
+     - STATUS
+     - RO
+     - 
+     - see below
+   * - 0x01C
+     - RESULT
+     - RO
+     - 0
+     - RESULT [3:0] of the last update or refused command, N_SEG [12:8] of the last solve
+   * - 0x020
+     - ALIGN
+     - RW
+     - 0
+     - DELAY [9:0], coupler capture delay in samples
+   * - 0x024
+     - GAIN
+     - RW
+     - 0x00000400
+     - RE [11:0], IM [27:16], coupler gain, value/1024
+   * - 0x028
+     - MIN_SEG
+     - RW
+     - 8
+     - MIN_SEG [4:0], fewest unclipped segments a solve accepts
+   * - 0x02C
+     - PIVOT
+     - RW
+     - 12
+     - PIVOT_SHIFT [4:0], pivot floor as a power of two below its diagonal
+   * - 0x030
+     - IRQ_EN
+     - RW
+     - 0
+     - enables, bits as IRQ_STATUS
+   * - 0x034
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - UPDATE_DONE [0], UPDATE_FAIL [1], CAPTURE_DONE [2], ALIGN_STALE [3]
+   * - 0x038
+     - UPDATE_CYCLES
+     - RO
+     - 0
+     - solve_clk cycles of the last update that swapped, start to swap [15:0]
+   * - 0x03C
+     - CLIP_MASK
+     - RO
+     - 0
+     - clip bit of each segment of the last capture [15:0]
+   * - 0x040 + 4j
+     - FD_TAP j
+     - RW
+     - 0x400 (j = 0), 0
+     - TAP [11:0], fractional-delay tap j, j = 0 to 7, value/1024
+   * - 0x060
+     - CAP_ADDR
+     - RW
+     - 0
+     - INDEX [11:0] sample, STREAM [12] (0 transmit, 1 coupler)
+   * - 0x064
+     - CAP_DATA
+     - RO
+     - 
+     - Q [15:0], I [31:16] of the sample at CAP_ADDR; a read increments INDEX
+   * - 0x100 + 4k
+     - SHADOW k
+     - RW
+     - 0
+     - RE [11:0], IM [27:16], coefficient k of the shadow bank, k = 0 to B-1
+   * - 0x180 + 4k
+     - ACTIVE k
+     - RO
+     - 0
+     - coefficient k of the active bank
+
+Fields of 12 bits are signed and read back sign-extended to the top of their 16-bit half.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - READY
+     - every domain has left reset; until then every other access completes with SLVERR
+   * - 1
+     - BUSY
+     - an update or a capture is in progress
+   * - 2
+     - CAPTURED
+     - the last capture completed
+   * - 3
+     - CAPTURE_VALID
+     - the last capture had no transmit gap or stall and no FIFO slip
+   * - 4
+     - ALIGN_STALE
+     - the FIFO has started or slipped since ALIGN was last accepted
+   * - 5
+     - FIFO_RUN
+     - the FIFO read side is reading
+   * - 6
+     - EVENT_SINCE_CAPTURE
+     - the FIFO has started or slipped since the last capture began
+
+RESULT codes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - NONE
+     - no update since reset
+   * - 1
+     - OK
+     - coefficients written to the shadow bank and swapped
+   * - 2
+     - SEGMENTS
+     - fewer than MIN_SEG unclipped segments
+   * - 3
+     - PIVOT
+     - a pivot fell below its floor
+   * - 4
+     - RANGE
+     - an intermediate value of the solve saturated
+   * - 5
+     - COEF
+     - a coefficient exceeded 12 bits before rounding
+   * - 6
+     - STALE
+     - UPDATE refused: ALIGN_STALE is set
+   * - 7
+     - CAPTURE
+     - the update's capture was invalid
+   * - 8
+     - BUSY
+     - CAPTURE or UPDATE refused: a capture or update is in progress
+
+Commands
+--------
+
+CAPTURE starts a capture for readback. UPDATE runs capture, training, solve and swap. SWAP loads the
+active bank from the shadow bank. A command written while BUSY is refused with RESULT = BUSY, and UPDATE
+while ALIGN_STALE is set is refused with RESULT = STALE; a refused command completes with OKAY. SWAP
+while BUSY is refused the same way. IRQ_STATUS.UPDATE_DONE is set by a swap of an update,
+UPDATE_FAIL by any other end of an update or a refused command, and CAPTURE_DONE at the end of every
+capture. irq is high while any bit of IRQ_STATUS & IRQ_EN is set.
+
+Capture
+-------
+
+The transmit capture records the samples that leave on tx_out from the first core_clk edge at which
+the capture starts, and the coupler capture records the FIFO's words from DELAY samples later, rounded
+as follows. An odd DELAY delays the transmit stream by one sample ahead of the packer, and the coupler
+capture starts (DELAY + 1)/2 words after the transmit capture. The transmit sample at index i and the
+coupler sample at index i were therefore DELAY samples apart at the FIFO output. A capture is invalid
+when a cycle of it has no transfer on tx_out (a gap, or tx_out_valid high with tx_out_ready low), or when
+the FIFO slips during it.
+
+Alignment
+---------
+
+STATUS.ALIGN_STALE is set by every FIFO start and slip. A write to ALIGN clears it only if
+EVENT_SINCE_CAPTURE is clear and no start or slip happens in the same cycle; EVENT_SINCE_CAPTURE is set by
+every start and slip and cleared when a capture begins. An alignment computed from a capture is therefore
+accepted only if the FIFO has run without a slip since that capture began.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI write to SHADOW k while an update is BUSY
+     - SLVERR, the shadow bank keeps the solver's value
+   * - AXI read of CAP_DATA while BUSY
+     - SLVERR, INDEX unchanged
+   * - AXI write to ALIGN in the cycle of a FIFO start or slip
+     - OKAY, DELAY written, ALIGN_STALE stays set
+   * - AXI write to FD_TAP, GAIN, ALIGN, MIN_SEG or PIVOT while BUSY
+     - SLVERR, nothing written
+   * - AXI write to IRQ_STATUS in the cycle an event sets the same bit
+     - the bit stays set
+   * - AXI read and write in the same cycle
+     - both complete; the write is performed first
+   * - swap while the pipeline is stalled
+     - the output changes from the old bank to the new one between two consecutive samples, and never back
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what happens
+   * - core_rst_n
+     - The injector empties and tx_in_ready falls at the edge at which the pin is first sampled low. The
+       configuration and both banks return to their reset values, an update or capture is abandoned, and
+       the FIFO is flushed. AXI accesses complete with SLVERR until STATUS.READY is set, about 24 core_clk
+       cycles after the release; the AXI slave keeps working.
+   * - s_axi_aresetn
+     - The AXI slave and the aclk half of the bridge return to idle, and no AXI channel is ready while it
+       is asserted. An access already passed to the core side completes there, and its response is
+       dropped. The transmit stream, the configuration and an update in progress are unaffected.
+   * - orx_rst_n
+     - The FIFO is flushed, which is a slip if it had started. The transmit stream and AXI are
+       unaffected.
+
+The first access after any reset ends is accepted and completes normally.
+
+AXI4-Lite timing
+================
+
+The slave takes a write when it holds both the address and the data, and answers after the core side has
+done it. Reads and writes are handled one at a time; when both are pending at one edge the write goes
+first. Each access completes within 16 aclk cycles, except a CAP_DATA read, which waits for the capture
+macro and completes within 32.

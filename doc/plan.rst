@@ -1,0 +1,468 @@
+==========================
+Manali-PIMD specification
+==========================
+
+Manali-PIMD (level and top module ``pimd``) is a PIM predistorter for one transmit path of an FDD radio
+unit. It corrects the intermodulation that the antenna's passive nonlinearity puts inside the transmit
+band. The transmit stream passes an injector that adds a third- and fifth-order memory polynomial of the
+stream itself. The block also captures the transmit output and the coupler signal from the observation
+receiver, trains a model of the path from those captures and installs the new coefficients without
+interrupting the stream.
+
+The block is implemented flat on ASAP7 at 1228.8 MHz. The register interface is in ``interface.rst``,
+which also gives everything that is visible at the ports.
+
+Data flow
+=========
+
+The transmit stream enters on the west edge, one complex sample per core_clk cycle, and leaves on the east
+edge. For every sample the injector computes
+
+.. math:: u(n) = x(n) + \sum_k c_k \, \phi_k(x, n)
+
+where :math:`\phi_k` are the basis terms defined under Arithmetic and :math:`c_k` the coefficients of the
+active bank.
+
+An update runs in four steps.
+
+1. Capture. 4,096 injector output samples and 4,096 coupler samples are written into sixteen
+   256x64 macros, two samples a word. The coupler capture starts later than the transmit capture by the
+   programmed alignment delay.
+2. Training. The coupler samples are filtered by an 8-tap fractional-delay filter, scaled by a complex
+   gain and turned into basis terms. For each segment of the capture the training engine accumulates the
+   Gram matrix :math:`R = \sum \phi^H \phi` and the cross-correlation :math:`p = \sum \phi^H d` with
+   :math:`d = u - y'`, and writes the sums into the Gram store.
+3. Solve. The solver adds up the segments whose coupler samples did not clip, solves :math:`R c = p` by
+   an LDL\ :sup:`H` factorization and writes the coefficients into the shadow bank.
+4. Swap. The active bank loads the shadow bank on one core_clk edge.
+
+The fit is a postinverse: the coefficients that map the observed signal back to the transmit signal are
+applied to the transmit signal ahead of the antenna.
+
+Size
+====
+
+The parameter ``TAPS`` (taps per order, default 2, range 1 to 3) sets the size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - basis terms B
+     - entries E
+     - segments S
+     - segment length
+     - Gram words 2ES
+     - leading samples
+   * - 1
+     - 2
+     - 5
+     - 16
+     - 256
+     - 160
+     - 7
+   * - 2
+     - 4
+     - 14
+     - 16
+     - 256
+     - 448
+     - 8
+   * - 3
+     - 6
+     - 27
+     - 8
+     - 512
+     - 432
+     - 9
+
+B is 2 TAPS, E is B(B+1)/2 + B, and the number of leading samples is TAPS + 6 (see Capture).
+
+Arithmetic
+==========
+
+Every operation below is exact integer arithmetic on two's complement values. ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity), ``sat_n(v)`` limits v to the n-bit signed range,
+and ``trunc(a / b)`` divides and rounds toward zero. A complex product
+:math:`(a + jb)(c + jd)` has the real part ``a*c - b*d`` and the imaginary part ``a*d + b*c``, each
+formed exactly before any shift. The conjugate negates the imaginary part.
+
+The reference model in ``tests/model/pimd_model_pkg.sv`` implements this section bit for bit.
+
+Basis terms
+-----------
+
+The injector and the training engine use the same scaling and saturation. For a 16-bit sample
+(xi, xq):
+
+.. code-block:: text
+
+   a  = xi >>> 4                       12-bit signed
+   b  = xq >>> 4
+   m  = a*a + b*b                      0 to 2^23
+   e2 = min(m >> 11, 2047)             11-bit unsigned, the only saturation
+   e4 = (e2*e2) >> 11                  0 to 2046
+   t3 = ((a*e2) >>> 11, (b*e2) >>> 11) 12-bit signed
+   t5 = ((a*e4) >>> 11, (b*e4) >>> 11) 12-bit signed
+
+The basis vector of sample n has B terms, ordered by order and then by delay:
+:math:`\phi_k(n) = t_3(n-k)` for k = 0 to TAPS-1 and :math:`\phi_{TAPS+k}(n) = t_5(n-k)` for k = 0 to
+TAPS-1. Delays count accepted samples, not clock cycles, and samples before the first one after a reset
+count as zero.
+
+A full-scale sample (-32768, -32768) gives a = b = -2048, m = 2^23, e2 = 2047, e4 = 2046 and
+t3 = t5 = (-2047, -2047).
+
+Correction
+----------
+
+A coefficient is a complex pair of 12-bit signed integers (cr, ci). Its value is c/2^15, so the full
+range of a coefficient is a correction of one sixteenth of full scale for each full-scale basis term.
+
+.. code-block:: text
+
+   P_k  = c_k * phi_k(n)                       complex, 25-bit parts
+   S    = sum over k of P_k                    complex
+   corr = (S.re >>> 11, S.im >>> 11)
+   u(n) = (sat_16(xi + corr.re), sat_16(xq + corr.im))
+
+With the correction disabled (CTRL.CORR_EN = 0) the products are zero and u(n) = x(n), with the same
+latency.
+
+Coupler correction
+------------------
+
+The coupler sample y(n) is filtered by a real 8-tap filter with programmable taps h_0 to h_7 (12-bit
+signed, value h/1024) and scaled by a programmable complex gain g (12-bit signed parts, value g/1024).
+
+.. code-block:: text
+
+   v(n)  = (sat_16((sum_j h_j*yi(n-j)) >>> 10), sat_16((sum_j h_j*yq(n-j)) >>> 10))   j = 0 to 7
+   w     = g * v(n)                                   complex, exact
+   y'(n) = (sat_16(w.re >>> 10), sat_16(w.im >>> 10))
+   d(n)  = u(n) - y'(n)                               17-bit signed parts
+
+The filter is causal, so its group delay adds to the alignment that software programs. After reset
+h_0 = 1024, the other taps are 0 and g = 1024 + 0j, which gives y'(n) = y(n). A two-point linear
+interpolator was rejected because its gain at a half-sample offset falls to cos(pi f / 1228.8 MHz), which
+the single complex gain can't correct across a wide carrier spacing. Software designs the taps for the
+occupied band and the measured fractional delay. Over the occupied band, the filter's gain and delay error
+must stay below the intermodulation level that is being corrected.
+
+Training
+--------
+
+The training engine runs over samples n = LEAD to 4095 of the capture, where LEAD = TAPS + 6. Samples 0
+to LEAD-1 are history only: they feed the filter (7 earlier samples) and the memory taps (TAPS-1 earlier
+basis terms) of the first trained samples. The basis terms are those of y'(n).
+
+Segment s covers samples s*SL to s*SL + SL - 1, where SL is the segment length, so segment 0 holds SL -
+LEAD trained samples and the others SL. For each segment, with entries ordered as R(0,0), R(0,1) ...
+R(0,B-1), R(1,1) ... R(B-1,B-1), then p(0) ... p(B-1):
+
+.. code-block:: text
+
+   R(i,j) += conj(phi_i(n)) * phi_j(n)     i <= j
+   p(i)   += conj(phi_i(n)) * d(n)
+
+Each sum is a complex pair of 48-bit signed accumulators, cleared at the start of each segment. No
+sum can overflow 48 bits. At the end of each segment the engine writes entry e of segment s, part q
+(0 real, 1 imaginary), sign-extended to 64 bits, to Gram store word a = 2(sE + e) + q, which is row
+a mod 128 of macro u_gram[a / 128].
+
+Clip flags
+----------
+
+A coupler sample is clipped when its I or Q is -32768 or +32767. A clipped sample at index m taints
+samples m to m + LEAD, because every trained sample up to LEAD samples later reads it through the
+filter or a memory tap. A segment is clipped when it holds a tainted trained sample. The capture unit
+forms the segment clip mask while it writes, so no flag is stored in the macros.
+
+Solve
+-----
+
+The solver works on integers with 64-bit intermediate values. Each step that saturates stops the update
+with result RANGE.
+
+1. Combination. T_e is the sum of entry e over every segment whose clip bit is clear, and n_seg is the
+   number of such segments. If n_seg is below MIN_SEG the update stops with result SEGMENTS.
+2. Scaling. M is the largest real part among the diagonal entries R(i,i). The shift sh is the smallest
+   value of 0 or more for which M >> sh is below 2^30. Then R'(i,j) = T >>> sh for both parts of every
+   R entry, and p''(i) = sat_32(T >>> (sh + 3)) for both parts of every p entry. Saturation of p'' stops
+   the update with result RANGE. For i > j, R'(i,j) is the conjugate of R'(j,i).
+3. Factorization, for j = 0 to B-1, with L(i,j) in Q.20 (32-bit signed parts) and D(j) an integer:
+
+   .. code-block:: text
+
+      acc  = R'(j,j).re
+      for k < j:
+          q    = min((L(j,k).re^2 + L(j,k).im^2) >> 20, 2^31 - 1)
+          acc -= (q * D(k)) >> 20
+      D(j) = acc
+      if D(j) <= 0 or (D(j) << PIVOT_SHIFT) < R'(j,j).re: stop with result PIVOT
+      for i > j:
+          acc = R'(i,j)                                   complex
+          for k < j:
+              w    = L(i,k) * conj(L(j,k))                complex, exact
+              w'   = (sat_32(w.re >>> 20), sat_32(w.im >>> 20))
+              acc -= ((w'.re * D(k)) >>> 20, (w'.im * D(k)) >>> 20)
+          L(i,j) = (sat_32(trunc(acc.re * 2^20 / D(j))), sat_32(trunc(acc.im * 2^20 / D(j))))
+
+   Saturation of w' or L stops the update with result RANGE. The pivot test compares the whole 64-bit
+   value of D(j) shifted left, so it can't overflow.
+
+4. Forward substitution, for i = 0 to B-1:
+
+   .. code-block:: text
+
+      acc  = p''(i)
+      for k < i: acc -= ((L(i,k) * z(k)).re >>> 20, (L(i,k) * z(k)).im >>> 20)
+      z(i) = sat_32(acc)
+
+5. Diagonal: w(i) = sat_32(trunc(z(i) * 2^30 / D(i))) for both parts, in Q.30.
+6. Back substitution, for i = B-1 down to 0:
+
+   .. code-block:: text
+
+      acc   = w(i)
+      for k > i: acc -= ((conj(L(k,i)) * b(k)).re >>> 20, (conj(L(k,i)) * b(k)).im >>> 20)
+      b(i)  = sat_32(acc)
+
+7. Rounding. For each part, f = b >>> 16. If f lies outside -2048 to 2047 the update stops with result
+   COEF. Otherwise c = min((b + 2^15) >>> 16, 2047).
+
+The coefficients c_0 to c_{B-1} then go to the shadow bank, in basis order. The factor 2^16 is 2^30 from
+the Q.30 solution, less 2^11 from the basis scale and 2^3 from the pre-shift of p, which gives the
+coefficient scale of 2^15.
+
+A stopped update leaves both banks as they were.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - sinks
+   * - core_clk
+     - pin, north edge
+     - 813.8 ps
+     - injector, capture packer, configuration registers, sequencer, core half of the bridge, dividers
+   * - train_clk
+     - core_clk divided by 2
+     - 1627.6 ps
+     - capture macros, FIFO read side, training engine, Gram store writes
+   * - solve_clk
+     - core_clk divided by 4
+     - 3255.2 ps
+     - solver, Gram store reads
+   * - aclk
+     - pin, north edge, 2:1 with core_clk
+     - 1627.6 ps
+     - AXI4-Lite slave, aclk half of the bridge
+   * - orx_clk
+     - pin, south edge, asynchronous
+     - 1627.6 ps
+     - FIFO write side
+
+Both divider flops are clocked by core_clk and held while the registered core reset is asserted. On the
+first core_clk edge after the release both rise, so every solve_clk rising edge falls on a train_clk
+rising edge: the divide-by-4 flop toggles only on edges at which the divide-by-2 flop is low. Each
+divided clock is a generated clock on the output of its clock mux, with edges 1, 3, 5 of core_clk for
+train_clk and 1, 5, 9 for solve_clk.
+
+Mode ``func`` is the functional mode (scan_mode = 0). Mode ``shift`` is scan shift at 100 MHz
+(scan_mode = 1): the four clock muxes select the core_clk pin, so every flop sees one shift clock,
+``scan_clk`` in the shift constraints. scan_mode changes only with core_clk stopped and all three resets
+asserted, and functional operation after shift starts with all three resets.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - structure
+     - timing
+   * - aclk and core_clk
+     - four-phase request and acknowledge registers
+     - single cycle of core_clk
+   * - core_clk, train_clk, solve_clk
+     - registers, with the core side told the divider phase
+     - single cycle of the faster clock
+   * - orx_clk to train_clk
+     - 16-word FIFO in flops, 5-bit Gray pointers through two-flop synchronizers
+     - set_max_delay of 1627.6 ps on pointers and data words, false path for hold
+   * - core reset to orx_clk
+     - reset synchronizer
+     - holds the FIFO write side in flush
+
+No path among core_clk, train_clk, solve_clk and aclk is false or multicycle. The aclk domain talks only to
+core_clk. A value that crosses from core_clk into a divided domain changes only on a core_clk edge that is
+also a rising edge of that divided clock, and a pulse from a divided domain is taken on the core side only
+in the first core_clk cycle after that domain's edge.
+
+Observation FIFO
+----------------
+
+Each Gray pointer reaches the other side one to three periods late: its register, up to one period of
+wire (the set_max_delay bound), and two synchronizer stages. The write side therefore sees a read up to
+three orx_clk periods after it happens, and the read side sees a write up to three train_clk periods
+later. Both clocks run at 614.4 MHz, so a full round trip takes up to six periods plus one period of
+phase, about eight in all.
+
+The read side starts when it sees a fill of six words. By then up to three more words have been written,
+so the fill is 6 to 9. It then reads one word a cycle while one word a cycle is written, and the fill
+stays within that window, less up to two words of frequency offset over a capture. Sixteen words leave
+about five words of margin at each end of the window: an underflow needs the fill to fall by six and an
+overflow needs it to rise by seven. The latency from write to read therefore varies by up to two words
+between starts, which is why every start sets the alignment-stale status (see ``interface.rst``).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - resets
+   * - core_rst_n
+     - core_clk
+     - injector, configuration registers, dividers, sequencer, and through the sequencing below the
+       train_clk and solve_clk domains and the FIFO write side
+   * - s_axi_aresetn
+     - aclk
+     - AXI4-Lite slave and the aclk half of the bridge
+   * - orx_rst_n
+     - orx_clk
+     - FIFO write side
+
+core_rst_n is registered before use. The registered reset holds the dividers, so train_clk and solve_clk
+stop while it is asserted. After the release the train_clk and solve_clk domains are held in reset for
+four of their own cycles after the dividers restart, and the core side of every crossing into those
+domains stays in reset for one further solve_clk cycle. Until then the block reports itself not ready.
+
+Latency and update budgets
+==========================
+
+The injector latency is 12 core_clk cycles, registered ports included, against the limit of 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register
+     - 1
+   * - a*a + b*b
+     - 2
+   * - e2*e2
+     - 2
+   * - a*e4, b*e4 (t3 in parallel)
+     - 2
+   * - coefficient products
+     - 2
+   * - sum of products
+     - 1
+   * - add and saturation
+     - 1
+   * - output register
+     - 1
+
+A full update must take at most 16,384 solve_clk cycles from the start command to the swap. At TAPS 2 the
+budget is about 1,030 solve_clk cycles for the capture, about 4,330 for training (two train_clk cycles a
+sample and one Gram word a cycle at each segment end), about 450 to read the Gram store and about 2,000
+for the solve, mostly in 20 divisions of 64 cycles each, which is about 7,800 in all.
+
+Units
+=====
+
+Each unit is one module in one file under ``rtl/``. Signals between units are named from the unit that
+drives them. All resets inside the block are synchronous and active high; a unit's ``rst`` belongs to its
+own clock. B = 2 TAPS and every coefficient bus holds B words of 24 bits, word k in bits 24k+23 to 24k,
+with the real part in the lower 12 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - u_clkrst
+     - pimd_clkrst
+     - core_clk
+     - registered core reset, dividers, four clock muxes, domain resets, phase signals, reset synchronizers
+   * - u_regs
+     - pimd_regs
+     - aclk, core_clk
+     - AXI4-Lite slave, bridge, configuration registers and register map
+   * - u_seq
+     - pimd_sequencer
+     - core_clk
+     - commands, update sequence, alignment-stale status, results, update cycle count, swap request
+   * - u_injector
+     - pimd_injector
+     - core_clk
+     - input register, basis terms, tap delay, shadow and active banks, products, sum, saturation, output
+       buffer
+   * - u_capture
+     - pimd_capture
+     - core_clk packer, train_clk
+     - odd-sample delay, packer, trigger, clip mask, u_cap_tx[0..7] and u_cap_orx[0..7], readback and
+       training read port
+   * - u_orx_fifo
+     - pimd_orx_fifo
+     - orx_clk, train_clk
+     - observation FIFO, Gray pointers, flush handshake, start and slip detection
+   * - u_train
+     - pimd_train
+     - train_clk
+     - fractional-delay filter, gain, basis terms, products, accumulators, Gram store writes
+   * - u_solver
+     - pimd_solver
+     - solve_clk
+     - combination, scaling, LDL\ :sup:`H`, substitution, rounding and range checks
+   * - u_gram[0..3]
+     - pimd_rf_128x64
+     - train_clk write, solve_clk read
+     - Gram store
+
+Wrappers hold every cell that the flow must find by name: ``pimd_sram_256x64`` and ``pimd_rf_128x64``
+around the macros, ``pimd_clock_mux`` (an AO22 and an inverter), ``pimd_clock_gate`` (ICG) and
+``pimd_sync`` (two flops). The basis terms of the injector and of the training engine come from one
+module, ``pimd_basis``, a six-stage pipeline with an advance enable.
+
+Internal interfaces
+-------------------
+
+Phase signals. ``train_phase`` and ``solve_phase`` are core_clk registers that are high in the core_clk
+cycle that begins with a rising edge of train_clk or solve_clk. A core_clk register that feeds a divided
+domain loads only in a cycle with the phase high, and a core_clk register that samples a divided domain's
+pulse samples it only then.
+
+Reset order. ``core_rst`` is core_rst_n registered and inverted. ``train_rst`` and ``solve_rst`` are held
+for at least four of their own cycles after the dividers restart. ``xing_rst`` holds the core side of the
+crossings into train_clk and solve_clk until one solve_clk cycle after ``solve_rst`` falls, and ``ready``
+rises with its release. ``axi_rst`` is s_axi_aresetn registered in the aclk domain. ``orx_wr_rst`` is
+orx_rst_n or the core reset brought to orx_clk through a reset synchronizer, whichever is asserted.
+
+Sequencer to units. Start requests to the capture unit, the training engine and the solver are levels
+held until the unit's done level rises; each unit clears done when its start falls. Every level crosses
+as a registered value and is sampled with the phase signals above. The solver's coefficients stay on its
+``coef`` bus from done until the next start, and the sequencer copies them into the shadow bank with the
+shadow write port of the injector, one word a core_clk cycle, and then requests the swap.
+
+Capture read port. ``rd_en`` and a word address of 11 bits read the transmit and coupler words at that
+address together (2,048 words each); data is valid in the second train_clk cycle after the request.
+The readback port of the register map uses the same macros through the capture unit while no capture
+or training is running.
+
+Gram store. The training engine drives ``gram_we[3:0]``, ``gram_waddr[6:0]`` and ``gram_wdata[63:0]``
+on train_clk; the solver drives ``gram_re[3:0]`` and ``gram_raddr[6:0]`` on solve_clk and receives the
+four macros' read data, valid after the next solve_clk edge.
