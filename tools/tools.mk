@@ -1,0 +1,70 @@
+GATESYN := gatesyn
+EQCHECK := eqcheck
+LAYPNR := laypnr
+POPPY := poppy
+
+# neutral names for the layout scripts and checks outside this folder
+PNR_TOOL := $(LAYPNR)
+PNR := $(LAYPNR) -exit
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version)
+
+# slow-corner Liberty of every Vt, macros last
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(ASAP7_LIB_DIR)/fakeram_256x64.lib \
+    $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+# synthesis
+SYNTH_INPUTS := $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_DIR)/done: $(call content_stamp,$(STAMP_DIR)/synth.sha,$(SYNTH_INPUTS),TAPS=$(TAPS) $(TOOL_VERSIONS))
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR)/run $(TAPS) $(SDC_FUNC) pimd $(RTL) \
+	    > $(SYNTH_DIR)/run/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/run/synth.log; exit 1; }
+	$(call replace_if_changed,$(SYNTH_DIR)/run/pimd.v,$(SYNTH_DIR)/pimd.v)
+	cp $(SYNTH_DIR)/run/counts.txt $(SYNTH_DIR)/run/cell_usage.rpt $(SYNTH_DIR)/
+	grep -h -e "^Note: \[FLOW-040\]" -e "^cells [0-9]*, flops" $(SYNTH_DIR)/run/synth.log
+	touch $@
+
+$(SYNTH_DIR)/pimd.v: $(SYNTH_DIR)/done
+	@:
+
+# cell counts at every size, one run at a time
+$(SYNTH_DIR)/taps_counts.txt: $(call content_stamp,$(STAMP_DIR)/taps.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS)) | $(SYNTH_DIR)/done
+	for taps in 1 2 3; do \
+	    rm -rf $(SYNTH_DIR)/taps$$taps && mkdir -p $(SYNTH_DIR)/taps$$taps && \
+	    $(GATESYN) tools/synth.tcl $(SYNTH_DIR)/taps$$taps $$taps $(SDC_FUNC) pimd $(RTL) \
+	        > $(SYNTH_DIR)/taps$$taps/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/taps$$taps/synth.log; exit 1; }; \
+	done
+	{ printf "taps\tcells\tflops\tslvt_share_pct\n"; \
+	  for taps in 1 2 3; do \
+	    awk -v taps=$$taps '{ v[$$1] = $$2 } END { printf "%s\t%s\t%s\t%s\n", taps, v["cells"], v["flops"], v["slvt_share_pct"] }' \
+	        $(SYNTH_DIR)/taps$$taps/counts.txt; \
+	  done; } > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
+# equivalence of the netlist with the RTL. eqcheck refuses a path through a link and inputs in its own
+# folder, so it runs in the real folder with the inputs one level below.
+EQUIV_INPUTS := $(RTL) tools/eqcheck.job.in tools/tools.mk
+
+$(EQUIV_DIR)/pass: $(SYNTH_DIR)/pimd.v $(call content_stamp,$(STAMP_DIR)/eqcheck.sha,$(EQUIV_INPUTS),TAPS=$(TAPS) $(TOOL_VERSIONS))
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top pimd $(addprefix --lib ,$(SLOW_LIBS)) -G TAPS=$(TAPS) \
+	    -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_DIR)/pimd.v $(EQUIV_DIR)/in/pimd.v
+	cp -r $(SYNTH_DIR)/run/stages $(EQUIV_DIR)/in/stages
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/eqcheck.job.in > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	    echo "eqcheck exit $$status"; test $$status -eq 0; }
+	touch $@
