@@ -1,0 +1,46 @@
+TAPS ?= 2
+
+BUILD := build/pimd
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv
+STAMP_DIR := $(BUILD)/stamps
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC_FUNC := constraints/pimd.func.sdc
+SDC_SHIFT := constraints/pimd.shift.sdc
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+comma := ,
+
+# Stages are keyed to content, not to file dates: the checkout is laid anew each session while build/
+# survives. A stamp is rewritten only when the sha256 of its files or its words change.
+content_stamp = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1; echo '$(3)'; } > $(1).new && \
+    { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); })$(1)
+
+# A result is replaced only when its content changes, so later stages keep their dates.
+replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+.PHONY: all synth equiv taps-counts clean
+
+all: synth equiv layout
+
+synth: $(SYNTH_DIR)/done
+
+equiv: $(EQUIV_DIR)/pass
+
+taps-counts: $(SYNTH_DIR)/taps_counts.txt
+
+clean:
+	rm -rf $(BUILD)
+
+# the integration run of .ci/run
+.PHONY: ci
+ci:
+	scripts/ci.sh

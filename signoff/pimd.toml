@@ -1,0 +1,66 @@
+include = "signoff/pimd.limits.toml"
+design = "design.json"
+patience = 3
+
+# aclk rises on core_clk rising edges, so the bridge between them is timed as one domain
+related_clocks = [["core_clk", "aclk"]]
+
+[files]
+synth = "build/pimd/synth/pimd.v"
+def = "build/pimd/final/pimd.def"
+gds = "build/pimd/final/pimd.gds"
+
+# scan ports in the functional mode, where the specification gives them no budget: the chains end on
+# core_clk flops, so they are held to the transmit budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimd.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the scan ports are tied off in the RTL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_orx_fifo/wr_gray", "u_orx_fifo/wr_flush", "u_orx_fifo/wr_slip"]
+reason = "observation FIFO write pointer (Gray coded) and flush handshake into train_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_orx_fifo/rd_gray", "u_orx_fifo/rd_req", "u_orx_fifo/rd_ack"]
+reason = "observation FIFO read pointer (Gray coded) and flush handshake into orx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_orx_fifo/mem"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst/core_rst_q"]
+modes = ["func"]
+reason = "registered core reset brought to orx_clk to flush the FIFO write side"
