@@ -141,8 +141,8 @@ of core_clk where valid and ready are both high, valid never waits for ready, an
 sample and valid until it moves.
 
 The sample accepted at edge k leaves at edge k + 12 when tx_out_ready is high from edge k + 12 on and the
-pipeline has not stalled. The pipeline stalls as a whole, and only when its two-entry output buffer would
-otherwise overflow. tx_in_ready and the pipeline's advance are both registered copies of "the output
+pipeline has not stalled. The pipeline stalls as a whole, in every cycle that follows a cycle at whose end
+its two-entry output buffer holds two samples. tx_in_ready and the pipeline's advance are both registered copies of "the output
 buffer will have a free entry in the next cycle", so tx_in_ready is high after reset whatever
 tx_out_ready does, and a sink that raises ready only after it sees valid is served. With tx_in_valid and
 tx_out_ready held high the block moves one sample a cycle in and out.
@@ -164,8 +164,8 @@ Registers
 =========
 
 Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. A write
-with any wstrb bit low, an address not listed or a read-only register written completes with SLVERR and
-changes nothing. Reset values are those after core_rst_n, unless the table says otherwise; no register is
+with any wstrb bit low, an address not listed (addresses with bits 1:0 not zero included) or a read-only
+register written completes with SLVERR and changes nothing. A read of CMD returns zero. Reset values are those after core_rst_n, unless the table says otherwise; no register is
 reset by s_axi_aresetn.
 
 .. list-table::
@@ -272,7 +272,8 @@ reset by s_axi_aresetn.
      - 0
      - coefficient k of the active bank
 
-Fields of 12 bits are signed and read back sign-extended to the top of their 16-bit half.
+The 12-bit fields of GAIN, FD_TAP, SHADOW and ACTIVE are signed and read back sign-extended to the top
+of their 16-bit half. CAP_ADDR.INDEX is an unsigned sample number and is not extended.
 
 STATUS
 ------
@@ -285,7 +286,8 @@ STATUS
      - meaning
    * - 0
      - READY
-     - every domain has left reset; until then every other access completes with SLVERR
+     - every domain has left reset; until then every access except to ID and STATUS completes with
+       SLVERR, and while the core side is in reset so does STATUS
    * - 1
      - BUSY
      - an update or a capture is in progress
@@ -355,13 +357,15 @@ capture. irq is high while any bit of IRQ_STATUS & IRQ_EN is set.
 Capture
 -------
 
-The transmit capture records the samples that leave on tx_out from the first core_clk edge at which
-the capture starts, and the coupler capture records the FIFO's words from DELAY samples later, rounded
-as follows. An odd DELAY delays the transmit stream by one sample ahead of the packer, and the coupler
-capture starts (DELAY + 1)/2 words after the transmit capture. The transmit sample at index i and the
-coupler sample at index i were therefore DELAY samples apart at the FIFO output. A capture is invalid
-when a cycle of it has no transfer on tx_out (a gap, or tx_out_valid high with tx_out_ready low), or when
-the FIFO slips during it.
+The transmit capture holds 4,096 consecutive samples that left on tx_out, and the coupler capture
+4,096 consecutive coupler samples from the FIFO. Coupler sample i is the one that the FIFO delivered
+DELAY sample periods (of 813.8 ps) after transmit sample i left, plus a fixed latency of the packer and
+of the FIFO's read side. Between two captures with no FIFO start or slip in between, the coupler capture
+therefore moves against the transmit capture by exactly the change in DELAY. An odd DELAY delays the
+transmit stream by one sample ahead of the packer, and the coupler capture starts (DELAY + 1)/2 words
+after the transmit capture. A capture is invalid when one of its transmit samples did not leave in the
+cycle after the one before it (a gap, or tx_out_valid high with tx_out_ready low), or when the FIFO
+slips or is not running during it.
 
 Alignment
 ---------
@@ -379,8 +383,12 @@ Requests that meet
 
    * - requests
      - outcome
-   * - AXI write to SHADOW k while an update is BUSY
-     - SLVERR, the shadow bank keeps the solver's value
+   * - AXI write to SHADOW k while BUSY (update or capture)
+     - SLVERR, the shadow bank keeps its value
+   * - CMD write with several bits set
+     - one command is taken, UPDATE before CAPTURE before SWAP; the others are dropped
+   * - command refused in the cycle in which an update ends
+     - RESULT takes the refusal code, and IRQ_STATUS still gets the update's UPDATE_DONE or UPDATE_FAIL
    * - AXI read of CAP_DATA while BUSY
      - SLVERR, INDEX unchanged
    * - AXI write to ALIGN in the cycle of a FIFO start or slip
@@ -405,11 +413,12 @@ Resets
    * - core_rst_n
      - The injector empties and tx_in_ready falls at the edge at which the pin is first sampled low. The
        configuration and both banks return to their reset values, an update or capture is abandoned, and
-       the FIFO is flushed. AXI accesses complete with SLVERR until STATUS.READY is set, about 24 core_clk
-       cycles after the release; the AXI slave keeps working.
+       the FIFO is flushed. AXI accesses other than to ID complete with SLVERR until STATUS.READY is set,
+       about 24 core_clk cycles after the release (STATUS itself answers once the core side has left
+       reset); the AXI slave keeps working.
    * - s_axi_aresetn
-     - The AXI slave and the aclk half of the bridge return to idle, and no AXI channel is ready while it
-       is asserted. An access already passed to the core side completes there, and its response is
+     - The AXI slave and the aclk half of the bridge return to idle. From the second aclk edge at which it
+       is sampled low until its release, no AXI channel is ready and irq is low. An access already passed to the core side completes there, and its response is
        dropped. The transmit stream, the configuration and an update in progress are unaffected.
    * - orx_rst_n
      - The FIFO is flushed, which is a slip if it had started. The transmit stream and AXI are

@@ -181,8 +181,11 @@ forms the segment clip mask while it writes, so no flag is stored in the macros.
 Solve
 -----
 
-The solver works on integers with 64-bit intermediate values. Each step that saturates stops the update
-with result RANGE.
+The solver works on integers. A sum of two products is formed exactly (65 bits) before it is shifted,
+and other intermediate values fit 64 bits. A value saturates when it lies outside the n-bit range, so
+sat_32 passes -2^31, and each step that saturates stops the update with result RANGE. The two min()
+limits below are clamps and never stop an update. In step 3 an accumulator of 2^43 or more in magnitude
+always saturates L, so the solver stops with RANGE without dividing.
 
 1. Combination. T_e is the sum of entry e over every segment whose clip bit is clear, and n_seg is the
    number of such segments. If n_seg is below MIN_SEG the update stops with result SEGMENTS.
@@ -302,9 +305,11 @@ Crossings
      - holds the FIFO write side in flush
 
 No path among core_clk, train_clk, solve_clk and aclk is false or multicycle. The aclk domain talks only to
-core_clk. A value that crosses from core_clk into a divided domain changes only on a core_clk edge that is
-also a rising edge of that divided clock, and a pulse from a divided domain is taken on the core side only
-in the first core_clk cycle after that domain's edge.
+core_clk. A core_clk register that feeds a divided domain loads only in the core_clk cycle that begins with that
+domain's rising edge, so it changes half way through the divided cycle and is sampled at the next divided
+edge. A pulse from a divided domain is taken on the core side only in that same cycle. Loading at the
+divided clock's own edge is avoided because the divided clock is a flop output: in RTL simulation a
+divided-domain flop would see the new value at that edge, where silicon sees the old one.
 
 Observation FIFO
 ----------------

@@ -1,0 +1,172 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. A second
+review of the plan added six cases (S1 to S6). Each row gives the failing case, its severity, the fix
+and the test or run that covers it. Runs are the testbench runs named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An 8-word FIFO read from a seen fill of 4 overflows within its first writes, because each pointer
+       arrives one to three periods late.
+     - serious
+     - 16 words, 5-bit Gray pointers, read from a seen fill of 6, derived in the specification (Observation
+       FIFO).
+     - fifo (starts at several orx_clk phases and with a frequency offset), reset_orx
+   * - R2
+     - The FIFO latency differs by up to two words between starts and a slip shifts the stream for good,
+       so a fit on a misaligned capture goes unnoticed.
+     - serious
+     - Every start and slip sets ALIGN_STALE, UPDATE is refused while it is set, and an ALIGN write clears
+       it.
+     - reset_core, reset_orx (refused update after a restart)
+   * - R3
+     - After core_rst_n the core side samples frozen train_clk and solve_clk state and loads a half-written
+       shadow bank.
+     - serious
+     - The core side of every crossing into the divided domains is held in reset until one solve_clk cycle
+       after they leave reset; accesses complete with SLVERR until READY.
+     - reset_core (during a shadow-bank copy, a swap request and a capture)
+   * - R4
+     - With configuration in aclk registers, s_axi_aresetn alone turns the correction off mid-update.
+     - serious
+     - Every setting is a core_clk register reset by core_rst_n; s_axi_aresetn resets only the slave and
+       the aclk half of the bridge.
+     - reset_axi (output compared sample by sample through the reset)
+   * - R5
+     - A fit on raw coupler samples with 1% gain error or 0.5 degree phase error gives a correction near
+       -41 dBc on a PIM-free path.
+     - serious
+     - Programmable complex gain and fractional-delay filter ahead of the basis terms and d.
+     - coupler
+   * - R6
+     - A single tone gives a rank-deficient R whose pivots stay positive after rounding, so a wrong model
+       is installed.
+     - serious
+     - Pivot floor PIVOT_SHIFT (default 2^-12 of the diagonal) and a 12-bit coefficient test, each with
+       its own result code.
+     - solver (tones at two levels, an all-zero capture)
+   * - R7
+     - The Gram store as one column of facing pairs is 67.2 um tall and leaves about 6 um for the
+       injector band.
+     - serious
+     - The Gram store as two facing pairs side by side at the west end of the middle band.
+     - first placed floorplan and its picture
+   * - R8
+     - A core sized from synthesis area ends at 59 to 64% after scan, tree and repair.
+     - serious
+     - Core sized from synthesis area x 1.12 x 1.16 plus taps, and sized again from the scan netlist and
+       the first routed run.
+     - the project's utilization script on the placed and routed design
+   * - R9
+     - The training engine at one sample a cycle needs about 55 products and puts the block near 60,000
+       cells.
+     - minor
+     - One sample every two train_clk cycles with shared multipliers.
+     - workload (update time figure), synthesis cell count
+   * - R10
+     - RVT clock cells take the divided trees to about 480 ps against 420.
+     - minor
+     - LVT clock buffers, dividers, muxes and flops; trees aimed at 380 ps (divided) and 320 ps.
+     - the project's clock-tree script
+   * - R11
+     - A two-bit counter puts solve_clk's rising edge on train_clk's falling edge.
+     - minor
+     - The divide-by-4 flop toggles only while the divide-by-2 output is low; generated clocks state the
+       edges.
+     - assertion in the clock unit, every run
+   * - R12
+     - tx_in_ready driven from the east end misses its budget.
+     - minor
+     - A registered copy of the stall condition at each end.
+     - timing of the tx_in_ready port
+   * - R13
+     - Reset entry accepts a transfer.
+     - minor
+     - core_rst_n is registered and tx_in_ready falls at the edge at which the pin is first sampled low.
+     - reset_core
+   * - R14
+     - Clock muxes switched with clocks running give runt pulses.
+     - minor
+     - scan_mode changes only with core_clk stopped and all resets held.
+     - integration rule; no functional test
+   * - R15
+     - The first sample of a segment uses the previous segment's samples, so a dropped segment leaks into
+       the next.
+     - minor
+     - Leading history samples and clip taint over the filter and tap span (see S5).
+     - clip
+   * - R16
+     - Full-scale samples overflow the basis terms.
+     - minor
+     - One scaling with a single saturation of e2, the same in the injector and training engine.
+     - corners
+   * - R17
+     - An output stall during a capture slips the two captures apart unnoticed.
+     - minor
+     - A gap or stall on tx_out during a capture invalidates it.
+     - capture
+   * - R18
+     - orx_rst_n resets the Gray write pointer in one multi-bit step.
+     - minor
+     - The read side stops using its synchronized copy before either pointer is reset.
+     - reset_orx
+   * - R19
+     - Alignment in whole words pairs samples wrongly at odd loop delays.
+     - minor
+     - The delay is in samples; its odd part is applied on core_clk ahead of the packer.
+     - capture (odd and even delays)
+   * - R20
+     - During core_rst_n the FIFO write side fills and counts false slips.
+     - minor
+     - The core reset reaches orx_clk through a reset synchronizer that holds the write side in flush.
+     - reset_core
+   * - R21
+     - The FIFO at the middle of the south edge would sit in a macro pin channel.
+     - minor
+     - The coupler row's free span is in its middle.
+     - first placed floorplan
+   * - S1
+     - With ready derived from raw tx_out_ready, a sink that raises ready only after it sees valid hangs
+       the path for good.
+     - serious
+     - advance and tx_in_ready are registered copies of "the output buffer will have a free entry".
+     - stalls (sink that waits for valid)
+   * - S2
+     - Two-point interpolation has gain cos(pi f / 1228.8 MHz), so a linear path with a half-sample offset
+       trains intermodulation that the antenna does not have.
+     - serious
+     - An 8-tap programmable fractional-delay filter ahead of the gain.
+     - coupler (linear path, half-sample offset, coefficients near zero)
+   * - S3
+     - A one-cycle gap in orx_valid shifts the alignment by two samples without any flag.
+     - serious
+     - Once started, any cycle with orx_valid low is a slip.
+     - fifo
+   * - S4
+     - An ALIGN write computed from an old capture clears the stale status of a slip that came after that
+       capture.
+     - serious
+     - EVENT_SINCE_CAPTURE; an ALIGN write clears ALIGN_STALE only if it is clear, and a slip in the same
+       cycle wins.
+     - fifo (slip during a readback, then an ALIGN write)
+   * - S5
+     - Clip flags and leading samples leave out the samples that interpolation reads.
+     - minor
+     - LEAD = TAPS + 6 covers the filter and the memory taps, for both the history and the taint.
+     - clip
+   * - S6
+     - The transmit output budget does not say where the neighbour's clock arrives.
+     - minor
+     - Port delays count from the mean clock arrival at the block's port registers; the neighbours' clock
+       must arrive within the same window, an integration condition.
+     - sign-off port timing; doc/integration.rst
