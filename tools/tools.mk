@@ -68,3 +68,29 @@ $(EQUIV_DIR)/pass: $(SYNTH_DIR)/pimd.v $(call content_stamp,$(STAMP_DIR)/eqcheck
 	    grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
 	    echo "eqcheck exit $$status"; test $$status -eq 0; }
 	touch $@
+
+# equivalence of the placed netlist with the RTL, scan in functional mode. The RTL ties scan_out low while
+# the netlist drives it from the chains, so the port is taken off the reference and off a copy of the
+# netlist. scan_in stays an unread input on both sides.
+EQUIV_PLACE_DIR := $(BUILD)/equiv_place
+PLACE_DIR := $(BUILD)/place
+EQUIV_PLACE_INPUTS := $(RTL) $(PLACE_DIR)/pimd.v tools/eqcheck_place.job.in tools/tools.mk
+
+$(EQUIV_PLACE_DIR)/pass: $(PLACE_DIR)/pimd.odb $(call content_stamp,$(STAMP_DIR)/equiv_place.sha,$(EQUIV_PLACE_INPUTS),TAPS=$(TAPS) $(TOOL_VERSIONS)) | $(SYNTH_DIR)/done
+	rm -rf $(EQUIV_PLACE_DIR)
+	mkdir -p $(EQUIV_PLACE_DIR)/in
+	$(GATESYN) ref --top pimd $(addprefix --lib ,$(SLOW_LIBS)) -G TAPS=$(TAPS) --remove-port scan_out \
+	    -o $(EQUIV_PLACE_DIR)/in/ref.v --findings $(EQUIV_PLACE_DIR)/in/ref.findings $(RTL) \
+	    > $(EQUIV_PLACE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_PLACE_DIR)/ref.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;$$/ wire \1 scan_out;/' \
+	    $(PLACE_DIR)/pimd.v > $(EQUIV_PLACE_DIR)/in/pimd.v
+	grep -q '^ wire \[[0-9]*:0\] scan_out;$$' $(EQUIV_PLACE_DIR)/in/pimd.v || \
+	    { echo "scan_out is not an output port of $(PLACE_DIR)/pimd.v"; exit 1; }
+	cp -r $(SYNTH_DIR)/run/stages $(EQUIV_PLACE_DIR)/in/stages
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/eqcheck_place.job.in > $(EQUIV_PLACE_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_PLACE_DIR))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	    echo "eqcheck exit $$status"; test $$status -eq 0; }
+	touch $@
+
+equiv_place: $(EQUIV_PLACE_DIR)/pass
