@@ -29,7 +29,7 @@ $(SIM_BIN): $(SIM_DESIGN) $(SIM_BENCH)
 	  { tail -30 $(SIM_DIR)/verilator_build.log; exit 1; }
 
 # a run passes when its last line is BENCH PASS and no line says BENCH FAIL
-sim-run-%: $(SIM_BIN)
+$(addprefix sim-run-,$(SIM_TESTS)): sim-run-%: $(SIM_BIN)
 	@start=$$(date +%s.%N); \
 	$(SIM_BIN) +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/run_$*.log 2>&1; status=$$?; \
 	end=$$(date +%s.%N); \
@@ -46,7 +46,7 @@ $(SIM_DIR)/files.f: $(SIM_DESIGN) $(SIM_BENCH)
 # the same runs in Poppy, one at a time: make sim-poppy-workload
 sim-poppy: $(addprefix sim-poppy-,$(SIM_TESTS))
 
-sim-poppy-%: $(SIM_DIR)/files.f
+$(addprefix sim-poppy-,$(SIM_TESTS)): sim-poppy-%: $(SIM_DIR)/files.f
 	@poppy sim -f $(SIM_DIR)/files.f --top pimd_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
 	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy_$*.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy_$*.log && \
