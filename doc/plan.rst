@@ -324,8 +324,11 @@ The read side starts when it sees a fill of six words. By then up to three more 
 so the fill is 6 to 9. It then reads one word a cycle while one word a cycle is written, and the fill
 stays within that window, less up to two words of frequency offset over a capture. Sixteen words leave
 about five words of margin at each end of the window: an underflow needs the fill to fall by six and an
-overflow needs it to rise by seven. The latency from write to read therefore varies by up to two words
-between starts, which is why every start sets the alignment-stale status (see ``interface.rst``).
+overflow needs it to rise by seven. Each side acts on the other side's pointer only after its
+synchronizer, so at the ports the FIFO slips after 5.1 to 6.0 words of drift with orx_clk slow and 6.4 to
+7.0 with it fast, measured by the testbench at eight start phases; the testbench requires at least 4.5. The
+latency from write to read varies by up to two words between starts, which is why every start sets the
+alignment-stale status (see ``interface.rst``).
 
 Resets
 ======
