@@ -27,7 +27,7 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all synth equiv taps-counts clean
+.PHONY: all synth equiv equiv_place taps-counts clean
 
 all: synth equiv layout
 
@@ -44,3 +44,11 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the whole sign-off: every stage to GDS, the sign-off command, and the own checks on the routed design
+.PHONY: signoff
+signoff: $(PIMD_OUT)/final/pimd.gds
+	signoff run signoff/pimd.toml -j 8; status=$$?; \
+	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
+	$(MAKE) clock_report_route; clocks=$$?; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0

@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir  $::env(PIMD_OUT)
+set netlist  $::env(PIMD_NETLIST)
+set sdc_file $::env(PIMD_SDC)
+set_thread_count $thread_count
+
+proc read_kit {} {
+  global platform_dir vt_flavors lib_corner
+  set lef $platform_dir/lef
+  set lib $platform_dir/lib/NLDM
+  read_lef $lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef/fakeram_256x64.lef
+  read_lef $lef/fakeregfile_128x64.lef
+
+  set vt_names {L LVT R RVT SL SLVT}
+  foreach vt $vt_flavors {
+    set name [dict get $vt_names $vt]
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [glob $lib/asap7sc7p5t_${group}_${name}_${lib_corner}_nldm_*.lib*] 0]
+    }
+    read_liberty [lindex [glob $lib/asap7sc7p5t_SEQ_${name}_${lib_corner}_nldm_*.lib] 0]
+  }
+  read_liberty $lib/fakeram_256x64.lib
+  read_liberty $lib/fakeregfile_128x64.lib
+}
+
+proc set_wires {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # the platform gives M8 and M9 no resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+proc bar_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL* CKINVDC*_SL}
+}
+
+proc open_stage {stage} {
+  global out_dir
+  read_kit
+  read_db $out_dir/$stage/pimd.odb
+  set_wires
+  bar_cells
+}
+
+proc read_timing {} {
+  global sdc_file
+  read_sdc $sdc_file
+}
+
+proc save_stage {stage} {
+  global out_dir
+  file mkdir $out_dir/$stage
+  write_db $out_dir/$stage/pimd.odb
+  write_def $out_dir/$stage/pimd.def
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  if {$floating > 0} {
+    error "$floating supply pins left unconnected"
+  }
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

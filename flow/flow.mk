@@ -1,0 +1,89 @@
+# layout stages, each from the previous stage's checkpoint
+
+PNR ?= openroad -exit
+STAMP_DIR ?= build/pimd/stamps
+PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit
+PYTHON ?= python3
+
+PIMD_OUT ?= build/pimd
+PIMD_NETLIST ?= build/pimd/synth/pimd.v
+PIMD_SDC ?= constraints/pimd.func.sdc
+export PIMD_OUT PIMD_NETLIST PIMD_SDC
+
+LAYOUT_STAGES := floorplan pdn scan_swap scan_stitch place
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl
+
+# One stage from its script, settings and inputs. Committed inputs count by content through a stamp,
+# because the checkout is laid anew each session; the previous checkpoint counts by date.
+define layout_stage
+$(PIMD_OUT)/$(1)/pimd.odb: $(call content_stamp,$(STAMP_DIR)/layout_$(1).sha,flow/$(1).tcl $(LAYOUT_COMMON) $(3)) $(2)
+	@mkdir -p $(PIMD_OUT)/$(1)
+	@echo "layout: $(1)"
+	@start=$$$$(date +%s); \
+	$(PNR) flow/$(1).tcl > $(PIMD_OUT)/$(1)/$(1).log 2>&1; status=$$$$?; \
+	echo "wall $$$$(( $$$$(date +%s) - start )) s" >> $(PIMD_OUT)/$(1)/$(1).log; \
+	tail -n 1 $(PIMD_OUT)/$(1)/$(1).log; \
+	if [ $$$$status -ne 0 ]; then tail -n 20 $(PIMD_OUT)/$(1)/$(1).log; rm -f $$@; exit $$$$status; fi
+endef
+
+$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST)))
+$(eval $(call layout_stage,pdn,$(PIMD_OUT)/floorplan/pimd.odb))
+$(eval $(call layout_stage,scan_swap,$(PIMD_OUT)/pdn/pimd.odb))
+$(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb))
+$(eval $(call layout_stage,place,$(PIMD_OUT)/scan_stitch/pimd.odb,$(PIMD_SDC)))
+
+$(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl)
+	PIMD_DEF=$(PIMD_OUT)/place/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/place/picture.log 2>&1
+
+# runs every time, so a failed check is never taken as done
+check_floorplan: $(PIMD_OUT)/place/pimd.odb
+	$(PYTHON) scripts/check_floorplan.py $(PIMD_OUT)/place/pimd.def > $(PIMD_OUT)/place/check_floorplan.rpt; \
+	status=$$?; tail -n 1 $(PIMD_OUT)/place/check_floorplan.rpt; exit $$status
+
+.PHONY: layout $(LAYOUT_STAGES) layout_picture check_floorplan layout_clean
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(PIMD_OUT)/$(stage)/pimd.odb))
+layout_picture: $(PIMD_OUT)/place/pimd.png
+layout: place layout_picture check_floorplan
+
+layout_clean:
+	rm -rf $(addprefix $(PIMD_OUT)/,$(LAYOUT_STAGES))
+
+# clock tree, routing, fill and GDS
+PIMD_SHIFT_SDC ?= constraints/pimd.shift.sdc
+export PIMD_SHIFT_SDC
+
+$(eval $(call layout_stage,cts,$(PIMD_OUT)/place/pimd.odb,$(PIMD_SDC) $(PIMD_SHIFT_SDC)))
+$(eval $(call layout_stage,route,$(PIMD_OUT)/cts/pimd.odb,$(PIMD_SDC) $(PIMD_SHIFT_SDC)))
+
+# the last stage writes final/, the folder that the sign-off configuration names
+$(PIMD_OUT)/final/pimd.gds: $(call content_stamp,$(STAMP_DIR)/layout_finish.sha,flow/finish.tcl $(LAYOUT_COMMON)) $(PIMD_OUT)/route/pimd.odb
+	@mkdir -p $(PIMD_OUT)/final
+	@echo "layout: finish"
+	@start=$$(date +%s); \
+	$(PNR) flow/finish.tcl > $(PIMD_OUT)/final/finish.log 2>&1; status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(PIMD_OUT)/final/finish.log; \
+	tail -n 1 $(PIMD_OUT)/final/finish.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(PIMD_OUT)/final/finish.log; rm -f $@; exit $$status; fi
+
+# clock tree figures at both corners; runs every time, so a failed check is never taken as done
+clock_report_cts clock_report_route: clock_report_%: $(PIMD_OUT)/%/pimd.odb scripts/clock_report.tcl
+	CLOCK_STAGE=$* $(PNR) scripts/clock_report.tcl > $(PIMD_OUT)/$*/clock_report.rpt 2>&1; \
+	status=$$?; grep -e "^MISS" -e "^MISSING" -e "^ERROR" -e "^CLOCKS" $(PIMD_OUT)/$*/clock_report.rpt; exit $$status
+
+.PHONY: cts route finish clock_report clock_report_cts clock_report_route layout_final layout_final_clean
+cts: $(PIMD_OUT)/cts/pimd.odb
+route: $(PIMD_OUT)/route/pimd.odb
+finish: $(PIMD_OUT)/final/pimd.gds
+clock_report: clock_report_route
+layout_final: finish clock_report_route
+
+layout_clean: layout_final_clean
+layout_final_clean:
+	rm -rf $(addprefix $(PIMD_OUT)/,cts route final)
+
+# picture of the routed block for the README
+$(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl)
+	PIMD_DEF=$(PIMD_OUT)/final/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/final/picture.log 2>&1
+
+.PHONY: final_picture
+final_picture: $(PIMD_OUT)/final/pimd.png

@@ -1,0 +1,93 @@
+# design and kit
+set design_top   pimd
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavors   {L R SL}
+set lib_corner   SS
+set thread_count 8
+
+set signal_layers {M2 M7}
+set power_layers  {M8 M9}
+
+# floorplan
+set util_target      0.56
+set scan_growth      1.12
+set repair_growth    1.16
+set aspect_ratio     1.4
+set core_margin      2.16
+# macros on the site and track grid in x, on rows and M4 tracks in y
+set macro_x_grid     0.432
+set macro_y_grid     2.16
+set macro_halo       1.08
+set channel_width    12.0
+set coef_gap_width   20.0
+set band_spacing     4.32
+set north_units      {u_injector u_regs u_seq u_clkrst}
+set north_region     1
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set pin_hor_layer    M4
+set pin_ver_layer    M5
+set clock_pin_span   20.0
+
+# power grid
+set rail_width       0.018
+set m5_width         0.12
+set m5_pitch         10.8
+set m6_width         0.288
+set m6_pitch         10.8
+set m7_width         0.544
+set m7_pitch         21.6
+set mesh_width       1.6
+set mesh_pitch       43.2
+set macro_m5_pitch   4.32
+set m6_m7_cut_pitch  0.078
+set m8_m9_cut_pitch  0.114
+
+# scan
+set scan_chains      16
+set scan_end_clock   core_clk
+set stitch_density   0.62
+set scan_map         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell      DLLx1
+
+# placement
+set place_density    0.70
+
+# clock tree
+set corner_libs          {slow SS fast FF}
+set clock_layers         {M4 M7}
+set clock_wire_layer     M5
+set divider_flop         SDFHx2_ASAP7_75t_L
+set divider_inverter     INVx3_ASAP7_75t_L
+set clock_mux            AO22x2_ASAP7_75t_L
+set clock_gate           ICGx4_ASAP7_75t_L
+set divided_root_share   {train 0.3 solve 0.0}
+set clock_tap_buffer     BUFx12_ASAP7_75t_L
+set data_split_buffer    BUFx2_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_max_skew       40
+set clock_max_slew       50
+set clock_pad_buffer     BUFx4_ASAP7_75t_L
+set pad_cells            {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# core_clk: latest register after the root buffers, and the floor for each leaf (slow corner, placement wires)
+set core_arrival_max     327.0
+set core_arrival_floor   323.0
+set sram_clock_buffer    BUFx12_ASAP7_75t_L
+set cts_setup_margin     0.0
+set cts_hold_margin      10.0
+set scan_hold_margin     30.0
+# percent of the slew limits kept in hand after hold repair, for routed scan enables
+set slew_margin          20
+
+# routing
+set route_adjustment     0.25
+set route_setup_margin   0.0
+set route_hold_margin    30.0
+set antenna_margin       10
+set pin_edge_layer       M5
+set pin_edge_keepout     0.3
+
+# fill and GDS
+set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_allow_empty      {fake.*}

@@ -1,0 +1,44 @@
+#!/bin/bash
+# integration run: sign-off of the sources, the flow through placement, equivalence and the early
+# sign-off of the placed design
+set -u
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  tail -n 5 "$out/$name.log" | sed 's/^/    /'
+  if [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "ci: $name FAILED (exit $status) in $((SECONDS - start)) s, log $out/$name.log"
+  fi
+}
+
+# a signoff run passes unless it ends in SIGNOFF FAIL or ERROR
+signoff_step() {
+  signoff run signoff/pimd.toml "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+}
+
+step sources signoff_step --only "${CI_SIGNOFF_CHECKS:-lock,design,bench}" --out build/ci/signoff_sources
+step synthesis make synth
+step layout make place
+step floorplan_rules make check_floorplan
+step equivalence make equiv_place
+step early signoff_step --early build/pimd/place/pimd.def --out build/ci/signoff_early
+step own_checks make own_checks
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
