@@ -110,7 +110,7 @@ proc split_loads {net keep cell name} {
     return
   }
   set made [insert_buffer -buffer_cell $cell -net [get_full_name [sta::db_net_to_sta $net]] -load_pins $pins \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   set buffer [sta::sta_to_db_inst $made]
   place_beside $buffer [driver_inst $keep] 0.0 -0.27
 }
@@ -189,7 +189,7 @@ proc pad_once {net iterms measure target name} {
   set before [{*}$measure]
   set pins [lmap iterm $iterms { sta_pin $iterm }]
   set made [insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_full_name [sta::db_net_to_sta $net]] \
-    -load_pins $pins -buffer_name $name -net_name $name]
+    -load_pins $pins -buffer_name $name -net_name ${name}_net]
   set buffer [sta::sta_to_db_inst $made]
   set best ""
   set best_gap [expr {abs($before - $target)}]
@@ -328,7 +328,8 @@ proc keep_clock_network {roots} {
 proc clock_buffer {name master input} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # a net may not share its instance's name in the written netlist
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
