@@ -325,10 +325,56 @@ so the fill is 6 to 9. It then reads one word a cycle while one word a cycle is 
 stays within that window, less up to two words of frequency offset over a capture. Sixteen words leave
 about five words of margin at each end of the window: an underflow needs the fill to fall by six and an
 overflow needs it to rise by seven. Each side acts on the other side's pointer only after its
-synchronizer, so at the ports the FIFO slips after 5.1 to 6.0 words of drift with orx_clk slow and 6.4 to
-7.0 with it fast, measured by the testbench at eight start phases; the testbench requires at least 4.5. The
+synchronizer, so at the ports the FIFO slips after about 5.0 to 6.0 words of drift with orx_clk slow and
+6.0 with it fast, timed on the irq pin by the testbench at several start phases; the testbench requires
+at least 4.5. The
 latency from write to read varies by up to two words between starts, which is why every start sets the
 alignment-stale status (see ``interface.rst``).
+
+Floorplan
+=========
+
+The block is laid out in four bands from north to south, following the data flow.
+
+1. The injector runs west to east along the north edge, from the transmit input pins to the transmit
+   output pins, with the register block, the sequencer and the clock entry at the middle of the north
+   edge. The clock dividers and muxes sit beside the core_clk pin.
+2. The transmit capture row holds u_cap_tx[0..7]. Its west end leaves a 20 um gap through which the
+   coefficient bus runs north from the solver to the injector's banks.
+3. The middle band holds the training engine between the two capture rows that it reads. The Gram store,
+   as two facing pairs side by side, and the solver sit at its west end.
+4. The coupler capture row holds u_cap_orx[0..7] along the south edge as two pairs to the west and two to
+   the east. The observation pins and the FIFO take the free span in the middle.
+
+The capture macros are placed in pairs, one R0 and one MY, so that each pair faces its M4 pins into a
+shared channel of about 12 um, which carries a soft placement blockage. Signals route on M1 to M7; the
+power grid has M1 and M2 rails, M5, M6 and M7 straps, straps over every macro, and an M8 and M9 mesh fed
+from the block's M9 pins.
+
+Outline
+-------
+
+The core is sized for 56% utilization of the routed design, counting standard cells, taps and macros.
+The first outline took the synthesized cell area (7,796 um2) times 1.12 for scan and 1.16 for the clock
+tree and repair, plus 165 um2 of taps and 12,359 um2 of macros, which gave a core of 238.032 by 170.100
+um. The first routed run (``runs/r03-route.rst``) measured 9,694 um2 of cells, a growth of 1.24 rather
+than 1.30, and 181 um2 of taps, so its utilization is 55.0%. The routed design needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - area to place (cells, taps, macros)
+     - 22,234 um2
+   * - core
+     - 235.872 x 168.480 um (624 rows), 39,740 um2
+   * - die, with 2.16 um margins
+     - 240.192 x 172.800 um, 41,505 um2
+   * - utilization
+     - 55.9%
+
+The next layout run takes this outline.
 
 Resets
 ======
