@@ -157,7 +157,8 @@ Observation stream
 The observation link sends one 64-bit word per orx_clk cycle with orx_valid high. After orx_rst_n or a
 core reset the write side waits for the first orx_valid, then writes every cycle. Once the FIFO has
 started, any cycle with orx_valid low is a slip, as is an overflow or underflow. A slip flushes the FIFO,
-which restarts at the next orx_valid. Every start and every slip sets STATUS.ALIGN_STALE, and a slip
+which restarts at the next orx_valid. With the link running, the read side is reading again within 64
+core_clk cycles of the slip. Every start and every slip sets STATUS.ALIGN_STALE, and a slip
 invalidates a capture in progress.
 
 Registers
@@ -414,8 +415,8 @@ Resets
      - The injector empties and tx_in_ready falls at the edge at which the pin is first sampled low. The
        configuration and both banks return to their reset values, an update or capture is abandoned, and
        the FIFO is flushed. AXI accesses other than to ID complete with SLVERR until STATUS.READY is set,
-       about 24 core_clk cycles after the release (STATUS itself answers once the core side has left
-       reset); the AXI slave keeps working.
+       22 to 28 core_clk cycles after the edge at which core_rst_n is first sampled high (STATUS itself
+       answers once the core side has left reset); the AXI slave keeps working.
    * - s_axi_aresetn
      - The AXI slave and the aclk half of the bridge return to idle. From the second aclk edge at which it
        is sampled low until its release, no AXI channel is ready and irq is low. An access already passed to the core side completes there, and its response is
