@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] check_setup.tcl]
 
 set target_pct 56.0
-set tolerance_pct 1.5
+set tolerance_pct 0.5
 
 proc area_um2 {dx dy} {
   return [expr {[um $dx] * [um $dy]}]

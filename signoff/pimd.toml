@@ -64,3 +64,21 @@ scheme = "synchroniser"
 from = ["u_clkrst/core_rst_q"]
 modes = ["func"]
 reason = "registered core reset brought to orx_clk to flush the FIFO write side"
+
+# lockup latches of the scan chains, one where a chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) where a chain passes from one clock tree to the next"
+
+# the slave answers OKAY or SLVERR only, so the low bit of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10); EXOKAY and DECERR are never given"
+
+# write-data bits that no register field holds
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register field lies in bits 15:13 or 31:28 of any register, so writes ignore them"
