@@ -76,7 +76,30 @@ The parameter ``TAPS`` (taps per order, default 2, range 1 to 3) sets the size.
      - 432
      - 9
 
-B is 2 TAPS, E is B(B+1)/2 + B, and the number of leading samples is TAPS + 6 (see Capture).
+B is 2 TAPS, E is B(B+1)/2 + B, and the number of leading samples is TAPS + 6 (see Training and Clip flags).
+
+The first synthesis of the whole design (``make taps-counts``, commit 08c72ea) gave these cell counts,
+so TAPS stays at 2, the value nearest 50,000 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - cells
+     - flops
+     - SLVT share
+   * - 1
+     - 39,314
+     - 6,806
+     - 4.2%
+   * - 2
+     - 55,078
+     - 9,059
+     - 5.7%
+   * - 3
+     - 75,109
+     - 12,136
+     - 7.7%
 
 Arithmetic
 ==========

@@ -25,10 +25,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
-add_pdn_stripe -grid macros -layer M6 -width $m6_width -pitch $m6_pitch -offset [expr {$m6_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 connect_supplies

@@ -36,9 +36,9 @@ set m5_pitch         10.8
 set m6_width         0.288
 set m6_pitch         10.8
 set m7_width         0.544
-set m7_pitch         10.8
+set m7_pitch         21.6
 set mesh_width       1.6
-set mesh_pitch       21.6
+set mesh_pitch       43.2
 set macro_m5_pitch   4.32
 set m6_m7_cut_pitch  0.078
 set m8_m9_cut_pitch  0.114

@@ -38,3 +38,53 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 
      - 9,037
      - r01-placement.rst
+   * - r03
+     - bc6a82a
+     - GDS
+     - +28.6 (core_clk, SS)
+     - 0
+     - +26.8 (solve_clk, FF)
+     - 0 edges short of tracks
+     - 0 router, 0 deck
+     - 9,694
+     - r03-route.rst
+   * - s03
+     - 565528e
+     - whole sign-off
+     - +34.4 (func, SS)
+     - 0
+     - +23.5 (shift, FF)
+     - 
+     - 0
+     - 9,694
+     - s03-signoff.rst
+   * - r04
+     - b379992
+     - GDS, then power and IR
+     - +2.6 (core_clk, SS)
+     - 0
+     - +29.8 (train_clk, FF)
+     - 0 edges short of tracks
+     - 0 router
+     - 
+     - r04-mesh.rst
+   * - r05
+     - f031ff4
+     - GDS
+     - -84.8 (core_clk, SS)
+     - 
+     - +25.8 (train_clk, FF)
+     - 0 edges short of tracks
+     - 0 router
+     - 
+     - r04-mesh.rst
+   * - r06
+     - f031ff4
+     - detailed routing, stopped
+     - -349.2 at global route
+     - 
+     - 
+     - 
+     - 32 router
+     - 
+     - r04-mesh.rst

@@ -32,7 +32,7 @@ signoff_step() {
   [ $status -eq 0 ] || return $status
 }
 
-step sources signoff_step --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out build/ci/signoff_sources
+step sources signoff_step --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}" --out build/ci/signoff_sources
 step synthesis make synth
 step layout make place
 step floorplan_rules make check_floorplan
