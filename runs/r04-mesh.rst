@@ -26,8 +26,10 @@ macros. Global routing then left core_clk at -349.2 ps and detailed routing stop
 (``detailed route left 32 violations``): the M6 straps over the macros take the tracks that the capture
 buses use to leave the pin channels.
 
-r07 returns to the grid of s03 on the new netlist. The IR drop stays open, with the finding of r04 that
-the worst point is the register files' own supply connection.
+r07 returns to the grid of s03 on the new netlist. It routes with no violation, and core_clk ends at
+-3.8 ps of setup by the flow's own timing after routing, which the sign-off run s04 measured as met. The
+IR drop stays open, with the finding of r04 that the worst point is the register files' own supply
+connection.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +69,10 @@ the worst point is the register files' own supply connection.
      - routing stopped, 32 violations
      - not run
      - not run
+   * - r07
+     - 21.6
+     - 43.2
+     - no
+     - -3.8
+     - see s04
+     - 8.9%

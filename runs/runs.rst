@@ -88,3 +88,23 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 32 router
      - 
      - r04-mesh.rst
+   * - r07
+     - c077c76
+     - GDS
+     - -3.8 (core_clk, SS)
+     - 
+     - +25.8 (FF)
+     - 0 edges short of tracks
+     - 0 router
+     - 9,576
+     - r04-mesh.rst
+   * - s04
+     - c077c76
+     - whole sign-off
+     - +5.7 (func, SS)
+     - 0
+     - +12.0 (shift, FF)
+     - 
+     - 0
+     - 9,576
+     - s04-signoff.rst
