@@ -11,7 +11,7 @@ PIMD_SDC ?= constraints/pimd.func.sdc
 export PIMD_OUT PIMD_NETLIST PIMD_SDC
 
 LAYOUT_STAGES := floorplan pdn scan_swap scan_stitch place
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/corners.tcl
 
 # One stage from its script, settings and inputs. Committed inputs count by content through a stamp,
 # because the checkout is laid anew each session; the previous checkpoint counts by date.
