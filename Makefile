@@ -25,9 +25,11 @@ replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
+include scripts/crossing_doc.mk
 
-.PHONY: all synth equiv equiv_place taps-counts clean
+.PHONY: all synth equiv equiv_place taps-counts clean handoff
 
 all: synth equiv layout
 

@@ -54,3 +54,175 @@ Power
 The block's supply pins are on M9. For IR analysis each 256x64 macro counts 1.5 mW and each 128x64 macro
 1.0 mW, all active at once. The static IR-drop limit of 2.5% per rail is shared with the chip's grid,
 since their drops add.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the routed block into ``build/pimd/handoff`` (below ``PIMD_OUT``) from
+the finish stage's database, and then reads each of them back. Both steps take under a minute. The scripts
+are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - corner
+     - content
+     - read back with
+   * - ``pimd.gds``
+     - 
+     - 
+     - merged layout with fill, as written by the finish stage
+     - KLayout, against the masters and instance counts of ``pimd.pg.v``
+   * - ``pimd.lef``
+     - 
+     - 
+     - abstract of the block
+     - the router, into an empty database with the kit's technology LEF, for size, pins and obstructions
+   * - ``pimd.v``
+     - 
+     - 
+     - netlist without supply pins, without fill, decap and tap cells
+     - flat timing in the router's timer, and the cell list against the GDS
+   * - ``pimd.pg.v``
+     - 
+     - 
+     - netlist with supply pins and every instance of the layout
+     - the cell list against the GDS
+   * - ``pimd.spef``
+     - 
+     - both
+     - parasitics of the one extraction corner
+     - flat timing
+   * - ``pimd.func.sdc``
+     - func
+     - both
+     - constraints as the chip's timing reads them
+     - flat timing
+   * - ``pimd.shift.sdc``
+     - shift
+     - both
+     - constraints as the chip's timing reads them
+     - flat timing
+   * - ``pimd.func.slow.lib``
+     - func
+     - SS
+     - timing model, library ``pimd_func_slow``
+     - the timer, in a top of the same ports, against flat timing
+   * - ``pimd.func.fast.lib``
+     - func
+     - FF
+     - timing model, library ``pimd_func_fast``
+     - as above
+   * - ``pimd.shift.slow.lib``
+     - shift
+     - SS
+     - timing model, library ``pimd_shift_slow``
+     - as above
+   * - ``pimd.shift.fast.lib``
+     - shift
+     - FF
+     - timing model, library ``pimd_shift_fast``
+     - as above
+
+Abstract
+--------
+
+The abstract is 242.352 um by 174.150 um, the die of the routed block. Signal pins lie on M4 at the west and
+east edges and on M5 at the south and north edges. Obstructions cover the whole die on M1 to M7, the edge
+pins included, as in the kit's own macro abstracts, so the chip routes no signal across the block. VDD and
+VSS carry the grid's 1.6 um straps as pins, five VDD and six VSS straps on M9 and four of each on M8. The
+router's abstract writer gives the supplies their M9 pins only and lists the M8 straps as obstructions, so
+``flow/handoff.tcl`` rewrites the supply pins from the grid.
+
+Netlists
+--------
+
+``pimd.pg.v`` holds all 652,261 instances of the layout. ``pimd.v`` leaves out the 583,668 fill, decap and
+tap cells, which have no timing view, and holds 68,593 instances. Both are written from the same database as
+the GDS.
+
+Parasitics and constraints
+--------------------------
+
+The platform has one extraction rules file with a single process corner, so one SPEF serves the slow and the
+fast corner. The constraints are written after the mode's SDC is read with both corners loaded, so the port
+budgets name the reference register that both corners choose, as a plain ``-reference_pin``. They name the
+library cells of both corners, and a session with one corner loaded warns that the other corner's libraries
+are missing. Their ``set_driving_cell`` names a slow-corner buffer.
+
+Timing models
+-------------
+
+Each model is written in a session of its own, with only its corner loaded, from the routed database,
+``pimd.spef`` and a copy of the mode's SDC without ``set_driving_cell``. With both corners loaded, the
+writer would give the fast model the slow clock-to-output times, and a driving cell would be counted into
+every arc, the clock's included. The models keep the constraints' derates in their setup and hold arcs, but
+not in their clock-to-output arcs, so the chip's own derates must apply to the block's delay arcs as to any
+cell's. The clock insertion delay of each clock pin is given by clock tree path arcs, which count only with
+propagated clocks. Exceptions with ``-through`` or ``-to`` are left out of the models. Those of
+``pimd.func.sdc`` lie inside the observation crossings, away from the ports.
+
+Read-back
+---------
+
+``make handoff_check`` repeats the read-back. It runs every time, and each check runs whatever the others
+give. Each model is put into a top with the block's ports and timed with the clocks, uncertainty, loads,
+case analysis and derates of the mode's written constraints. The port budgets there count from the clock
+pin, so each budget is moved by the flat clock arrival at its reference register (the late arrival for an
+input's max delay and an output's min delay, the early one otherwise). The flat timing reads ``pimd.v``,
+``pimd.spef`` and the written constraints without the driving cell, at the same corner.
+
+Ports are grouped by the ``[[timing.port]]`` entries of ``signoff/pimd.limits.toml``, inputs and outputs
+apart, and the rest under "other". Clock ports are left out, because their slack is that of the block's own
+registers. In every group the model must time as many ports as flat timing, at setup and at hold, and its
+worst slack must lie within the following limits of the flat one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - model minus flat
+     - reason
+   * - inputs
+     - -2 ps to +2 ps
+     - the same paths through the same tables, apart from interpolation
+   * - outputs
+     - -(2 ps + spread) to +2 ps
+     - flat timing credits the clock path that the launching register shares with the reference register
+       of the output delay, which the model can't hold; spread is the late minus the early clock
+       arrival at the reference register
+
+The read-back of the routed block gave these extremes of the model minus flat slack, over all groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - inputs (ps)
+     - outputs (ps)
+     - spread (ps)
+   * - func
+     - SS
+     - -0.32 to +0.01
+     - -36.56 to -13.03
+     - 36.18 to 41.27
+   * - func
+     - FF
+     - -0.01 to +0.01
+     - -22.20 to -7.84
+     - 21.69 to 24.83
+   * - shift
+     - SS
+     - 0.00
+     - -0.18 to -0.04
+     - 44.61
+   * - shift
+     - FF
+     - -0.01 to 0.00
+     - -0.55 to -0.02
+     - 24.40
+
+In the func mode the scan inputs, scan_en and scan_mode are untimed, in the model as in flat timing.

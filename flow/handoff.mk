@@ -1,0 +1,71 @@
+# views of the routed block for the chip, and their read-back
+
+HANDOFF_DIR ?= $(PIMD_OUT)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+export HANDOFF_DIR
+
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,pimd.gds pimd.lef pimd.v pimd.pg.v pimd.spef)
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pimd.$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimd.$(mode).$(corner).lib))
+HANDOFF_SCRIPTS := flow/handoff.tcl $(LAYOUT_COMMON)
+HANDOFF_VERDICTS := $(words lef gds $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),flat model)))
+
+# $(call handoff_session,NAME,COMMAND) runs one tool session into logs/NAME.log and ends with its status
+handoff_session = ( log=$(HANDOFF_LOGS)/$(strip $(1)).log; start=$$(date +%s); $(2) > $$log 2>&1; status=$$?; \
+    printf "wall %s s\nexit %s\n" $$(( $$(date +%s) - start )) $$status >> $$log; \
+    echo "handoff: $(strip $(1)) $$(( $$(date +%s) - start )) s, exit $$status"; \
+    if [ $$status -ne 0 ]; then tail -n 6 $$log; fi; exit $$status )
+
+# $(call handoff_pair,NAME,COMMAND,NAME,COMMAND) runs two sessions side by side
+handoff_pair = $(call handoff_session,$(1),$(2)) & first=$$!; $(call handoff_session,$(3),$(4)) & second=$$!; \
+    wait $$first; first=$$?; wait $$second; test $$first -eq 0 -a $$? -eq 0
+
+handoff_write = HANDOFF_STEP=$(1) $(2) $(PNR) flow/handoff.tcl
+handoff_read = HANDOFF_CHECK=$(1) $(2) $(PNR) scripts/check_handoff.tcl
+
+# The finish stage writes its database beside the GDS, which is the stage's target.
+$(HANDOFF_LAYOUT) &: $(PIMD_OUT)/final/pimd.gds $(wildcard $(PIMD_OUT)/final/pimd.odb) \
+    $(call content_stamp,$(HANDOFF_DIR)/stamps/layout.sha,$(HANDOFF_SCRIPTS))
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(call handoff_session,views,$(call handoff_write,views))
+	cp $(PIMD_OUT)/final/pimd.gds $(HANDOFF_DIR)/pimd.gds
+
+# constraints of each mode, then a model of each mode at each corner, two sessions at a time
+$(HANDOFF_TIMING) &: $(HANDOFF_DIR)/pimd.spef \
+    $(call content_stamp,$(HANDOFF_DIR)/stamps/timing.sha,$(HANDOFF_SCRIPTS) $(PIMD_SDC) $(PIMD_SHIFT_SDC))
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(call handoff_pair,constraints.func,$(call handoff_write,constraints,HANDOFF_MODE=func), \
+	    constraints.shift,$(call handoff_write,constraints,HANDOFF_MODE=shift))
+	@for mode in $(HANDOFF_MODES); do \
+	    $(call handoff_pair,model.$$mode.slow,$(call handoff_write,model,HANDOFF_MODE=$$mode HANDOFF_CORNER=slow), \
+	        model.$$mode.fast,$(call handoff_write,model,HANDOFF_MODE=$$mode HANDOFF_CORNER=fast)) || exit 1; \
+	done
+
+handoff_views: $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
+
+# read-back of every view; runs every time, so a failed check is never taken as done
+handoff_check: handoff_views
+	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $(HANDOFF_LOGS)/check.*.log
+	@$(call handoff_pair,check.lef,$(call handoff_read,lef,HANDOFF_DEF=$(PIMD_OUT)/final/pimd.def), \
+	    check.gds,$(PYTHON) scripts/check_handoff.py --gds $(HANDOFF_DIR)/pimd.gds --netlist $(HANDOFF_DIR)/pimd.v \
+	        --supply-netlist $(HANDOFF_DIR)/pimd.pg.v --kit-lef $(FLOW_HOME)/platforms/asap7/lef); \
+	for mode in $(HANDOFF_MODES); do \
+	    for step in flat model; do \
+	        $(call handoff_pair,check.$$step.$$mode.slow,$(call handoff_read,$$step,HANDOFF_MODE=$$mode HANDOFF_CORNER=slow), \
+	            check.$$step.$$mode.fast,$(call handoff_read,$$step,HANDOFF_MODE=$$mode HANDOFF_CORNER=fast)); \
+	    done; \
+	done; \
+	pass=0; fail=0; \
+	for log in $(HANDOFF_LOGS)/check.*.log; do \
+	    name=$$(basename $$log .log); \
+	    grep -h -e '^FIGURE ' -e '^miss: ' -e '^error: ' -e '^note: ' -e '^table: ' $$log | sed "s/^/$$name: /"; \
+	    if grep -q -E '^HANDOFF_[A-Z]+ PASS$$' $$log && [ "$$(tail -n 1 $$log)" = "exit 0" ]; then \
+	        echo "$$name: PASS"; pass=$$((pass + 1)); else echo "$$name: FAIL"; fail=$$((fail + 1)); fi; \
+	done; \
+	echo "handoff checks: $$pass passed, $$fail failed"; test $$fail -eq 0 -a $$pass -eq $(HANDOFF_VERDICTS)
+
+.PHONY: handoff handoff_views handoff_check
+handoff: handoff_check
