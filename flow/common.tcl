@@ -37,7 +37,7 @@ proc set_wires {} {
 }
 
 proc bar_cells {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL* CKINVDC*_SL}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG* DHL* DLL* CKINVDC*_SL}
 }
 
 proc open_stage {stage} {

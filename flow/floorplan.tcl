@@ -62,19 +62,14 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set tap_area   [expr {[um [$tap_master getWidth]] * $row_height}]
 
-# core size, with the taps found by iteration
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($cell_area * $scan_growth * $repair_growth + $tap_total + $macro_area) / $util_target}]
-  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_width  [expr {$core_height * $aspect_ratio}]
-  set rows  [expr {int(round($core_height / $row_height))}]
-  set sites [expr {int(round($core_width / $site_width / 8.0)) * 8}]
-  set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 4}]
-  set tap_total [expr {$rows * $taps_per_row * $tap_area}]
-}
+# core from the outline
+set rows  [expr {int(round([lindex $core_size 1] / $row_height))}]
+set sites [expr {int(round([lindex $core_size 0] / $site_width))}]
+set taps_per_row [expr {ceil([lindex $core_size 0] / (2.0 * $tap_distance)) + 4}]
+set tap_total [expr {$rows * $taps_per_row * $tap_area}]
+set planned [expr {($cell_area * $scan_growth * $repair_growth + $tap_total + $macro_area) / ($rows * $row_height * $sites * $site_width)}]
 puts [format "cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_total]
-puts [format "core %d rows x %d sites for %.1f um2 at %.0f%%" $rows $sites $core_area [expr {100 * $util_target}]]
+puts [format "core %d rows x %d sites, %.0f%% planned after growth" $rows $sites [expr {100 * $planned}]]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site [$site getName]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -214,22 +209,7 @@ foreach placement $placements {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# the injector and the register block keep to the north band, other cells may share it
 set north_bottom [expr {$tx_row_y + $ram_height + $macro_halo}]
-if {$north_region} {
-  set region [odb::dbRegion_create $block north_band]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $core_left] [dbu $north_bottom] [dbu $core_right] [dbu $core_top]
-  set group [odb::dbGroup_create $region north_band]
-  set members 0
-  foreach inst [array names unit_of] {
-    if {$unit_of($inst) in $north_units} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "$members cells in the north band region"
-}
 
 # soft blockages over the pin channels
 set channels {}

@@ -9,10 +9,11 @@ set signal_layers {M2 M7}
 set power_layers  {M8 M9}
 
 # floorplan
+# outline for 56% of the routed area of run r03 (doc/plan.rst, Outline)
+set core_size        {235.872 168.480}
 set util_target      0.56
 set scan_growth      1.12
 set repair_growth    1.16
-set aspect_ratio     1.4
 set core_margin      2.16
 # macros on the site and track grid in x, on rows and M4 tracks in y
 set macro_x_grid     0.432
@@ -22,7 +23,6 @@ set channel_width    12.0
 set coef_gap_width   20.0
 set band_spacing     4.32
 set north_units      {u_injector u_regs u_seq u_clkrst}
-set north_region     1
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set pin_hor_layer    M4
@@ -31,15 +31,20 @@ set clock_pin_span   20.0
 
 # power grid
 set rail_width       0.018
-set m5_width         0.12
-set m5_pitch         10.8
+set m5_width         0.216
+set m5_pitch         5.4
 set m6_width         0.288
 set m6_pitch         10.8
 set m7_width         0.544
 set m7_pitch         21.6
 set mesh_width       1.6
-set mesh_pitch       43.2
+set mesh_pitch       10.8
+set mesh_offset      1.0
+set macro_m5_width   0.12
 set macro_m5_pitch   4.32
+set rf_m5_pitch      2.16
+set rf_m6_pitch      5.4
+set rf_m7_pitch      4.32
 set m6_m7_cut_pitch  0.078
 set m8_m9_cut_pitch  0.114
 
