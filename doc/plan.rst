@@ -374,6 +374,54 @@ shared channel of about 12 um, which carries a soft placement blockage. Signals 
 power grid has M1 and M2 rails, M5, M6 and M7 straps, straps over every macro, and an M8 and M9 mesh fed
 from the block's M9 pins.
 
+Power grid
+----------
+
+The grid is sized from the current of the sustained transmit workload. The sign-off run s04 measured
+87.9 mW there, of which the macros take 28 mW (1.5 mW for each capture SRAM and 1.0 mW for each register
+file). At 0.7 V that is 126 mA on each rail, or 3.2 uA/um2 on average over the core, and about twice as
+much in the injector and along the transmit capture row. The static drop may be at most 2.5% of the
+supply, 17.5 mV on each rail, counted from the block's own M9 pins. It is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share (mV)
+     - size
+   * - M1 and M2 rails with their via stacks to M5
+     - 5
+     - 0.018 um rails, a stack at every M5 strap
+   * - M5 straps
+     - 3
+     - 0.216 um every 5.4 um
+   * - M6 and M7 straps
+     - 4
+     - 0.288 um every 10.8 um on M6, 0.544 um every 21.6 um on M7
+   * - M8 and M9 mesh
+     - 1
+     - 1.6 um every 10.8 um on both layers, pins on M9
+   * - macro connections
+     - 4.5
+     - see below
+
+Each layer is sized so that a strap fed at both ends, carrying the current that its pitch collects,
+drops less than its share (j r L\ :sup:`2` / 8). The via stack from an M5 strap down to a rail has one
+cut on each of V2, V3 and V4 (46 ohm), so it is the M5 pitch that sets the rail part: at 5.4 um a stack
+carries 5 uA on average and about 20 uA under the injector's clock buffers. With M5 every 10.8 um the
+stacks and the thin M5 straps together dropped over 20 mV at the east end of the injector (run r08).
+
+M8 and M9 carry no signals, so their mesh is dense and wide, and its first and last straps of each
+net lie within 7 um of the core edges. An edge cell otherwise hangs on its rails and M5 and M6 straps
+for up to 30 um (s04).
+
+A register file's whole current enters the grid near the middle of the macro. Each register file
+therefore gets M5 straps every 2.16 um, M6 straps every 5.4 um and M7 straps every 4.32 um over it,
+joined to the M8 mesh. Without them the current of a register file ran along one M6 strap to the next
+M7 strap, 8.6 um away, and dropped 19 mV there alone (run r08). The capture SRAMs keep M5 straps every
+4.32 um only, because M6 and M7 over them take the tracks that the capture buses use to leave their pin
+channels (run r06).
+
 Outline
 -------
 
