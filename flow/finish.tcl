@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage route
+open_stage eco
 file mkdir $out_dir/final
 
 # fill

@@ -55,8 +55,14 @@ export PIMD_SHIFT_SDC
 $(eval $(call layout_stage,cts,$(PIMD_OUT)/place/pimd.odb,$(PIMD_SDC) $(PIMD_SHIFT_SDC)))
 $(eval $(call layout_stage,route,$(PIMD_OUT)/cts/pimd.odb,$(PIMD_SDC) $(PIMD_SHIFT_SDC)))
 
+# sizing and buffering on the routed database, from extracted wires; PIMD_ECO_TARGETS may name a file
+# of pins from the sign-off's electrical report
+PIMD_ECO_TARGETS ?=
+export PIMD_ECO_TARGETS
+$(eval $(call layout_stage,eco,$(PIMD_OUT)/route/pimd.odb,$(PIMD_SDC) $(PIMD_SHIFT_SDC) $(PIMD_ECO_TARGETS)))
+
 # the last stage writes final/, the folder that the sign-off configuration names
-$(PIMD_OUT)/final/pimd.gds: $(call content_stamp,$(STAMP_DIR)/layout_finish.sha,flow/finish.tcl $(LAYOUT_COMMON)) $(PIMD_OUT)/route/pimd.odb
+$(PIMD_OUT)/final/pimd.gds: $(call content_stamp,$(STAMP_DIR)/layout_finish.sha,flow/finish.tcl $(LAYOUT_COMMON)) $(PIMD_OUT)/eco/pimd.odb
 	@mkdir -p $(PIMD_OUT)/final
 	@echo "layout: finish"
 	@start=$$(date +%s); \
@@ -70,16 +76,17 @@ clock_report_cts clock_report_route: clock_report_%: $(PIMD_OUT)/%/pimd.odb scri
 	CLOCK_STAGE=$* $(PNR) scripts/clock_report.tcl > $(PIMD_OUT)/$*/clock_report.rpt 2>&1; \
 	status=$$?; grep -e "^MISS" -e "^MISSING" -e "^ERROR" -e "^CLOCKS" $(PIMD_OUT)/$*/clock_report.rpt; exit $$status
 
-.PHONY: cts route finish clock_report clock_report_cts clock_report_route layout_final layout_final_clean
+.PHONY: cts route eco finish clock_report clock_report_cts clock_report_route layout_final layout_final_clean
 cts: $(PIMD_OUT)/cts/pimd.odb
 route: $(PIMD_OUT)/route/pimd.odb
+eco: $(PIMD_OUT)/eco/pimd.odb
 finish: $(PIMD_OUT)/final/pimd.gds
 clock_report: clock_report_route
 layout_final: finish clock_report_route
 
 layout_clean: layout_final_clean
 layout_final_clean:
-	rm -rf $(addprefix $(PIMD_OUT)/,cts route final)
+	rm -rf $(addprefix $(PIMD_OUT)/,cts route eco final)
 
 # picture of the routed block for the README
 $(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl)
