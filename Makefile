@@ -47,10 +47,12 @@ clean:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off: every stage to GDS, the sign-off command, and the own checks on the routed design
+# the whole sign-off: every stage to GDS, the sign-off command, and the own checks on the routed design;
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(PIMD_OUT)/final/pimd.gds
-	signoff run signoff/pimd.toml -j 8; status=$$?; \
+	signoff run signoff/pimd.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
 	$(MAKE) clock_report_route; clocks=$$?; \
 	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0

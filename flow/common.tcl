@@ -84,3 +84,48 @@ proc dbu {um} {
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# detailed routing with a keep-out on M5 along the pin edge of each macro
+# Where an M5 track falls inside the macros' narrow M4 pins, the router drops vias right at the macro
+# edge, beside the macros' M4 supply pins, and never clears the spacing markers there. A strip of M5
+# obstruction along that edge leads the pins out on M4 first; it is removed after routing.
+proc route_details {drc_file} {
+  global pin_edge_layer pin_edge_keepout signal_layers
+  set block [ord::get_db_block]
+  set keepouts {}
+  set keepout_layer [[[ord::get_db] getTech] findLayer $pin_edge_layer]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left 0
+    set right 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+      set x [lindex [$iterm getAvgXY] 1]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        incr left
+      } else {
+        incr right
+      }
+    }
+    if {$left >= $right} {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + [dbu $pin_edge_keepout]}]
+    } else {
+      set x0 [expr {[$box xMax] - [dbu $pin_edge_keepout]}]
+      set x1 [$box xMax]
+    }
+    lappend keepouts [odb::dbObstruction_create $block $keepout_layer $x0 [$box yMin] $x1 [$box yMax]]
+  }
+
+  detailed_route -output_drc $drc_file \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "detailed route: $violations violations"
+  if {$violations > 0} {
+    error "detailed route left $violations violations, see $drc_file"
+  }
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}

@@ -66,3 +66,15 @@ proc slack_table {file} {
   close $report
   puts [exec cat $file]
 }
+
+# extraction into every scene
+# The shift scene gets the extraction too. Without it that scene keeps whatever wires it had (none after
+# reading the database), and its hold and slew figures are meaningless.
+proc read_extraction {file} {
+  global platform_dir corner_libs
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  foreach scene [concat [dict keys $corner_libs] shift_fast] {
+    read_spef -corner $scene $file
+  }
+}

@@ -20,18 +20,6 @@ file mkdir $eco_dir
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 
-# timing on extracted wires
-# The shift scene gets the extraction too. Without it that scene keeps whatever wires it had (none after
-# reading the database), and its hold and slew figures are meaningless.
-proc read_extraction {file} {
-  global platform_dir corner_libs
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
-  foreach scene [concat [dict keys $corner_libs] shift_fast] {
-    read_spef -corner $scene $file
-  }
-}
-
 # slack table with the shift mode, and the pins over their limits
 proc report_limits {stage} {
   global eco_dir
@@ -225,46 +213,7 @@ global_route -end_incremental
 if {[llength $rerouted] == 0} {
   puts "eco: nothing to mend, the routed database is written unchanged"
 } else {
-  # keep-out on M5 along the pin edge of each macro, as in the route stage
-  # Where an M5 track falls inside the macros' narrow M4 pins, the router drops vias right at the macro
-  # edge, beside the macros' M4 supply pins, and never clears the spacing markers there. A strip of M5
-  # obstruction along that edge leads the pins out on M4 first; it is removed after routing.
-  set keepouts {}
-  set keepout_layer [[[ord::get_db] getTech] findLayer $pin_edge_layer]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set left 0
-    set right 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-      set x [lindex [$iterm getAvgXY] 1]
-      if {$x - [$box xMin] < [$box xMax] - $x} {
-        incr left
-      } else {
-        incr right
-      }
-    }
-    if {$left >= $right} {
-      set x0 [$box xMin]
-      set x1 [expr {[$box xMin] + [dbu $pin_edge_keepout]}]
-    } else {
-      set x0 [expr {[$box xMax] - [dbu $pin_edge_keepout]}]
-      set x1 [$box xMax]
-    }
-    lappend keepouts [odb::dbObstruction_create $block $keepout_layer $x0 [$box yMin] $x1 [$box yMax]]
-  }
-
-  detailed_route -output_drc $eco_dir/drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts "detailed route: $violations violations"
-  if {$violations > 0} {
-    error "detailed route left $violations violations, see $eco_dir/drc.rpt"
-  }
-  foreach keepout $keepouts {
-    odb::dbObstruction_destroy $keepout
-  }
+  route_details $eco_dir/drc.rpt
   check_antennas -report_file $eco_dir/antenna_routed.rpt
 }
 

@@ -52,56 +52,13 @@ if {$antennas > 0} {
   check_placement
 }
 
-# keep-out on M5 along the pin edge of each macro
-# Where an M5 track falls inside the macros' narrow M4 pins, the router drops vias right at the macro
-# edge, beside the macros' M4 supply pins, and never clears the spacing markers there. A strip of M5
-# obstruction along that edge leads the pins out on M4 first; it is removed after routing.
-set keepouts {}
-set keepout_layer [[[ord::get_db] getTech] findLayer $pin_edge_layer]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set left 0
-  set right 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-    set x [lindex [$iterm getAvgXY] 1]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-      incr left
-    } else {
-      incr right
-    }
-  }
-  if {$left >= $right} {
-    set x0 [$box xMin]
-    set x1 [expr {[$box xMin] + [dbu $pin_edge_keepout]}]
-  } else {
-    set x0 [expr {[$box xMax] - [dbu $pin_edge_keepout]}]
-    set x1 [$box xMax]
-  }
-  lappend keepouts [odb::dbObstruction_create $block $keepout_layer $x0 [$box yMin] $x1 [$box yMax]]
-}
-
-detailed_route -output_drc $out_dir/route/drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] -verbose 1
-set violations [detailed_route_num_drvs]
-puts "detailed route: $violations violations"
-if {$violations > 0} {
-  error "detailed route left $violations violations, see $out_dir/route/drc.rpt"
-}
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
-}
+route_details $out_dir/route/drc.rpt
 check_antennas -report_file $out_dir/route/antenna_routed.rpt
 
 save_stage route
 
 # timing on extracted wires, after the database is written
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/route/pimd.spef
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $out_dir/route/pimd.spef
-}
+read_extraction $out_dir/route/pimd.spef
 slack_table $out_dir/route/slack.rpt
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route/limits.rpt
