@@ -78,3 +78,16 @@ proc read_extraction {file} {
     read_spef -corner $scene $file
   }
 }
+
+# a routed or clock-tree database with both corners, propagated clocks and the functional constraints
+proc open_timed_stage {stage} {
+  global out_dir
+  read_corners
+  read_db $out_dir/$stage/pimd.odb
+  set_wires
+  bar_cells
+  set ::clock_tree_built 1
+  set_mode func
+  read_timing
+  set_propagated_clock [all_clocks]
+}

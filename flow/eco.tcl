@@ -2,16 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set start [clock seconds]
-read_corners
 set shift_sdc $::env(PIMD_SHIFT_SDC)
-read_db $out_dir/route/pimd.odb
+open_timed_stage route
 set block [ord::get_db_block]
-set_wires
-bar_cells
-set ::clock_tree_built 1
-set_mode func
-read_timing
-set_propagated_clock [all_clocks]
 # The functional constraints hold scan_en low, so scan shift is timed as a mode of its own for hold.
 add_shift_mode
 set eco_dir $out_dir/eco

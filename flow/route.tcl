@@ -1,16 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_corners
 set shift_sdc $::env(PIMD_SHIFT_SDC)
-read_db $out_dir/cts/pimd.odb
+open_timed_stage cts
 set block [ord::get_db_block]
-set_wires
-bar_cells
-set ::clock_tree_built 1
-set_mode func
-read_timing
-set_propagated_clock [all_clocks]
 file mkdir $out_dir/route
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
