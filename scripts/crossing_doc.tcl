@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] check_setup.tcl]
+source [file join [file dirname [info script]] exceptions.tcl]
 
 set mode [required_env CROSSING_MODE]
 set corner [required_env CROSSING_CORNER]
@@ -7,9 +8,6 @@ set layout [required_file CROSSING_ODB]
 set table_file [required_env CROSSING_TABLE]
 set threads [expr {[info exists ::env(CROSSING_THREADS)] ? $::env(CROSSING_THREADS) : 4}]
 set_thread_count $threads
-
-set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
-set path_limit 1000000
 
 # register pairs for the hold paths, and the clock mux at the root of each tree but core_clk
 set synchronous_pairs {
@@ -23,110 +21,12 @@ set tree_roots {
   orx_clk u_clkrst/u_orx_mux/u_mux/Y
 }
 
-proc ps {seconds} {
-  return [format %.1f [sta::time_sta_ui $seconds]]
-}
-
 proc single_line {text} {
   return [string map {\t " " \n " "} $text]
 }
 
 proc clock_names {} {
   return [lmap clock [all_clocks] {get_name $clock}]
-}
-
-proc register_clocks {inst} {
-  set clocks {}
-  foreach pin [get_pins -quiet -of_objects $inst] {
-    if {[get_property $pin is_register_clock]} {
-      lappend clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
-    }
-  }
-  return $clocks
-}
-
-# Clocks behind the objects of -from or -to. An object whose clock can't be told counts as every
-# clock, so that a wide exception is never reported narrower than it is.
-proc object_clocks {objects} {
-  set clocks {}
-  foreach object $objects {
-    switch [sta::object_type $object] {
-      Clock {
-        set found [list [get_name $object]]
-      }
-      Instance {
-        set found [register_clocks $object]
-      }
-      Pin {
-        set found [register_clocks [get_cells -of_objects $object]]
-      }
-      default {
-        set found {}
-      }
-    }
-    if {[llength $found] == 0} {
-      return [clock_names]
-    }
-    lappend clocks {*}$found
-  }
-  return [lsort -unique $clocks]
-}
-
-proc option_values {arguments options} {
-  set values {}
-  set given 0
-  for {set k 0} {$k < [llength $arguments]} {incr k} {
-    if {[lindex $arguments $k] in $options} {
-      incr k
-      lappend values {*}[lindex $arguments $k]
-      set given 1
-    }
-  }
-  return [list $given $values]
-}
-
-proc exception_pairs {command arguments} {
-  set everything [clock_names]
-  set pairs {}
-  if {$command eq "set_clock_groups"} {
-    set groups {}
-    for {set k 0} {$k < [llength $arguments]} {incr k} {
-      if {[lindex $arguments $k] eq "-group"} {
-        incr k
-        lappend groups [object_clocks [lindex $arguments $k]]
-      }
-    }
-    if {[llength $groups] == 1} {
-      set rest {}
-      foreach clock $everything {
-        if {$clock ni [lindex $groups 0]} {
-          lappend rest $clock
-        }
-      }
-      lappend groups $rest
-    }
-    foreach first $groups {
-      foreach second $groups {
-        if {$first eq $second} continue
-        foreach launch $first {
-          foreach capture $second {
-            lappend pairs [list $launch $capture]
-          }
-        }
-      }
-    }
-    return [lsort -unique $pairs]
-  }
-  lassign [option_values $arguments {-from -rise_from -fall_from}] given from
-  set from_clocks [expr {$given ? [object_clocks $from] : $everything}]
-  lassign [option_values $arguments {-to -rise_to -fall_to}] given to
-  set to_clocks [expr {$given ? [object_clocks $to] : $everything}]
-  foreach launch $from_clocks {
-    foreach capture $to_clocks {
-      lappend pairs [list $launch $capture]
-    }
-  }
-  return $pairs
 }
 
 proc exception_options {arguments} {
@@ -218,15 +118,7 @@ if {[catch {
   file delete $spef
 
   # constraints, with each exception kept as it is applied
-  set applied {}
-  foreach command $exception_commands {
-    rename ::sta::$command ::sta::${command}_kept
-    catch {rename ::$command {}}
-    proc ::$command {args} [format {
-      lappend ::applied [list %1$s $args [dict get [info frame -1] cmd]]
-      uplevel 1 [list ::sta::%1$s_kept {*}$args]
-    } $command]
-  }
+  keep_exceptions
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
@@ -240,45 +132,34 @@ if {[catch {
   set sdc_text [read $handle]
   close $handle
   set search_from 0
-  foreach exception $applied {
-    lassign $exception command arguments text
+  foreach exception $exceptions {
+    set command [dict get $exception command]
+    set arguments [dict get $exception args]
+    set text [dict get $exception text]
     set start [string first $text $sdc_text $search_from]
     if {$start < 0} {
       error "$command not found as written in $sdc_file: [single_line $text]"
     }
     set search_from [expr {$start + [string length $text]}]
     set line [expr {[regexp -all \n [string range $sdc_text 0 $start]] + 1}]
-    set pairs [lmap pair [exception_pairs $command $arguments] {join $pair >}]
+    set pairs [lmap pair [exception_pairs $command $arguments [clock_names]] {join $pair >}]
     record exception $line $command [exception_options $arguments] [join $pairs " "]
   }
 
   # worst slacks and endpoints of every clock pair
   foreach launch [clock_names] {
     foreach capture [clock_names] {
-      set setup_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-        -path_delay max -group_path_count $path_limit -endpoint_path_count 1]
-      set hold_ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-        -path_delay min -group_path_count $path_limit -endpoint_path_count 1]
+      set setup_ends [path_ends $launch $capture max]
+      set hold_ends [path_ends $launch $capture min]
       if {[llength $setup_ends] == 0 && [llength $hold_ends] == 0} continue
-      set worst_setup none
       set bounded 0
       foreach end $setup_ends {
-        set slack [ps [$end slack]]
-        if {$worst_setup eq "none" || $slack < $worst_setup} {
-          set worst_setup $slack
-        }
         if {[$end is_path_delay]} {
           incr bounded
         }
       }
-      set worst_hold none
-      foreach end $hold_ends {
-        set slack [ps [$end slack]]
-        if {$worst_hold eq "none" || $slack < $worst_hold} {
-          set worst_hold $slack
-        }
-      }
-      record pair $launch $capture [llength $setup_ends] $worst_setup $bounded [llength $hold_ends] $worst_hold
+      record pair $launch $capture [llength $setup_ends] [worst_slack $setup_ends] $bounded \
+        [llength $hold_ends] [worst_slack $hold_ends]
     }
   }
 

@@ -1,127 +1,12 @@
 source [file join [file dirname [info script]] check_setup.tcl]
+source [file join [file dirname [info script]] exceptions.tcl]
 
 set crossing_clocks {core_clk train_clk solve_clk aclk orx_clk}
 set synchronous_clocks {core_clk train_clk solve_clk aclk}
 set bounded_clock orx_clk
-set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay set_clock_groups}
-set path_limit 1000000
 
-# exceptions recorded as the constraints apply them, with their objects already found
-set exceptions {}
-foreach command $exception_commands {
-  rename ::sta::$command ::sta::${command}_applied
-  catch {rename ::$command {}}
-  proc ::$command {args} [format {
-    lappend ::exceptions [dict create command %1$s args $args text [dict get [info frame -1] cmd]]
-    uplevel 1 [list ::sta::%1$s_applied {*}$args]
-  } $command]
-}
-
-proc clock_name {clock} {
-  return [get_property $clock full_name]
-}
-
-proc register_clocks {inst} {
-  set clocks {}
-  foreach pin [get_pins -quiet -of_objects $inst] {
-    if {[get_property $pin is_register_clock]} {
-      foreach clock [get_property $pin clocks] {
-        lappend clocks [clock_name $clock]
-      }
-    }
-  }
-  return $clocks
-}
-
-# clocks of the registers behind a -from or -to list. An object whose clock can't be told stands for
-# every clock, so that no exception between two clocks goes unseen.
-proc object_clocks {objects} {
-  set clocks {}
-  foreach object $objects {
-    switch [sta::object_type $object] {
-      Clock {
-        lappend clocks [clock_name $object]
-      }
-      Instance {
-        set found [register_clocks $object]
-        if {[llength $found] == 0} {
-          return $::crossing_clocks
-        }
-        lappend clocks {*}$found
-      }
-      Pin {
-        set found [register_clocks [get_cells -of_objects $object]]
-        if {[llength $found] == 0} {
-          return $::crossing_clocks
-        }
-        lappend clocks {*}$found
-      }
-      default {
-        return $::crossing_clocks
-      }
-    }
-  }
-  return [lsort -unique $clocks]
-}
-
-proc option_objects {arguments names} {
-  set objects {}
-  set found 0
-  for {set k 0} {$k < [llength $arguments]} {incr k} {
-    if {[lindex $arguments $k] in $names} {
-      incr k
-      lappend objects {*}[lindex $arguments $k]
-      set found 1
-    }
-  }
-  if {!$found} {
-    return ""
-  }
-  return $objects
-}
-
-# launch and capture clock pairs that an exception covers
-proc exception_pairs {exception} {
-  set arguments [dict get $exception args]
-  set pairs {}
-  if {[dict get $exception command] eq "set_clock_groups"} {
-    set groups {}
-    for {set k 0} {$k < [llength $arguments]} {incr k} {
-      if {[lindex $arguments $k] eq "-group"} {
-        incr k
-        lappend groups [object_clocks [lindex $arguments $k]]
-      }
-    }
-    if {[llength $groups] == 1} {
-      set first [lindex $groups 0]
-      lappend groups [lmap clock $::crossing_clocks {if {$clock in $first} continue; set clock}]
-    }
-    foreach launch $::crossing_clocks {
-      foreach capture $::crossing_clocks {
-        set launch_groups [lsearch -all -exact [lmap group $groups {expr {$launch in $group}}] 1]
-        set capture_groups [lsearch -all -exact [lmap group $groups {expr {$capture in $group}}] 1]
-        foreach g1 $launch_groups {
-          foreach g2 $capture_groups {
-            if {$g1 != $g2} {
-              lappend pairs [list $launch $capture]
-            }
-          }
-        }
-      }
-    }
-    return [lsort -unique $pairs]
-  }
-  set from [option_objects $arguments {-from -rise_from -fall_from}]
-  set to [option_objects $arguments {-to -rise_to -fall_to}]
-  set from_clocks [expr {$from eq "" ? $::crossing_clocks : [object_clocks $from]}]
-  set to_clocks [expr {$to eq "" ? $::crossing_clocks : [object_clocks $to]}]
-  foreach launch $from_clocks {
-    foreach capture $to_clocks {
-      lappend pairs [list $launch $capture]
-    }
-  }
-  return $pairs
-}
+# exceptions recorded as the constraints apply them
+keep_exceptions
 
 proc exception_kind {exception} {
   set arguments [dict get $exception args]
@@ -163,15 +48,6 @@ proc comment_above {lines line} {
     incr k -1
   }
   return [join $comment " "]
-}
-
-proc path_ends {launch capture delay} {
-  return [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
-    -group_path_count $::path_limit -endpoint_path_count 1]
-}
-
-proc slack_ps {slack} {
-  return [format %.2f [sta::time_sta_ui $slack]]
 }
 
 run_check CROSSINGS {
@@ -218,7 +94,8 @@ run_check CROSSINGS {
     dict set exception line $line
     dict set exception reason $reason
     dict set exception kind [exception_kind $exception]
-    dict set exception pairs [exception_pairs $exception]
+    dict set exception pairs [exception_pairs [dict get $exception command] [dict get $exception args] \
+      $crossing_clocks]
     lappend placed $exception
   }
   figure exceptions [llength $placed]
@@ -233,23 +110,13 @@ run_check CROSSINGS {
 
       set setup_ends [path_ends $launch $capture max]
       set hold_ends [path_ends $launch $capture min]
-      set worst_setup none
+      set worst_setup [worst_slack $setup_ends 2]
+      set worst_hold [worst_slack $hold_ends 2]
       set unbounded 0
       foreach end $setup_ends {
-        set slack [slack_ps [$end slack]]
-        if {$worst_setup eq "none" || $slack < $worst_setup} {
-          set worst_setup $slack
-        }
         if {![$end is_path_delay]} {
           incr unbounded
           set example "[get_full_name [$end startpoint]] to [get_full_name [$end endpoint]]"
-        }
-      }
-      set worst_hold none
-      foreach end $hold_ends {
-        set slack [slack_ps [$end slack]]
-        if {$worst_hold eq "none" || $slack < $worst_hold} {
-          set worst_hold $slack
         }
       }
       figure ${pair}_setup_endpoints [llength $setup_ends]
