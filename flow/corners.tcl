@@ -91,3 +91,12 @@ proc open_timed_stage {stage} {
   read_timing
   set_propagated_clock [all_clocks]
 }
+
+# one corner alone
+proc keep_corner {corner} {
+  global corner_libs
+  set corner_libs [dict filter $corner_libs key $corner]
+  if {[dict size $corner_libs] != 1} {
+    error "no corner $corner"
+  }
+}

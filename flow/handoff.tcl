@@ -13,10 +13,7 @@ set mode_sdc [dict create func $::env(PIMD_SDC) shift $::env(PIMD_SHIFT_SDC)]
 if {$step eq "model"} {
   set mode $::env(HANDOFF_MODE)
   set corner $::env(HANDOFF_CORNER)
-  set corner_libs [dict filter $corner_libs key $corner]
-  if {[dict size $corner_libs] != 1} {
-    error "no corner $corner"
-  }
+  keep_corner $corner
 }
 read_corners
 read_db $out_dir/final/pimd.odb

@@ -274,10 +274,7 @@ switch $step {
     run_check HANDOFF_FLAT {
       set mode [required_env HANDOFF_MODE]
       set corner [required_env HANDOFF_CORNER]
-      set corner_libs [dict filter $corner_libs key $corner]
-      if {[dict size $corner_libs] != 1} {
-        error "no corner $corner"
-      }
+      keep_corner $corner
       read_corners
       if {![file readable $handoff_dir/pimd.v]} {
         error "no file $handoff_dir/pimd.v"
