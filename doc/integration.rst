@@ -16,7 +16,7 @@ same insertion delay at the block's boundary. orx_clk may have any phase and a f
 The port budgets count from the mean clock arrival at the block's own port registers, not from the clock
 pin. The neighbours' registers that launch into tx_in and capture tx_out (and the AXI master's) must be
 clocked within the block's port-register window, so the chip's tree must deliver the neighbour's clock
-with the same insertion delay as the block's port registers (see the README for the measured figure).
+with the same insertion delay as the block's port registers (see Clock arrival at the neighbours).
 
 scan_mode may change only while core_clk is stopped and all three resets are asserted, because the
 clock muxes are not glitch-free. After scan shift, functional operation starts with all three resets.
@@ -48,12 +48,78 @@ Software sequence
 4. Write CTRL.CORR_EN = 1 and CMD.UPDATE, and wait for UPDATE_DONE or UPDATE_FAIL. RESULT tells why an
    update failed.
 
+Pins
+====
+
+Signal pins are on M4 (west and east edges) and M5 (north and south edges), as the data flow runs. The
+die is 240.192 x 172.800 um (run r08).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - tx_in_i, tx_in_q, tx_in_valid, tx_in_ready (34), in the north band
+   * - east
+     - M4
+     - tx_out_i, tx_out_q, tx_out_valid, tx_out_ready (34), in the north band
+   * - north
+     - M5
+     - core_clk (within 10 um of the middle of the edge), aclk, core_rst_n, the AXI4-Lite slave (124
+       pins with s_axi_aresetn), irq, scan_mode, scan_en, scan_in[15:0], scan_out[15:0]
+   * - south
+     - M5
+     - orx_clk, orx_rst_n, orx_valid, orx_data[63:0], between the coupler capture pairs
+
 Power
 =====
 
-The block's supply pins are on M9. For IR analysis each 256x64 macro counts 1.5 mW and each 128x64 macro
-1.0 mW, all active at once. The static IR-drop limit of 2.5% per rail is shared with the chip's grid,
-since their drops add.
+VDD and VSS are pins on every M9 strap of the block's mesh: 1.6 um wide, one strap of each net every
+10.8 um, running north to south over the whole core, with the first and last strap of each net within
+7 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
+must land on every M9 strap, or the block's drop rises above the figure below.
+
+The block's static drop at the sustained transmit workload, fed at all of its M9 pins, is given in the
+README with its run (limit 2.5% of the supply on each rail). That limit is the block's share of the
+chip's budget: the chip's own drop from its bumps to the block's M9 pins adds to it. For IR analysis each
+256x64 macro counts 1.5 mW and each 128x64 macro 1.0 mW, all active at once, and the block's power at
+the sustained workload is given in the README with its run.
+
+Clock arrival at the neighbours
+===============================
+
+The port budgets count from the mean clock arrival at the block's own port registers. In run r08 that
+arrival is 308.9 ps for core_clk and 317.8 ps for aclk at the slow corner (184.6 and 184.5 ps at the
+fast corner), from the clock pin. The registers of the neighbours that launch into tx_in and capture
+tx_out, and the AXI master's, must be clocked at those arrivals. A neighbour clocked earlier or later
+moves the port budgets by the difference, which the chip's timing then has to cover.
+
+Dividers and reset order
+========================
+
+The two divider flops run on core_clk and are held while the registered core reset is asserted. On the
+first core_clk edge after the release both rise, so every solve_clk rising edge falls on a train_clk
+rising edge. While core_rst_n is asserted train_clk and solve_clk stop, so their logic leaves reset on
+their first edges after the release.
+
+The five domains come out of reset in this order: core_clk at the release of core_rst_n (through its
+two-register synchronizer), then train_clk and solve_clk on their first edges, aclk at the release of
+s_axi_aresetn, and orx_clk at the release of orx_rst_n, which may come at any time. The block raises
+STATUS.READY once every domain has left reset. The three resets may be released in any order.
+
+Scan
+====
+
+Scan is inserted after placement: every register is a mux-scan flop, in 16 chains of 566 or 567 flops,
+each chain stitched by location from scan_in[k] to scan_out[k]. A chain that passes from one clock tree
+to the next takes a lockup latch (DLLx1) there, 16 in all. In scan_mode = 1 the four clock muxes select
+the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the scan inputs. Shift runs
+at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets
+asserted, and functional operation after shift starts with all three resets. Each chain ends on a
+core_clk register, so scan_out carries a core_clk register in the functional mode too.
 
 Hand-off views
 ==============

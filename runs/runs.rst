@@ -108,3 +108,23 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,576
      - s04-signoff.rst
+   * - r08
+     - 0fa3db4
+     - GDS
+     - +15.3 (core_clk, SS)
+     - 0
+     - +29.4 (core_clk, FF)
+     - 0 edges short of tracks
+     - 0 router
+     - 9,665
+     - r08-closure.rst
+   * - s05
+     - 0fa3db4
+     - whole sign-off
+     - +16.7 (func, SS)
+     - 0
+     - +28.8 (shift, FF)
+     - 
+     - 0
+     - 9,665
+     - s05-signoff.rst
