@@ -52,7 +52,7 @@ Pins
 ====
 
 Signal pins are on M4 (west and east edges) and M5 (north and south edges), as the data flow runs. The
-die is 240.192 x 172.800 um (run r08).
+die is 240.192 x 172.800 um (run s07).
 
 .. list-table::
    :header-rows: 1
@@ -82,16 +82,17 @@ VDD and VSS are pins on every M9 strap of the block's mesh: 1.6 um wide, one str
 7 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
 must land on every M9 strap, or the block's drop rises above the figure below.
 
-The block's static drop at the sustained transmit workload, fed at all of its M9 pins, is given in the
-README with its run (limit 2.5% of the supply on each rail). That limit is the block's share of the
-chip's budget: the chip's own drop from its bumps to the block's M9 pins adds to it. For IR analysis each
-256x64 macro counts 1.5 mW and each 128x64 macro 1.0 mW, all active at once, and the block's power at
-the sustained workload is given in the README with its run.
+At the sustained transmit workload the block draws 86.1 mW at TT, and its static drop, fed at all of
+its M9 pins, is 1.34% on VDD (9.4 mV) and 1.15% on VSS (8.0 mV) (run s07). The limit of 2.5% of the
+supply on each rail is the block's share of the chip's budget: the chip's own drop from its bumps to the
+block's M9 pins adds to it, so eight copies fed from a chip grid that drops 1% at their pins stay within
+3.5% in all. For IR analysis each 256x64 macro counts 1.5 mW and each 128x64 macro 1.0 mW, all active at
+once, so the power and the drop are estimates where the macros are concerned.
 
 Clock arrival at the neighbours
 ===============================
 
-The port budgets count from the mean clock arrival at the block's own port registers. In run r08 that
+The port budgets count from the mean clock arrival at the block's own port registers. In run s06 that
 arrival is 308.9 ps for core_clk and 317.8 ps for aclk at the slow corner (184.6 and 184.5 ps at the
 fast corner), from the clock pin. The registers of the neighbours that launch into tx_in and capture
 tx_out, and the AXI master's, must be clocked at those arrivals. A neighbour clocked earlier or later
@@ -120,6 +121,22 @@ the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the
 at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
+
+Open items
+==========
+
+Release 1.0 (run s07) meets every target of the specification, and ``signoff/pending`` is empty. The
+chip team should know the following limits of what was checked.
+
+- The SRAM and register-file macros have typical-only Liberty views and the specification's power
+  figures, so timing through them, the power and the IR drop are estimates.
+- ASAP7 has no LVS deck: the sign-off traces the metal and vias of the GDS to the cells' pins and
+  extracts no device. Its DRC deck ran on 90 of the die's 450 windows.
+- The hand-off views were read back by the project's own router and timer only, not by a chip-level
+  flow.
+- The interface specification does not fix the core_clk cycle at which an AXI write takes effect
+  relative to an internal event, so a write-1-to-clear of IRQ_STATUS.CAPTURE_DONE in the cycle after a
+  capture ends is not verified (surviving mutant 104).
 
 Hand-off views
 ==============
@@ -195,18 +212,18 @@ are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in
 Abstract
 --------
 
-The abstract is 242.352 um by 174.150 um, the die of the routed block. Signal pins lie on M4 at the west and
+The abstract is 240.192 um by 172.800 um, the die of the routed block. Signal pins lie on M4 at the west and
 east edges and on M5 at the south and north edges. Obstructions cover the whole die on M1 to M7, the edge
 pins included, as in the kit's own macro abstracts, so the chip routes no signal across the block. VDD and
-VSS carry the grid's 1.6 um straps as pins, five VDD and six VSS straps on M9 and four of each on M8. The
+VSS carry the grid's 1.6 um straps as pins, 22 of each on M9 and 16 of each on M8. The
 router's abstract writer gives the supplies their M9 pins only and lists the M8 straps as obstructions, so
 ``flow/handoff.tcl`` rewrites the supply pins from the grid.
 
 Netlists
 --------
 
-``pimd.pg.v`` holds all 652,261 instances of the layout. ``pimd.v`` leaves out the 583,668 fill, decap and
-tap cells, which have no timing view, and holds 68,593 instances. Both are written from the same database as
+``pimd.pg.v`` holds all 627,865 instances of the layout. ``pimd.v`` leaves out the 557,838 fill, decap and
+tap cells, which have no timing view, and holds 70,027 instances. Both are written from the same database as
 the GDS.
 
 Parasitics and constraints
@@ -260,7 +277,8 @@ worst slack must lie within the following limits of the flat one:
        of the output delay, which the model can't hold; spread is the late minus the early clock
        arrival at the reference register
 
-The read-back of the routed block gave these extremes of the model minus flat slack, over all groups:
+The read-back of the released block (run s07, commit 915e7e9) gave these extremes of the model minus
+flat slack, over all groups:
 
 .. list-table::
    :header-rows: 1
@@ -272,23 +290,23 @@ The read-back of the routed block gave these extremes of the model minus flat sl
      - spread (ps)
    * - func
      - SS
-     - -0.32 to +0.01
-     - -36.56 to -13.03
-     - 36.18 to 41.27
+     - -0.89 to +0.01
+     - -34.97 to -20.60
+     - 40.06 to 42.89
    * - func
      - FF
-     - -0.01 to +0.01
-     - -22.20 to -7.84
-     - 21.69 to 24.83
+     - -0.19 to 0.00
+     - -19.77 to -12.22
+     - 23.01 to 24.95
    * - shift
      - SS
      - 0.00
-     - -0.18 to -0.04
-     - 44.61
+     - -0.45 to -0.24
+     - 42.21
    * - shift
      - FF
-     - -0.01 to 0.00
-     - -0.55 to -0.02
-     - 24.40
+     - 0.00
+     - -0.17 to -0.02
+     - 22.92
 
 In the func mode the scan inputs, scan_en and scan_mode are untimed, in the model as in flat timing.

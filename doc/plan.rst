@@ -407,9 +407,10 @@ supply, 17.5 mV on each rail, counted from the block's own M9 pins. It is shared
 
 Each layer is sized so that a strap fed at both ends, carrying the current that its pitch collects,
 drops less than its share (j r L\ :sup:`2` / 8). The via stack from an M5 strap down to a rail has one
-cut on each of V2, V3 and V4 (46 ohm), so it is the M5 pitch that sets the rail part: at 5.4 um a stack
-carries 5 uA on average and about 20 uA under the injector's clock buffers. With M5 every 10.8 um the
-stacks and the thin M5 straps together dropped over 20 mV at the east end of the injector (run r08).
+cut on each of V2, V3 and V4 (46 ohm), so it is the M5 pitch that sets the rail part. With M5 every
+10.8 um the stacks at the east end of the injector carried up to 0.1 mA each (5 mV), and together with
+the thin M5 straps they dropped over 20 mV there (``runs/r08-closure.rst``). At 5.4 um a stack carries
+5 uA on average and half the former peak.
 
 M8 and M9 carry no signals, so their mesh is dense and wide, and its first and last straps of each
 net lie within 7 um of the core edges. An edge cell otherwise hangs on its rails and M5 and M6 straps
@@ -418,9 +419,11 @@ for up to 30 um (s04).
 A register file's whole current enters the grid near the middle of the macro. Each register file
 therefore gets M5 straps every 2.16 um, M6 straps every 5.4 um and M7 straps every 4.32 um over it,
 joined to the M8 mesh. Without them the current of a register file ran along one M6 strap to the next
-M7 strap, 8.6 um away, and dropped 19 mV there alone (run r08). The capture SRAMs keep M5 straps every
-4.32 um only, because M6 and M7 over them take the tracks that the capture buses use to leave their pin
-channels (run r06).
+M7 strap, 8.6 um away, and dropped 19 mV there alone (``runs/r08-closure.rst``). The capture SRAMs keep
+M5 straps every 4.32 um only, because M6 and M7 over them take the tracks that the capture buses use to
+leave their pin channels (run r06).
+
+With this grid the release run s07 measured a static drop of 1.34% on VDD and 1.15% on VSS at 86.1 mW.
 
 Outline
 -------
@@ -445,7 +448,8 @@ than 1.30, and 181 um2 of taps, so its utilization is 55.0%. The routed design n
    * - utilization
      - 55.9%
 
-The next layout run takes this outline.
+Every layout from run r08 on takes this outline (``core_size`` in ``flow/settings.tcl``). The routed design
+of r08 fills 55.9% of it, and the die of 41,505 um2 meets the outline goal of the locked limits.
 
 Resets
 ======

@@ -1,6 +1,6 @@
-================================================
+=================================================
 r08: outline, setup at placement, power grid, ECO
-================================================
+=================================================
 
 r08 is the first layout on the outline for 56% (core 235.872 x 168.480 um, die 41,505 um2) and on the
 netlist of the frozen RTL (54,796 cells). It was built at the commits from 20e25fe to 0fa3db4 and is the

@@ -128,3 +128,23 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,665
      - s05-signoff.rst
+   * - s06
+     - 915e7e9
+     - make signoff, clean checkout
+     - +16.7 (func, SS)
+     - 0
+     - +28.8 (shift, FF)
+     - 0 edges short of tracks
+     - 0
+     - 9,665
+     - s06-release.rst
+   * - s07
+     - 915e7e9
+     - release sign-off
+     - +16.7 (func, SS)
+     - 0
+     - +28.8 (shift, FF)
+     - 
+     - 0
+     - 9,665
+     - s06-release.rst

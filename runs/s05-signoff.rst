@@ -1,6 +1,6 @@
-=============================
+==============================
 s05: whole sign-off run on r08
-=============================
+==============================
 
 s05 ran the sign-off command with ``--record`` on the routed database of r08 (the outline for 56%, no
 north band region, the new power grid and the ECO stage; commits 20e25fe to 0fa3db4). Every check passed
@@ -58,11 +58,40 @@ this run. The size check passed against the locked planned size of 50,000 cells.
      - 26
      - 26
 
-The bench and mutant checks of s05 ran on a working copy of the testbench between commits, while the
-checks of mutants 20 and 93 were being written, so their figures are not those of a commit. The mutant
-check caught 30 of 30 over all modules and 18 of 20 in the control logic. Survivor 96 (the Gram store
-read address loading every cycle) is equivalent at the ports, since the macro reads the address only
-while its read enable is high and the enable comes from the same condition. Survivor 104 (the capture-end
-event lasting two core cycles) changes only whether a write-1-to-clear of IRQ_STATUS.CAPTURE_DONE in the
-cycle after the event takes effect; the interface specification does not fix the core cycle of an AXI
-write relative to the event, so no test written from it can tell the two apart.
+Mutants
+=======
+
+s04 left four survivors. Each was applied by hand to a copy of the RTL and run through all twelve runs of
+the bench before and after the testbench change of commit cbd88aa.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - caught by
+   * - 20, train_clk divider output inverted at its clock mux
+     - train_clk rises on the even core_clk edges after the release. Every core_clk to train_clk crossing
+       hides it in simulation; only the observation FIFO's read side, which samples on train_clk, sees it
+     - run fifo: two FIFO starts 0.25 and 0.75 into one train_clk period must raise irq the same number of
+       core_clk edges after that period's edge (20 and 20 in the design, 20 and 22 with the mutant)
+   * - 93, tx_on inverted outside CAP_RUN
+     - tx_on comes up one train_clk cycle before a capture, so the capture's validity also covers the word
+       before it
+     - run capture: one sink stall on the edge just ahead of the first captured sample must leave
+       CAPTURE_VALID set
+   * - 96, Gram store read address loaded every cycle
+     - nothing at the ports: the macro reads its address only while the read enable is high, and the enable
+       is set by the same condition in the same cycle
+     - equivalent; not caught
+   * - 104, capture-end event held for two core_clk cycles
+     - only whether a write-1-to-clear of IRQ_STATUS.CAPTURE_DONE in the cycle after the event takes effect
+     - not caught: the interface specification does not fix the core_clk cycle of an AXI write relative to
+       an event, so no test written from it can tell the two apart
+
+The same commit corrects the fifo run's phase stretch, which had left three of its four FIFO starts at
+one phase; they now land at 0.04, 0.32, 0.57 and 0.81 of a train_clk period.
+
+The bench and mutant checks of s05 ran on a working copy of the testbench between commits, while these
+checks were being written, so their figures are not those of a commit. The mutant check caught 30 of 30
+over all modules and 18 of 20 in the control logic, with 96 and 104 left.
