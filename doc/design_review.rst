@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. A second
-review of the plan added six cases (S1 to S6). Each row gives the failing case, its severity, the fix
+review of the plan added six cases (S1 to S6). After RTL freeze the changed floorplan, power grid and
+outline were reviewed in the same way (T1 to T11). Each row gives the failing case, its severity, the fix
 and the test or run that covers it. Runs are the testbench runs named by their ``+test`` argument.
 
 .. list-table::
@@ -170,3 +171,70 @@ and the test or run that covers it. Runs are the testbench runs named by their `
      - Port delays count from the mean clock arrival at the block's port registers; the neighbours' clock
        must arrive within the same window, an integration condition.
      - sign-off port timing; doc/integration.rst
+   * - T1
+     - A capture SRAM (2.1 mA entering near its middle) has only M5 straps every 4.32 um; by the wires
+       alone it drops 4.8 to 9.3 mV against a 4.5 mV share for macro connections.
+     - serious
+     - No change to the grid: the measured drop is what is signed off, and the worst VSS point of the
+       release run is at a capture SRAM, 8.0 mV (1.15%) for the whole path from the M9 pins. M6 and M7
+       over the SRAMs cost the capture buses their tracks (r06). The plan now gives the measured figure.
+     - s07 (ir)
+   * - T2
+     - The hot-spot density behind "half the former peak" is 17 uA/um2, five times the average, and by the
+       plan's rule M6 and M7 then drop up to 14 mV over one M6 span.
+     - serious
+     - No change: the rule counts straps alone, while the rails and M5 share the current. The worst VDD
+       point of the release run is 9.4 mV (1.34%), at a hold buffer just east of the transmit capture
+       row, not in the injector.
+     - s07 (ir)
+   * - T3
+     - An M6 strap can end up to 15 um beyond the last M7 strap of its net at the east and west edges.
+     - serious
+     - No change: the dense M5 and the M8 and M9 straps near the edges feed the edge cells; the edges no
+       longer hold the worst point (s04 had 43.9 mV there, s07 under 9.4 mV everywhere).
+     - s07 (ir)
+   * - T4
+     - M6 and M7 exceed their 4 mV share at twice the average density when the rails are not counted.
+     - minor
+     - The shares are design aims, stated so in the plan; the measured total is 9.4 mV.
+     - s07 (ir)
+   * - T5
+     - The register-file connection gives pitches but no widths or via cuts.
+     - minor
+     - Widths are those of the core straps (``flow/settings.tcl``, ``flow/pdn.tcl``); the register files no
+       longer hold the worst point.
+     - s07 (ir)
+   * - T6
+     - If the M9 pins sat only at the strap ends, one M9 strap would drop 27 mV.
+     - minor
+     - The plan and the integration notes now say that every M9 strap is a pin along its whole length and
+       that the chip's grid must land on every strap.
+     - doc/integration.rst (Power)
+   * - T7
+     - With VDD and VSS 5.4 um apart, one net's edge strap lies over 7 um from an edge, against the plan's
+       7 um.
+     - minor
+     - The plan now gives the built figure, 8.1 um.
+     - s07 database
+   * - T8
+     - Each rail feeds two rows, so a via stack carries 9.2 uA on average, not 5.
+     - minor
+     - Corrected in the plan.
+     - doc/plan.rst (Power grid)
+   * - T9
+     - The die is 1.39:1, not 1.4:1, and 55.95% is under 56.0% if the target is a minimum.
+     - minor
+     - The 1.4:1 ratio is the core's. The project's utilization script holds the routed design to 56%
+       within 0.5%, and it reads 55.88%.
+     - own utilization check (s06)
+   * - T10
+     - The plan still described a north band holding the injector, with no band height and no region rule.
+     - minor
+     - The plan now says that no region holds the injector, why, and the band's height.
+     - doc/plan.rst (Floorplan)
+   * - T11
+     - The shares add to exactly 17.5 mV from the block's own M9 pins, leaving nothing for the chip.
+     - minor
+     - The 2.5% is the block's share by the requirements; the integration notes state that the chip's drop
+       to the M9 pins adds to it.
+     - doc/integration.rst (Power)

@@ -79,7 +79,7 @@ Power
 
 VDD and VSS are pins on every M9 strap of the block's mesh: 1.6 um wide, one strap of each net every
 10.8 um, running north to south over the whole core, with the first and last strap of each net within
-7 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
+8.1 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
 must land on every M9 strap, or the block's drop rises above the figure below.
 
 At the sustained transmit workload the block draws 86.1 mW at TT, and its static drop, fed at all of

@@ -361,7 +361,11 @@ The block is laid out in four bands from north to south, following the data flow
 
 1. The injector runs west to east along the north edge, from the transmit input pins to the transmit
    output pins, with the register block, the sequencer and the clock entry at the middle of the north
-   edge. The clock dividers and muxes sit beside the core_clk pin.
+   edge. The clock dividers and muxes sit beside the core_clk pin. The band above the transmit capture
+   row is as tall as the share of the logic that these units hold (27.1 um), but no placement region
+   holds them there: the pins and their connections do. A region pulled the cells that the injector
+   shares with the capture row up to 120 um at legalisation and cost 170 ps of setup
+   (``runs/r08-closure.rst``).
 2. The transmit capture row holds u_cap_tx[0..7]. Its west end leaves a 20 um gap through which the
    coefficient bus runs north from the solver to the injector's banks.
 3. The middle band holds the training engine between the two capture rows that it reads. The Gram store,
@@ -409,12 +413,13 @@ Each layer is sized so that a strap fed at both ends, carrying the current that 
 drops less than its share (j r L\ :sup:`2` / 8). The via stack from an M5 strap down to a rail has one
 cut on each of V2, V3 and V4 (46 ohm), so it is the M5 pitch that sets the rail part. With M5 every
 10.8 um the stacks at the east end of the injector carried up to 0.1 mA each (5 mV), and together with
-the thin M5 straps they dropped over 20 mV there (``runs/r08-closure.rst``). At 5.4 um a stack carries
-5 uA on average and half the former peak.
+the thin M5 straps they dropped over 20 mV there (``runs/r08-closure.rst``). Each rail feeds the two
+rows beside it, so at 5.4 um a stack carries 9 uA on average and half the former peak.
 
-M8 and M9 carry no signals, so their mesh is dense and wide, and its first and last straps of each
-net lie within 7 um of the core edges. An edge cell otherwise hangs on its rails and M5 and M6 straps
-for up to 30 um (s04).
+M8 and M9 carry no signals, so their mesh is dense and wide, and the first and last straps of each net
+lie within 8.1 um of the core edges. An edge cell otherwise hangs on its rails and M5 and M6 straps for
+up to 30 um (s04). Every M9 strap is a block pin along its whole length, and the sign-off feeds each
+rail over all of its M9 pin shapes; the chip's grid is expected to do the same.
 
 A register file's whole current enters the grid near the middle of the macro. Each register file
 therefore gets M5 straps every 2.16 um, M6 straps every 5.4 um and M7 straps every 4.32 um over it,
@@ -423,7 +428,11 @@ M7 strap, 8.6 um away, and dropped 19 mV there alone (``runs/r08-closure.rst``).
 M5 straps every 4.32 um only, because M6 and M7 over them take the tracks that the capture buses use to
 leave their pin channels (run r06).
 
-With this grid the release run s07 measured a static drop of 1.34% on VDD and 1.15% on VSS at 86.1 mW.
+These shares are design aims; the measured drop is what is signed off. With this grid the release run s07
+measured a static drop of 1.34% on VDD (9.4 mV, at a hold buffer just east of the transmit capture row)
+and 1.15% on VSS (8.0 mV, at the transmit capture SRAM u_cap_tx[3]) at 86.1 mW. The capture SRAMs, each
+with 2.1 mA entering near its middle, are thus within the budget on their M5 straps alone, and the edges
+and the injector no longer hold the worst points.
 
 Outline
 -------

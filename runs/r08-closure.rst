@@ -6,6 +6,10 @@ r08 is the first layout on the outline for 56% (core 235.872 x 168.480 um, die 4
 netlist of the frozen RTL (54,796 cells). It was built at the commits from 20e25fe to 0fa3db4 and is the
 database of sign-off run s05.
 
+.. image:: ../doc/pimd_layout.png
+   :width: 480
+   :alt: routed layout of r08, the same database as s06 and s07
+
 Setup at placement
 ==================
 
