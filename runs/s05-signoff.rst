@@ -7,6 +7,10 @@ north band region, the new power grid and the ECO stage; commits 20e25fe to 0fa3
 on its items. ir and electrical were reported as failed only because signoff/pending still held their
 rows, under which nothing failed any more:
 
+.. image:: ../doc/pimd_layout.png
+   :width: 480
+   :alt: routed layout of r08, the database of s05
+
 .. code-block:: text
 
    PASS  size         2 of 2 items passed

@@ -7,6 +7,10 @@ build folder: synthesis, every layout stage with the ECO stage, fill and GDS, th
 project's own checks on the routed database and the clock script. Its routed DEF is identical to that of
 r08 (the same sha256), since the flow runs at a fixed thread count.
 
+.. image:: ../doc/pimd_layout.png
+   :width: 480
+   :alt: routed layout of s06 and s07, release 1.0
+
 .. code-block:: text
 
    SIGNOFF PASS pimd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
