@@ -186,7 +186,7 @@ reset by s_axi_aresetn.
      - PARAMS
      - RO
      - 
-     - TAPS [1:0], B [7:4], S [12:8]
+     - TAPS [1:0], B [7:4], S [12:8], REVISION [19:16] (1; 0 in release 1.0, which has no OUT_SAT)
    * - 0x010
      - CTRL
      - RW
@@ -236,7 +236,7 @@ reset by s_axi_aresetn.
      - IRQ_STATUS
      - RW1C
      - 0
-     - UPDATE_DONE [0], UPDATE_FAIL [1], CAPTURE_DONE [2], ALIGN_STALE [3]
+     - UPDATE_DONE [0], UPDATE_FAIL [1], CAPTURE_DONE [2], ALIGN_STALE [3], OUT_SAT [4]
    * - 0x038
      - UPDATE_CYCLES
      - RO
@@ -262,6 +262,11 @@ reset by s_axi_aresetn.
      - RO
      - 
      - Q [15:0], I [31:16] of the sample at CAP_ADDR; a read increments INDEX
+   * - 0x068
+     - OUT_SAT
+     - RW
+     - 0
+     - COUNT [15:0], limited transmit samples; a write of any value clears it
    * - 0x100 + 4k
      - SHADOW k
      - RW
@@ -353,7 +358,8 @@ active bank from the shadow bank. A command written while BUSY is refused with R
 while ALIGN_STALE is set is refused with RESULT = STALE; a refused command completes with OKAY. SWAP
 while BUSY is refused the same way. IRQ_STATUS.UPDATE_DONE is set by a swap of an update,
 UPDATE_FAIL by any other end of an update or a refused command, and CAPTURE_DONE at the end of every
-capture. irq is high while any bit of IRQ_STATUS & IRQ_EN is set.
+capture. irq is a register on aclk that is high while any bit of IRQ_STATUS & IRQ_EN is set. It follows
+a change of those registers at the first aclk rising edge after the core_clk edge that makes it.
 
 Capture
 -------
@@ -376,6 +382,20 @@ EVENT_SINCE_CAPTURE is clear and no start or slip happens in the same cycle; EVE
 every start and slip and cleared when a capture begins. An alignment computed from a capture is therefore
 accepted only if the FIFO has run without a slip since that capture began.
 
+Output saturation
+-----------------
+
+The corrected sample is limited to 16 bits (sat_16 in ``plan.rst`` under Arithmetic). OUT_SAT.COUNT
+counts the samples that left on tx_out with I, Q or both limited, and holds at 65,535. A sample that
+leaves at core_clk edge n (tx_out_valid and tx_out_ready both high) is added to COUNT at edge n + 1 and
+sets IRQ_STATUS.OUT_SAT at the same edge. Each sample counts once, at the edge after the one at which it
+leaves, however long it waits at the output. A sample that is still in the pipeline when the core side is
+reset is never counted. IRQ_STATUS.OUT_SAT is set by every limited sample, also while COUNT holds at
+65,535.
+
+A write to OUT_SAT clears COUNT whatever its data. Only a write with all wstrb bits set is performed, as
+for every register.
+
 Requests that meet
 ==================
 
@@ -396,8 +416,12 @@ Requests that meet
      - OKAY, DELAY written, ALIGN_STALE stays set
    * - AXI write to FD_TAP, GAIN, ALIGN, MIN_SEG or PIVOT while BUSY
      - SLVERR, nothing written
-   * - AXI write to IRQ_STATUS in the cycle an event sets the same bit
+   * - AXI write to IRQ_STATUS in the cycle an event sets the same bit (OUT_SAT included)
      - the bit stays set
+   * - AXI write to OUT_SAT at the edge at which a limited sample is added
+     - COUNT is 1: the clear is done and the sample is counted after it
+   * - AXI write to OUT_SAT at the edge at which a limited sample is added while COUNT is 65,535
+     - COUNT is 1
    * - AXI read and write in the same cycle
      - both complete; the write is performed first
    * - swap while the pipeline is stalled
@@ -434,3 +458,10 @@ The slave takes a write when it holds both the address and the data, and answers
 done it. Reads and writes are handled one at a time; when both are pending at one edge the write goes
 first. Each access completes within 16 aclk cycles, except a CAP_DATA read, which waits for the capture
 macro and completes within 32.
+
+The core side performs each access at one core_clk rising edge. A read returns the register as it stood
+before that edge, and a write takes effect at that edge. Two accesses other than a CAP_DATA read, each
+taken alone by the idle slave at the same aclk edge (the read's address, or the later of the write's
+address and data), are performed at the same core_clk edge. A sample that leaves at edge n is therefore
+seen by a read of OUT_SAT performed at edge n + 2 or later, and a write that clears OUT_SAT at edge
+n + 1 or earlier leaves it counted once.
