@@ -28,6 +28,8 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/crossing_doc.mk
+include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: all synth equiv equiv_place taps-counts clean handoff
 

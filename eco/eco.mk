@@ -1,0 +1,110 @@
+# release 1.1: the change as an ECO on the routed database of release 1.0
+
+ECO_OUT := build/pimd_eco
+ECO_SRC := $(ECO_OUT)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SOURCES := $(RTL) $(sort $(wildcard tests/tb/* tests/model/*)) design.json
+ECO_NETLIST := $(ECO_OUT)/synth/pimd.v
+ECO_START := $(BUILD)/final/pimd.odb
+
+.PHONY: eco_sources eco_synth eco_patch eco_layout eco_finish eco_signoff eco_clean
+
+# the released sources, copied and patched; the copy's design file names the copy
+$(ECO_SRC)/design.json: $(call content_stamp,$(STAMP_DIR)/eco_sources.sha,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl design.json $(ECO_SRC)/
+	cp -r tests/tb tests/model $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; \
+	    path, prefix = sys.argv[1:3]; design = json.load(open(path)); \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["model"] = prefix + design["model"]; \
+	    json.dump(design, open(path, "w"), indent=2); open(path, "a").write("\n")' \
+	    $@ $(ECO_SRC)/
+
+eco_sources: $(ECO_SRC)/design.json
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+	@:
+
+# the database as released, and its netlist for the comparison
+$(ECO_OUT)/start/pimd.odb: $(ECO_START) $(call content_stamp,$(STAMP_DIR)/eco_start.sha,flow/eco_start.tcl $(LAYOUT_COMMON))
+	@mkdir -p $(ECO_OUT)/start
+	PIMD_OUT=$(ECO_OUT) PIMD_ECO_START=$(ECO_START) $(PNR) flow/eco_start.tcl > $(ECO_OUT)/start/start.log 2>&1 || \
+	    { tail -20 $(ECO_OUT)/start/start.log; rm -f $@; exit 1; }
+
+$(ECO_OUT)/start/pimd.v: $(ECO_OUT)/start/pimd.odb
+	@:
+
+# the patch: registers whose next state changed, the cones to copy and the gates left without loads
+$(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/start/pimd.v $(ECO_NETLIST) \
+        $(call content_stamp,$(STAMP_DIR)/eco_patch.sha,scripts/eco_patch.py)
+	@mkdir -p $(ECO_OUT)/patch
+	$(PYTHON) scripts/eco_patch.py --start $(ECO_OUT)/start/pimd.v --new $(ECO_NETLIST) --liberty $(SLOW_LIBS) \
+	    --tcl $(ECO_OUT)/patch/edits.tcl.new --report $(ECO_OUT)/patch/patch.json > $(ECO_OUT)/patch/patch.log 2>&1 || \
+	    { tail -20 $(ECO_OUT)/patch/patch.log; exit 1; }
+	cat $(ECO_OUT)/patch/patch.log
+	mv $(ECO_OUT)/patch/edits.tcl.new $@
+
+eco_patch: $(ECO_OUT)/patch/edits.tcl
+
+# the patch placed, stitched, repaired and routed on the released database, then fill and GDS
+$(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
+        $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) signoff/pimd_eco.toml)
+	@mkdir -p $(ECO_OUT)/eco
+	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl signoff/pimd_eco.toml
+	@echo "layout: eco patch"
+	@start=$$(date +%s); \
+	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_EDITS=$(ECO_OUT)/patch/edits.tcl \
+	    $(PNR) flow/eco_patch.tcl > $(ECO_OUT)/eco/eco.log 2>&1; status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/eco.log; \
+	grep "^eco: " $(ECO_OUT)/eco/eco.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/eco.log; rm -f $@; exit $$status; fi
+
+eco_layout: $(ECO_OUT)/eco/pimd.odb
+
+$(ECO_OUT)/final/pimd.gds: $(ECO_OUT)/eco/pimd.odb $(call content_stamp,$(STAMP_DIR)/eco_finish.sha,flow/finish.tcl $(LAYOUT_COMMON))
+	@mkdir -p $(ECO_OUT)/final
+	@echo "layout: eco finish"
+	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/finish.tcl > $(ECO_OUT)/final/finish.log 2>&1; status=$$?; \
+	tail -n 1 $(ECO_OUT)/final/finish.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/final/finish.log; rm -f $@; exit $$status; fi
+
+eco_finish: $(ECO_OUT)/final/pimd.gds
+
+# the sign-off of the ECO and the own checks on its database
+eco_signoff: $(ECO_OUT)/final/pimd.gds
+	signoff run signoff/pimd_eco.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) own_checks CHECK_LAYOUT=$(ECO_OUT)/final/pimd.odb CHECK_STAGE=routed CHECK_DIR=build/checks_eco \
+	    CHECK_NETLIST=$(ECO_NETLIST) CHECK_CHAIN_REPORT=$(ECO_OUT)/eco/chains.rpt; own=$$?; \
+	$(MAKE) eco_clock_report; clocks=$$?; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0
+
+# clock tree figures of the ECO database; runs every time, so a failed check is never taken as done
+.PHONY: eco_clock_report
+eco_clock_report: $(ECO_OUT)/eco/pimd.odb scripts/clock_report.tcl
+	CLOCK_STAGE=eco PIMD_OUT=$(ECO_OUT) $(PNR) scripts/clock_report.tcl > $(ECO_OUT)/eco/clock_report.rpt 2>&1; \
+	status=$$?; grep -e "^MISS" -e "^MISSING" -e "^ERROR" -e "^CLOCKS" $(ECO_OUT)/eco/clock_report.rpt; exit $$status
+
+eco_clean:
+	rm -rf $(ECO_OUT)
+
+# hand-off views of the ECO database; the sub-make takes the built layout as it is
+.PHONY: eco_handoff
+eco_handoff: $(ECO_OUT)/final/pimd.gds
+	$(MAKE) handoff PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) \
+	    -o $(ECO_OUT)/final/pimd.gds -o $(ECO_OUT)/final/pimd.odb -o $(ECO_OUT)/eco/pimd.odb
+
+# picture of the ECO database with the added cells marked
+ECO_PICTURE_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+$(ECO_OUT)/final/pimd_eco.png: $(ECO_OUT)/final/pimd.gds scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_OUT)/final/pimd.def --lef $(ECO_PICTURE_LEF) \
+	    --changes $(ECO_OUT)/eco/changes.rpt --png $@
+
+.PHONY: eco_picture
+eco_picture: $(ECO_OUT)/final/pimd_eco.png

@@ -1,0 +1,677 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set start [clock seconds]
+set shift_sdc $::env(PIMD_SHIFT_SDC)
+set edits_file $::env(PIMD_ECO_EDITS)
+open_timed_stage start
+add_shift_mode
+set block [ord::get_db_block]
+set db [ord::get_db]
+set eco_dir $out_dir/eco
+file mkdir $eco_dir
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+
+# master, place and nets of each instance
+proc cell_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+    set master [[$inst getMaster] getName]
+    dict set state [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+# slack table with the shift mode
+proc slack_tables {file} {
+  slack_table $file
+  set_mode shift
+  set line [format "%-10s %-6s %10s %10s" scan_clk shift [worst_slack_of scan_clk shift_fast max] \
+    [worst_slack_of scan_clk shift_fast min]]
+  set_mode func
+  set report [open $file a]
+  puts $report $line
+  close $report
+  puts $line
+}
+
+# worst setup slack into the output stage: the add-and-saturate registers, the output buffer and the
+# transmit ports
+proc output_stage_slack {} {
+  set worst ""
+  set ends [concat [get_pins -quiet {u_injector/sample_11*/D u_injector/valid_11*/D u_injector/head*/D \
+    u_injector/skid*/D u_injector/advance*/D u_injector/in_ready*/D}] [get_ports {tx_out_* tx_in_ready}]]
+  foreach path_end [find_timing_paths -to $ends -path_delay max -scene slow -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [format %.1f $worst]
+}
+
+read_extraction $eco_dir/pimd_before.spef
+slack_tables $eco_dir/slack_before.rpt
+set output_stage_before [output_stage_slack]
+set before [cell_state]
+
+# fill comes out, and goes in again at the finish
+remove_fillers
+global_route -start_incremental
+
+# commands of the generated patch
+set patch_nets {}
+set patch_insts {}
+set new_registers {}
+proc eco_new_net {name} {
+  global block patch_nets
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name is in the database already"
+  }
+  dict set patch_nets $name [odb::dbNet_create $block $name]
+}
+# the net on a released driver's pin, taken from that driver for a copied gate to drive
+proc eco_keep_net {name inst_name pin} {
+  global patch_nets
+  set iterm [find_pin $inst_name $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "pin $inst_name/$pin has no net"
+  }
+  $iterm disconnect
+  dict set patch_nets $name $net
+}
+proc eco_net {name} {
+  global patch_nets
+  return [dict get $patch_nets $name]
+}
+proc eco_new_inst {name master} {
+  global block db patch_insts
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot create $name as $master"
+  }
+  dict set patch_insts $name [odb::dbInst_create $block $cell $name]
+}
+proc find_pin {inst_name pin} {
+  global block
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin on $inst_name"
+  }
+  return $iterm
+}
+proc eco_connect {inst_name pin net} {
+  [find_pin $inst_name $pin] connect $net
+}
+proc eco_reconnect {inst_name pin net} {
+  set iterm [find_pin $inst_name $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+proc eco_pin_net {inst_name pin} {
+  set net [[find_pin $inst_name $pin] getNet]
+  if {$net eq "NULL"} {
+    error "pin $inst_name/$pin has no net"
+  }
+  return $net
+}
+# an input port whose only load is a buffer is read after that buffer
+proc eco_port_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+proc eco_new_register {name kind args} {
+  global new_registers
+  lappend new_registers [list $name $kind {*}$args]
+}
+proc eco_remove {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name to remove"
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+source $edits_file
+puts [format "eco: patch of %d cells and %d nets, %d new registers" [dict size $patch_insts] \
+  [dict size $patch_nets] [llength $new_registers]]
+
+# first place of each new cell: the mean of the placed cells on its nets, repeated so that cells
+# that only meet other new cells follow them
+proc pin_center {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    return {}
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set new_insts [dict values $patch_insts]
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new $inst 1
+}
+set known [dict create]
+for {set round 0} {$round < 20} {incr round} {
+  set placed_now 0
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $known $other_inst]} {
+          lassign [dict get $known $other_inst] x y
+        } else {
+          set center [pin_center $other]
+          if {$center eq "" || [dict exists $is_new $other_inst]} continue
+          lassign $center x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set known $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      incr placed_now
+    }
+  }
+  if {$placed_now == [llength $new_insts]} break
+}
+foreach inst $new_insts {
+  if {![dict exists $known $inst]} {
+    error "no place for [$inst getName]: none of its nets reaches a placed cell"
+  }
+  lassign [dict get $known $inst] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Every cell of the released database is locked from here on, so that neither legalization nor the
+# repair's own legalization moves it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+
+# the clock tree below a root net: nets that feed registers, through buffers and inverters
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|CKINV|INV)} $name]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^SDFH} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+proc distance {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# The registers of one bus share the leaf nearest to their middle, so that no skew lies between them
+# (the counter's carry runs from its low bits to its high bits in one cycle).
+set groups [dict create]
+foreach entry $new_registers {
+  lassign $entry name kind source pin
+  regsub {\[[0-9]+\]\$.*$} $name {} bus
+  regsub {\$.*$} $bus {} bus
+  dict lappend groups [list $bus $kind $source $pin] $name
+}
+set clock_joins {}
+dict for {group names} $groups {
+  lassign $group bus kind source pin
+  if {$kind eq "port"} {
+    set root [[$block findBTerm $source] getNet]
+  } else {
+    set root [eco_pin_net $source $pin]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set middle_x [expr {$sum_x / [llength $names]}]
+  set middle_y [expr {$sum_y / [llength $names]}]
+  set best ""
+  set best_distance 0
+  foreach leaf [clock_leaves $root] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set other [$iterm getInst]
+      if {[dict exists $is_new $other]} continue
+      lassign [$other getLocation] x y
+      set gap [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $leaf
+        set best_distance $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock leaf for $bus under [$root getName]"
+  }
+  foreach name $names {
+    [[$block findInst $name] findITerm CLK] connect $best
+  }
+  lappend clock_joins [list $bus [llength $names] [$best getName] [um $best_distance] [llength [$best getITerms]]]
+}
+
+# scan chains: the predecessor of each scan flop, found back from its scan input through buffers,
+# inverters and lockup latches, and each chain's flops from scan_in on
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] == 1} {
+        return [list port [[lindex [$net getBTerms] 0] getName]]
+      }
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $master]} {
+      return [list flop $inst]
+    } elseif {[regexp {^DLL} $master]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+set successor [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [dict exists $is_new $inst]} continue
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {$source eq ""} {
+    error "scan input of [$inst getName] comes from neither a scan flop nor a port"
+  }
+  dict set successor [join $source] $inst
+}
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set key "port scan_in\[$chain\]"
+  set length 0
+  while {[dict exists $successor $key]} {
+    set inst [dict get $successor $key]
+    dict set chain_of $inst $chain
+    incr length
+    set key "flop $inst"
+  }
+  dict set chain_length $chain $length
+}
+if {[dict size $chain_of] != [dict size $successor]} {
+  error "[expr {[dict size $successor] - [dict size $chain_of]}] scan flops are on no chain from scan_in"
+}
+puts "eco: chain lengths before: [dict values $chain_length]"
+
+# root of a flop's clock, through buffers, inverters and clock gates
+proc flop_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
+
+# The new registers of each clock root are strung in pieces of up to six neighbours, each piece in
+# order of a path from flop to nearest flop. A piece goes into a chain just ahead of a nearby flop of
+# its clock root and takes that flop's scan input, so that a piece changes one released net. Among the
+# 400 nearest such flops (a radius of about 25 um) the shortest chain is taken.
+set piece_size 6
+set roots [dict create]
+foreach entry $new_registers {
+  set inst [$block findInst [lindex $entry 0]]
+  dict lappend roots [flop_clock_root $inst] $inst
+}
+set scan_joins {}
+dict for {root flops} $roots {
+  set path [list [lindex $flops 0]]
+  set left [lrange $flops 1 end]
+  while {[llength $left]} {
+    set last [lindex $path end]
+    set nearest [lindex [lsort -integer -index 1 [lmap flop $left {list $flop [distance $last $flop]}]] 0 0]
+    lappend path $nearest
+    set left [lsearch -all -inline -not -exact $left $nearest]
+  }
+  for {set first 0} {$first < [llength $path]} {incr first $piece_size} {
+    set piece [lrange $path $first [expr {$first + $piece_size - 1}]]
+    set head [lindex $piece 0]
+    set candidates {}
+    dict for {flop chain} $chain_of {
+      if {[dict exists $is_new $flop]} continue
+      lappend candidates [list $flop $chain [distance $head $flop]]
+    }
+    set chosen {}
+    set checked 0
+    foreach candidate [lsort -integer -index 2 $candidates] {
+      lassign $candidate flop chain gap
+      if {[$flop isDoNotTouch] || [flop_clock_root $flop] ne $root} continue
+      if {$chosen eq "" || [dict get $chain_length $chain] < [dict get $chain_length [lindex $chosen 1]]} {
+        set chosen $candidate
+      }
+      if {[incr checked] == 400} break
+    }
+    if {$chosen eq ""} {
+      error "no scan flop on the clock of [$head getName]"
+    }
+    lassign $chosen flop chain gap
+    set scan_in [[$flop findITerm SI] getNet]
+    foreach inst $piece {
+      [$inst findITerm SI] connect $scan_in
+      set scan_in [[$inst findITerm QN] getNet]
+      # scan enable from the same branch as the flop that follows
+      [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
+      dict set chain_of $inst $chain
+      dict incr chain_length $chain
+    }
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $scan_in
+    lappend scan_joins [list [llength $piece] [$head getName] $chain [$flop getName] [um $gap]]
+  }
+}
+puts "eco: chain lengths after: [dict values $chain_length]"
+set report [open $eco_dir/chains.rpt w]
+dict for {chain length} $chain_length {
+  puts $report [format "chain %2d: %5d flops" $chain $length]
+}
+close $report
+connect_supplies
+
+# Where the patch reads a net of the released design that has little setup slack, the net's driver
+# takes its SLVT twin, which has the same footprint, to win back the delay of the added load. A driver
+# that cannot (a register, a clock cell, or one already on SLVT) gets one buffer beside it that takes the
+# patch's loads, so that the released paths see one small pin and no long branch of wire.
+set critical_slack 60.0
+set isolation_buffer BUFx2_ASAP7_75t_R
+set isolated {}
+set isolation_buffers {}
+set tapped_drivers [dict create]
+set swapped {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $patch_nets [$net getName]]} continue
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[dict exists $is_new [$iterm getInst]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0 || [dict exists $is_new [$driver getInst]]} continue
+  dict set tapped_drivers [$driver getInst] 1
+  set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
+  if {$slack >= $critical_slack} continue
+
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  set twin NULL
+  if {![regexp {^(SDF|DFF|DLL|ICG|CKINV)} $master] && [regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    set twin [$db findMaster ${stem}SL]
+  }
+  if {$twin ne "NULL"} {
+    $driver_inst swapMaster $twin
+    lappend swapped [list [$driver_inst getName] $master [$twin getName] [format %.1f $slack]]
+    continue
+  }
+
+  set names {}
+  foreach load $loads {
+    lappend names "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+  set index [llength $isolated]
+  insert_buffer -load_pins [get_pins $names] -buffer_cell $isolation_buffer \
+    -buffer_name eco_isolation_$index -net_name eco_isolation_net_$index
+  set buffer NULL
+  foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set box [$driver_inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set is_new $buffer 1
+  lappend isolation_buffers $buffer
+  lappend isolated [list [$net getName] [format %.1f $slack] [llength $loads]]
+}
+puts "eco: [llength $swapped] drivers of critical nets that the patch reads on SLVT,\
+  [llength $isolated] such nets read through an isolation buffer"
+
+# Repair on the patch's own nets: every other net is left as it is, and so is every released cell but
+# the drivers of the nets that the patch reads, which may change to a faster cell of the same footprint
+# where their load has grown.
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![dict exists $tapped_drivers $inst]} {
+    lappend held_insts [sta::db_inst_to_sta $inst]
+  }
+}
+foreach buffer $isolation_buffers {
+  lappend held_insts [sta::db_inst_to_sta $buffer]
+}
+set_dont_touch $held_insts
+set held_nets {}
+set patch_net_names {}
+foreach net [$block getNets] {
+  set touched_net 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_new [$iterm getInst]]} {
+      set touched_net 1
+      break
+    }
+  }
+  if {!$touched_net && [$net getSigType] eq "SIGNAL"} {
+    lappend held_nets [sta::db_net_to_sta $net]
+  } elseif {$touched_net} {
+    lappend patch_net_names [$net getName]
+  }
+}
+set_dont_touch $held_nets
+puts "eco: [llength $patch_net_names] nets open to repair"
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 20.0 -skip_pin_swap -skip_gate_cloning -match_cell_footprint
+repair_timing -hold -hold_margin 10.0
+connect_supplies
+
+# legalize new and resized cells, then free the released cells again
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# changes against the routed database
+set after [cell_state]
+set added {}
+set resized {}
+set moved {}
+set removed {}
+set touched {}
+dict for {name entry} $after {
+  lassign $entry master x y orient pins
+  if {![dict exists $before $name]} {
+    lappend added [list $name $master]
+    lappend touched {*}[dict values $pins]
+    continue
+  }
+  lassign [dict get $before $name] old_master old_x old_y old_orient old_pins
+  if {$master ne $old_master} {
+    lappend resized [list $name $old_master $master]
+  }
+  if {$x != $old_x || $y != $old_y || $orient ne $old_orient} {
+    lappend moved [list $name [um [expr {$x - $old_x}]] [um [expr {$y - $old_y}]]]
+  }
+  # a change of threshold keeps the cell's pins where they were, so its nets keep their wires
+  regsub {_ASAP7_75t_[A-Z]+$} $master {} stem
+  regsub {_ASAP7_75t_[A-Z]+$} $old_master {} old_stem
+  if {$stem ne $old_stem || $x != $old_x || $y != $old_y || $orient ne $old_orient} {
+    lappend touched {*}[dict values $pins] {*}[dict values $old_pins]
+    continue
+  }
+  foreach {pin net} [concat $pins $old_pins] {
+    if {![dict exists $pins $pin] || ![dict exists $old_pins $pin] \
+        || [dict get $pins $pin] ne [dict get $old_pins $pin]} {
+      lappend touched $net
+    }
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $after $name]} {
+    lappend removed [list $name [lindex $entry 0]]
+    lappend touched {*}[dict values [lindex $entry 4]]
+  }
+}
+
+# wires of every net whose pins changed or moved
+set rerouted {}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental
+route_details $eco_dir/drc.rpt
+check_antennas -report_file $eco_dir/antenna_routed.rpt
+
+save_stage eco
+
+# timing on extracted wires, after the database is written
+read_extraction $eco_dir/pimd.spef
+slack_tables $eco_dir/slack_after.rpt
+set output_stage_after [output_stage_slack]
+puts "eco: output stage setup slack $output_stage_before ps before, $output_stage_after ps after"
+
+# list of changes
+set report [open $eco_dir/changes.rpt w]
+foreach entry $added {
+  puts $report "added    [join $entry]"
+}
+foreach entry $resized {
+  puts $report "resized  [join $entry]"
+}
+foreach entry $moved {
+  lassign $entry name dx dy
+  puts $report [format "moved    %s %.3f %.3f" $name $dx $dy]
+}
+foreach entry $removed {
+  puts $report "removed  [join $entry]"
+}
+foreach name $rerouted {
+  puts $report "rerouted $name"
+}
+foreach entry $clock_joins {
+  puts $report [format "clock    %s %d registers on %s %.1f um from their middle, %d pins" {*}$entry]
+}
+foreach entry $isolated {
+  puts $report [format "isolated %s slack %s ps, %d patch loads" {*}$entry]
+}
+foreach entry $swapped {
+  puts $report [format "swapped  %s %s to %s, slack %s ps" {*}$entry]
+}
+foreach entry $scan_joins {
+  puts $report [format "scan     %d from %s into chain %d before %s, %.1f um" {*}$entry]
+}
+puts $report "chains   [dict values $chain_length]"
+puts $report "output   setup slack $output_stage_before ps before, $output_stage_after ps after"
+close $report
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets rerouted, %d s" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $rerouted] \
+  [expr {[clock seconds] - $start}]]
