@@ -11,6 +11,79 @@ synth = "build/pimd_eco/synth/pimd.v"
 def = "build/pimd_eco/final/pimd.def"
 gds = "build/pimd_eco/final/pimd.gds"
 
+# scan ports in the functional mode, where the specification gives them no budget: the chains end on
+# core_clk flops, so they are held to the transmit budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimd.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the scan ports are tied off in the RTL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_orx_fifo/wr_gray", "u_orx_fifo/wr_flush", "u_orx_fifo/wr_slip"]
+reason = "observation FIFO write pointer (Gray coded) and flush handshake into train_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_orx_fifo/rd_gray", "u_orx_fifo/rd_req", "u_orx_fifo/rd_ack"]
+reason = "observation FIFO read pointer (Gray coded) and flush handshake into orx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_orx_fifo/mem"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst/core_rst_q"]
+modes = ["func"]
+reason = "registered core reset brought to orx_clk to flush the FIFO write side"
+
+# lockup latches of the scan chains, one where a chain changes clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) where a chain passes from one clock tree to the next"
+
+# the slave answers OKAY or SLVERR only, so the low bit of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY (00) or SLVERR (10); EXOKAY and DECERR are never given"
+
+# write-data bits that no register field holds
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register field lies in bits 15:13 or 31:28 of any register, so writes ignore them"
+
 # every released cell keeps its place; the removed ones are the gates of the replaced cones that drive
 # nothing once the changed registers read the new ones (build/pimd_eco/patch/patch.json)
 [frozen]
