@@ -152,6 +152,11 @@ range of a coefficient is a correction of one sixteenth of full scale for each f
 With the correction disabled (CTRL.CORR_EN = 0) the products are zero and u(n) = x(n), with the same
 latency.
 
+From release 1.1 the stage that forms u(n) also registers whether sat_16 limited I or Q, and that flag
+follows the sample through the two-entry output buffer. A limited sample that leaves is counted in
+OUT_SAT and sets IRQ_STATUS.OUT_SAT, so software can see when the correction drives samples past the
+DAC's range (``interface.rst``, Output saturation). The flag adds no logic to the sample's own path.
+
 Coupler correction
 ------------------
 
