@@ -1,6 +1,6 @@
 #!/bin/bash
-# integration run: sign-off of the sources, the flow through placement, equivalence and the early
-# sign-off of the placed design
+# integration run: sign-off of the sources of both releases, the flow through placement, equivalence
+# and the early sign-off of the placed design
 set -u
 out=build/ci
 rm -rf "$out"
@@ -27,17 +27,22 @@ step() {
 
 # a signoff run passes unless it ends in SIGNOFF FAIL or ERROR
 signoff_step() {
-  signoff run signoff/pimd.toml "$@"
+  local config=$1
+  shift
+  signoff run "$config" "$@"
   local status=$?
   [ $status -eq 0 ] || return $status
 }
 
-step sources signoff_step --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}" --out build/ci/signoff_sources
+sources_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
+step sources signoff_step signoff/pimd.toml --only "$sources_checks" --out build/ci/signoff_sources
+step eco_patch make eco_sources
+step eco_sources signoff_step signoff/pimd_eco.toml --only "$sources_checks" --out build/ci/signoff_eco_sources
 step synthesis make synth
 step layout make place
 step floorplan_rules make check_floorplan
 step equivalence make equiv_place
-step early signoff_step --early build/pimd/place/pimd.def --out build/ci/signoff_early
+step early signoff_step signoff/pimd.toml --early build/pimd/place/pimd.def --out build/ci/signoff_early
 step own_checks make own_checks
 
 echo "ci: $passed passed, $failed failed"
