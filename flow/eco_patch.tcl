@@ -94,13 +94,16 @@ proc eco_net {name} {
   global patch_nets
   return [dict get $patch_nets $name]
 }
+# A register keeps the name that synthesis gave it, escaped as the database holds the released ones, so
+# that a DEF reader does not take the slash for a level of hierarchy.
 proc eco_new_inst {name master} {
   global block db patch_insts
   set cell [$db findMaster $master]
   if {$cell eq "NULL" || [$block findInst $name] ne "NULL"} {
     error "cannot create $name as $master"
   }
-  dict set patch_insts $name [odb::dbInst_create $block $cell $name]
+  set escaped [string map {/ \\/ [ \\[ ] \\]} $name]
+  dict set patch_insts $name [odb::dbInst_create $block $cell $escaped]
 }
 proc find_pin {inst_name pin} {
   global block

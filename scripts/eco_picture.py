@@ -52,7 +52,7 @@ def main():
         for line in handle:
             fields = line.split()
             if fields and fields[0] == "added":
-                added.add(fields[1])
+                added.add(fields[1].replace("\\", ""))
     if not added:
         raise SystemExit(f"no added cells in {args.changes}")
     sizes = read_sizes(args.lef)
