@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan. A second
 review of the plan added six cases (S1 to S6). After RTL freeze the changed floorplan, power grid and
-outline were reviewed in the same way (T1 to T11). Each row gives the failing case, its severity, the fix
+outline were reviewed in the same way (T1 to T11), and the OUT_SAT change of release 1.1 was reviewed
+from the requirements, the plan and the interface specification (U1 to U9). Each row gives the failing case, its severity, the fix
 and the test or run that covers it. Runs are the testbench runs named by their ``+test`` argument.
 
 .. list-table::
@@ -238,3 +239,64 @@ and the test or run that covers it. Runs are the testbench runs named by their `
      - The 2.5% is the block's share by the requirements; the integration notes state that the chip's drop
        to the M9 pins adds to it.
      - doc/integration.rst (Power)
+   * - U1
+     - A write to OUT_SAT taken two core_clk cycles before a limited sample leaves is performed before or
+       after the count depending on a latency that the specification did not give, so two designs with
+       different latencies meet every sentence and leave COUNT at 1 or 0.
+     - serious
+     - The specification gives the edge: the first core_clk edge at or after five cycles from the aclk edge
+       at which the access is taken whose previous edge is a rising edge of solve_clk, and the response at
+       the next aclk edge (interface.rst, AXI4-Lite timing).
+     - corners: read and write sweeps against a limited sample and the exact irq edge. The absolute edge
+       of an access is not checked by a test.
+   * - U2
+     - A read of OUT_SAT taken with a write at one aclk edge, with BREADY held low, returns a count whose
+       edge the text left open.
+     - minor
+     - The read is performed as if taken alone at the aclk edge of the write's B handshake.
+     - axi checks that the write goes first; the read's edge is not checked by a test.
+   * - U3
+     - An input of 32,767 with no correction: "limited by sat_16" could mean the sum overflowed or that the
+       output sits on a rail, and the two readings count differently.
+     - minor
+     - Limited means the sum lies outside -32,768 to 32,767; a rail value alone is not limited, and with
+       CORR_EN = 0 nothing is counted.
+     - corners (full-scale samples with the correction off are not counted)
+   * - U4
+     - A limited sample that leaves at the edge at which core_rst_n is first sampled low, or at the next one,
+       could be counted or not, and irq could pulse.
+     - minor
+     - Neither is counted nor sets a status bit; COUNT, IRQ_STATUS and IRQ_EN are reset at the next edge.
+     - corners: a core reset in mid-stream leaves both registers at 0. The edges r and r + 1 are not
+       checked one by one.
+   * - U5
+     - STATUS.READY was "every domain has left reset", while orx_rst_n leaves AXI unaffected, so a read
+       of OUT_SAT during orx_rst_n could answer SLVERR or OKAY.
+     - minor
+     - READY covers the core_rst_n release sequence only, and only core_rst_n clears it.
+     - not checked by a test
+   * - U6
+     - A read of 0x069 could answer SLVERR, zero or COUNT, since only writes to unlisted addresses were
+       given.
+     - minor
+     - Any access to an unlisted or unaligned address completes with SLVERR, returns zero and changes
+       nothing.
+     - axi writes unlisted and unaligned addresses (SLVERR); reads of them are not checked.
+   * - U7
+     - A write to OUT_SAT while BUSY could be refused like the configuration registers or performed.
+     - minor
+     - Requests that meet: a write to OUT_SAT, CTRL, IRQ_EN, IRQ_STATUS or CAP_ADDR while BUSY is performed
+       with OKAY.
+     - not checked by a test while BUSY
+   * - U8
+     - "A read at edge n + 2 or later sees the sample" fails when a clear falls between, or COUNT holds at
+       65,535.
+     - minor
+     - The sentence states both conditions.
+     - corners (the count at the hold, and a clear at the meeting edge from 65,535)
+   * - U9
+     - The edge at which irq follows again after s_axi_aresetn was not given.
+     - minor
+     - irq follows IRQ_STATUS & IRQ_EN again from the second aclk edge at which s_axi_aresetn is sampled
+       high.
+     - not checked by a test

@@ -47,6 +47,9 @@ Software sequence
    FIFO has slipped since the capture, so return to step 2.
 4. Write CTRL.CORR_EN = 1 and CMD.UPDATE, and wait for UPDATE_DONE or UPDATE_FAIL. RESULT tells why an
    update failed.
+5. From release 1.1 (PARAMS.REVISION = 1), watch OUT_SAT or enable IRQ_EN.OUT_SAT. A count that grows
+   means that the correction drives samples past the DAC's range, so the coefficients or the drive level
+   should be reduced. Release 1.0 reads REVISION as 0 and answers an access to OUT_SAT with SLVERR.
 
 Pins
 ====
@@ -114,8 +117,10 @@ STATUS.READY once every domain has left reset. The three resets may be released 
 Scan
 ====
 
-Scan is inserted after placement: every register is a mux-scan flop, in 16 chains of 566 or 567 flops,
-each chain stitched by location from scan_in[k] to scan_out[k]. A chain that passes from one clock tree
+Scan is inserted after placement: every register is a mux-scan flop, in 16 chains, each stitched by
+location from scan_in[k] to scan_out[k]. Release 1.0 has chains of 566 or 567 flops. The ECO of release
+1.1 strings its 41 new registers into seven of the chains in pieces of up to six neighbours, so its
+chains hold 566 to 572 flops (9,100 in all). A chain that passes from one clock tree
 to the next takes a lockup latch (DLLx1) there, 16 in all. In scan_mode = 1 the four clock muxes select
 the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the scan inputs. Shift runs
 at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets

@@ -164,9 +164,9 @@ invalidates a capture in progress.
 Registers
 =========
 
-Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. A write
-with any wstrb bit low, an address not listed (addresses with bits 1:0 not zero included) or a read-only
-register written completes with SLVERR and changes nothing. A read of CMD returns zero. Reset values are those after core_rst_n, unless the table says otherwise; no register is
+Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. A read
+or a write of an address not listed (addresses with bits 1:0 not zero included), a write with any wstrb
+bit low and a write of a read-only register complete with SLVERR, return zero data and change nothing. A read of CMD returns zero. Reset values are those after core_rst_n, unless the table says otherwise; no register is
 reset by s_axi_aresetn.
 
 .. list-table::
@@ -292,8 +292,9 @@ STATUS
      - meaning
    * - 0
      - READY
-     - every domain has left reset; until then every access except to ID and STATUS completes with
-       SLVERR, and while the core side is in reset so does STATUS
+     - the core_clk, train_clk and solve_clk logic has left the reset of core_rst_n; until then every
+       access except to ID and STATUS completes with SLVERR, and while the core side is in reset so does
+       STATUS. Only core_rst_n clears it: s_axi_aresetn and orx_rst_n leave it set
    * - 1
      - BUSY
      - an update or a capture is in progress
@@ -385,13 +386,18 @@ accepted only if the FIFO has run without a slip since that capture began.
 Output saturation
 -----------------
 
-The corrected sample is limited to 16 bits (sat_16 in ``plan.rst`` under Arithmetic). OUT_SAT.COUNT
-counts the samples that left on tx_out with I, Q or both limited, and holds at 65,535. A sample that
-leaves at core_clk edge n (tx_out_valid and tx_out_ready both high) is added to COUNT at edge n + 1 and
-sets IRQ_STATUS.OUT_SAT at the same edge. Each sample counts once, at the edge after the one at which it
-leaves, however long it waits at the output. A sample that is still in the pipeline when the core side is
-reset is never counted. IRQ_STATUS.OUT_SAT is set by every limited sample, also while COUNT holds at
+The corrected sample is limited to 16 bits (sat_16 in ``plan.rst`` under Arithmetic). A sample is
+limited when xi + corr.re or xq + corr.im lies outside -32,768 to 32,767; an output that merely equals a
+rail value is not, so with CORR_EN = 0 nothing is counted. OUT_SAT.COUNT counts the samples that left on
+tx_out with I, Q or both limited, and holds at 65,535. A sample that leaves at core_clk edge n
+(tx_out_valid and tx_out_ready both high) is added to COUNT at edge n + 1 and sets IRQ_STATUS.OUT_SAT at
+the same edge. Each sample counts once, at the edge after the one at which it leaves, however long it
+waits at the output. IRQ_STATUS.OUT_SAT is set by every limited sample, also while COUNT holds at
 65,535.
+
+If core_rst_n is first sampled low at edge r, a sample that leaves at edge r or r + 1 (tx_out_valid is
+still high at r + 1) is not counted and sets no status bit, and COUNT, IRQ_STATUS and IRQ_EN take their
+reset values at edge r + 1.
 
 A write to OUT_SAT clears COUNT whatever its data. Only a write with all wstrb bits set is performed, as
 for every register.
@@ -422,6 +428,8 @@ Requests that meet
      - COUNT is 1: the clear is done and the sample is counted after it
    * - AXI write to OUT_SAT at the edge at which a limited sample is added while COUNT is 65,535
      - COUNT is 1
+   * - AXI write to OUT_SAT, CTRL, IRQ_EN, IRQ_STATUS or CAP_ADDR while BUSY
+     - OKAY, performed
    * - AXI read and write in the same cycle
      - both complete; the write is performed first
    * - swap while the pipeline is stalled
@@ -443,7 +451,8 @@ Resets
        answers once the core side has left reset); the AXI slave keeps working.
    * - s_axi_aresetn
      - The AXI slave and the aclk half of the bridge return to idle. From the second aclk edge at which it
-       is sampled low until its release, no AXI channel is ready and irq is low. An access already passed to the core side completes there, and its response is
+       is sampled low until its release, no AXI channel is ready and irq is low. irq follows IRQ_STATUS &
+       IRQ_EN again from the second aclk edge at which it is sampled high. An access already passed to the core side completes there, and its response is
        dropped. The transmit stream, the configuration and an update in progress are unaffected.
    * - orx_rst_n
      - The FIFO is flushed, which is a slip if it had started. The transmit stream and AXI are
@@ -460,8 +469,14 @@ first. Each access completes within 16 aclk cycles, except a CAP_DATA read, whic
 macro and completes within 32.
 
 The core side performs each access at one core_clk rising edge. A read returns the register as it stood
-before that edge, and a write takes effect at that edge. Two accesses other than a CAP_DATA read, each
-taken alone by the idle slave at the same aclk edge (the read's address, or the later of the write's
-address and data), are performed at the same core_clk edge. A sample that leaves at edge n is therefore
-seen by a read of OUT_SAT performed at edge n + 2 or later, and a write that clears OUT_SAT at edge
-n + 1 or earlier leaves it counted once.
+before that edge, and a write takes effect at that edge. An access other than to ID, taken alone by the
+idle slave at aclk edge a (the read's address, or the later of the write's address and data), is
+performed at the first core_clk edge e at or after a + 5 core_clk cycles whose previous core_clk edge,
+e - 1, is a rising edge of solve_clk. Its response rises at the first aclk rising edge after e, except for
+a CAP_DATA read, which waits for the capture macro. When a read and a write are taken at one edge, the
+write goes first and the read is performed as if it had been taken alone at the aclk edge of the write's
+B handshake.
+
+A sample that leaves at edge n is therefore in the count that a read of OUT_SAT performed at edge n + 2
+or later returns, if COUNT was below 65,535 and no clear was performed from edge n + 2 up to the read,
+and a write that clears OUT_SAT at edge n + 1 or earlier leaves it counted once.
