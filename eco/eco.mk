@@ -95,7 +95,7 @@ eco_clean:
 # hand-off views of the ECO database; the sub-make takes the built layout as it is
 .PHONY: eco_handoff
 eco_handoff: $(ECO_OUT)/final/pimd.gds
-	$(MAKE) handoff PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) \
+	$(MAKE) handoff PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) HANDOFF_DIR=$(ECO_OUT)/handoff \
 	    -o $(ECO_OUT)/final/pimd.gds -o $(ECO_OUT)/final/pimd.odb -o $(ECO_OUT)/eco/pimd.odb
 
 # picture of the ECO database with the added cells marked
