@@ -275,7 +275,10 @@ proc distance {inst_a inst_b} {
 }
 
 # The registers of one bus share the leaf nearest to their middle, so that no skew lies between them
-# (the counter's carry runs from its low bits to its high bits in one cycle).
+# (the counter's carry runs from its low bits to its high bits in one cycle). Where a bus of four or more
+# would load the leaf with more pins than the tree builder gave any leaf of the clock, a copy of the
+# leaf's buffer on the same branch drives the bus alone, so that its insertion delay stays that of its
+# neighbours.
 set groups [dict create]
 foreach entry $new_registers {
   lassign $entry name kind source pin
@@ -284,6 +287,8 @@ foreach entry $new_registers {
   dict lappend groups [list $bus $kind $source $pin] $name
 }
 set clock_joins {}
+set clock_buffers {}
+set most_pins [dict create]
 dict for {group names} $groups {
   lassign $group bus kind source pin
   if {$kind eq "port"} {
@@ -317,6 +322,32 @@ dict for {group names} $groups {
   }
   if {$best eq ""} {
     error "no clock leaf for $bus under [$root getName]"
+  }
+  if {![dict exists $most_pins $root]} {
+    set most 0
+    foreach leaf [clock_leaves $root] {
+      set most [expr {max($most, [llength [$leaf getITerms]])}]
+    }
+    dict set most_pins $root $most
+  }
+  if {[llength $names] >= 4 && [llength [$best getITerms]] + [llength $names] > [dict get $most_pins $root]} {
+    set driver NULL
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set index [llength $clock_buffers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_leaf_$index]
+    set leaf [odb::dbNet_create $block eco_clock_leaf_net_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation $middle_x $middle_y
+    $buffer setPlacementStatus PLACED
+    dict set is_new $buffer 1
+    lappend clock_buffers $buffer
+    set best $leaf
   }
   foreach name $names {
     [[$block findInst $name] findITerm CLK] connect $best
@@ -541,7 +572,7 @@ foreach inst [$block getInsts] {
     lappend held_insts [sta::db_inst_to_sta $inst]
   }
 }
-foreach buffer $isolation_buffers {
+foreach buffer [concat $isolation_buffers $clock_buffers] {
   lappend held_insts [sta::db_inst_to_sta $buffer]
 }
 set_dont_touch $held_insts
