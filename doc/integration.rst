@@ -127,6 +127,28 @@ at 100 MHz (the shift constraints). scan_mode may change only with core_clk stop
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with OUT_SAT, IRQ_STATUS.OUT_SAT and PARAMS.REVISION, made as an ECO on the
+routed database of release 1.0 (``runs/r09-eco.rst``). The outline, the pins and their order, the ports,
+the power grid and the place of every released cell are those of release 1.0, so a chip that integrated
+release 1.0 takes release 1.1 without a change to its floorplan or its power connection. The ECO added
+263 cells (254 of the patch, seven isolation buffers and two clock buffers), removed 70 that drove
+nothing afterwards, changed 13 released cells to their SLVT twins of the same footprint, moved none, and
+rerouted 495 nets (run s09). The new logic lies in the register block's area near the north edge and
+beside the injector's output stage (``doc/pimd_eco_layout.png``).
+
+irq now also rises for a limited transmit sample when IRQ_EN.OUT_SAT is set, at the first aclk edge after
+the core_clk edge that sets IRQ_STATUS.OUT_SAT. Software that wants to know whether the correction drives
+the DAC into saturation reads OUT_SAT or enables that interrupt (Software sequence, step 5).
+
+The port timing changes little: the ECO reads tx_out_ready and the output buffer's state through the
+SLVT twin of the gate that forms the buffer's enable, so the output stage's worst setup slack rose from
+15.3 ps to 35.0 ps in the ECO stage's own timing. The hand-off views of release 1.1 are written by ``make
+eco_handoff`` into ``build/pimd_eco/handoff``, with the same read-back as those of release 1.0 (10 of 10
+checks passed).
+
 Open items
 ==========
 
@@ -139,9 +161,12 @@ chip team should know the following limits of what was checked.
   extracts no device. Its DRC deck ran on 90 of the die's 450 windows.
 - The hand-off views were read back by the project's own router and timer only, not by a chip-level
   flow.
-- The interface specification does not fix the core_clk cycle at which an AXI write takes effect
-  relative to an internal event, so a write-1-to-clear of IRQ_STATUS.CAPTURE_DONE in the cycle after a
-  capture ends is not verified (surviving mutant 104).
+- Until release 1.1 the interface specification did not fix the core_clk cycle at which an AXI write
+  takes effect relative to an internal event, so a write-1-to-clear of IRQ_STATUS.CAPTURE_DONE in the
+  cycle after a capture ends is not verified (surviving mutant 104 of release 1.0). The specification now
+  gives that edge (AXI4-Lite timing), but no test checks it for CAPTURE_DONE.
+- Release 1.1's scan chains differ in length by up to six flops (566 to 572), since its new registers
+  went into the chains near them.
 
 Hand-off views
 ==============

@@ -148,3 +148,33 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,665
      - s06-release.rst
+   * - r09
+     - cfd6a3c
+     - ECO on the release 1.0 database, GDS
+     - +17.9 (core_clk, SS)
+     - 0
+     - +22.9 (shift, FF)
+     - 
+     - 0 router
+     - 9,693
+     - r09-eco.rst
+   * - s08
+     - a099f94
+     - whole sign-off of the ECO (before the clock buffers)
+     - +23.9 (func, SS)
+     - 0
+     - +18.8 (shift, FF)
+     - 
+     - 0
+     - 9,694
+     - r09-eco.rst
+   * - s09
+     - cfd6a3c
+     - sign-off of the ECO, the checks that the clock tree touches
+     - +24.1 (func, SS)
+     - 0
+     - +22.0 (shift, FF)
+     - 
+     - 
+     - 9,693
+     - r09-eco.rst
