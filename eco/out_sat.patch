@@ -298,7 +298,7 @@ index 11574e4..7a11550 100644
        irq_status <= (irq_status & ~irq_clear) | irq_events;
    end
 diff --git a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
-index d138ece..bafaa31 100644
+index d138ece..4db38eb 100644
 --- a/tests/tb/pimd_tb.sv
 +++ b/tests/tb/pimd_tb.sv
 @@ -94,6 +94,7 @@ class pimd_bench;
@@ -514,7 +514,72 @@ index d138ece..bafaa31 100644
      reg_write(A_IRQ_EN, 32'h0);
      for (int j = 0; j < FD_TAPS; j++) begin
        reg_write(A_FD_TAP + 4 * j, 32'hFFFF_F800 + j);
-@@ -2360,6 +2435,13 @@ class pimd_bench;
+@@ -1844,6 +1919,7 @@ class pimd_bench;
+     reg_write(A_GAIN, pack_coef(inverse_gain()));
+     set_ctrl(1'b1);
+     stream_on();
++    idle_reset();
+     link_on = 1'b1;
+     wait_cycles(600);
+     align_link(PATH_DELAY);
+@@ -1880,9 +1956,47 @@ class pimd_bench;
+     finish_update(RESULT_CAPTURE, code);
+     expect_status(ST_ALIGN_STALE, 1'b1, "after the orx reset");
+     wait_cycles(200);
++    reset_pairs();
+     finish_test();
+   endtask
+ 
++  // with the link idle the FIFO never starts, so flushing it is neither a start nor a slip
++  task idle_reset();
++    logic [31:0] v;
++    bit valid;
++    wait_cycles(200);
++    run_capture(valid);
++    if (valid) fail("capture reported valid with the link idle");
++    reg_write(A_ALIGN, 32'h0);
++    expect_status(ST_ALIGN_STALE, 1'b0, "ALIGN written with the link idle");
++    reg_write(A_IRQ_STATUS, 32'hF);
++    orx_reset(4);
++    wait_cycles(100);
++    reg_read(A_STATUS, v);
++    if (v[ST_ALIGN_STALE] !== 1'b0 || v[ST_EVENT] !== 1'b0 || v[ST_FIFO_RUN] !== 1'b0)
++      fail($sformatf("STATUS 0x%02h after an orx reset with the link idle", v[7:0]));
++    read_expect(A_IRQ_STATUS, 32'h0, "orx reset with the link idle");
++  endtask
++
++  // a one-cycle reset, then a four-cycle one 1 to 16 orx_clk cycles later with the link running, so
++  // that the second one meets every state of the flush handshake of the first
++  task reset_pairs();
++    logic [31:0] v;
++    for (int gap = 1; gap <= 16; gap++) begin
++      @(posedge vif.orx_clk);
++      orx_rst_req = 1'b1;
++      @(posedge vif.orx_clk);
++      orx_rst_req = 1'b0;
++      repeat (gap - 1) @(posedge vif.orx_clk);
++      orx_reset(4);
++      wait_cycles(200);
++      reg_read(A_STATUS, v);
++      if (v[ST_FIFO_RUN] !== 1'b1)
++        fail($sformatf("FIFO not running 200 cycles after two orx resets %0d orx_clk cycles apart, STATUS 0x%02h",
++                       gap, v[7:0]));
++    end
++  endtask
++
+   task test_fifo();
+     logic [31:0] v;
+     bit valid, ok;
+@@ -2191,6 +2305,8 @@ class pimd_bench;
+     set_path(1.0, 0.0, 0.0263, -0.0161, 0.0199, 0.0100);
+     impulse_update(0, RESULT_OK);
+     wait_cycles(100);
++    factor_range();
++    pivot_shift_high();
+     finish_test();
+   endtask
+ 
+@@ -2360,6 +2476,13 @@ class pimd_bench;
      write_bank(coef);
      swap_bank();
      wait_cycles(300);
@@ -528,7 +593,15 @@ index d138ece..bafaa31 100644
      finish_test();
    endtask
  
-@@ -2480,6 +2562,405 @@ class pimd_bench;
+@@ -2436,6 +2559,7 @@ class pimd_bench;
+     if (!valid) fail("clean capture invalid after the failed update");
+     stall_ahead();
+     wait_cycles(100);
++    capture_end_clear();
+     finish_test();
+   endtask
+ 
+@@ -2480,6 +2604,569 @@ class pimd_bench;
        fail($sformatf("capture invalid with one sink stall on edge %0d, ahead of its first sample", stall_edge));
    endtask
  
@@ -931,10 +1004,174 @@ index d138ece..bafaa31 100644
 +    sat_reset();
 +  endtask
 +
++  // update issued at the same point of the solve_clk period as the last located capture, so that
++  // its capture starts k_issue edges after the command
++  task start_update_in_phase();
++    longint ref_issue = cap_issue_edge;
++    logic [31:0] v;
++    reg_read(A_RESULT, v);
++    upd_nseg_before = int'(v[12:8]);
++    reg_read(A_UPDATE_CYCLES, upd_cycles_before);
++    upd_shadow_before = cfg_shadow;
++    upd_active_before = cfg_active;
++    bank_begin();
++    axi_step();
++    for (int i = 0; i < 2 && ((vif.core_cycle + 2 - ref_issue) % 4 + 4) % 4 != 0; i++) axi_step();
++    reg_write(A_CMD, CMD_UPDATE);
++    upd_issue_edge = last_issue_edge;
++    cap_issue_edge = last_issue_edge;
++  endtask
++
++  // A large sample closes segment 0, which a clip leaves out, and a small one opens segment 1.
++  // L(1,0) and L(3,0) then come out near 85 and w' saturates in the first term of L(3,1), so the
++  // solver stops inside a term. The fit after it must not depend on where that was.
++  task factor_range();
++    cint_t y [2] = '{'{30000, 12000}, '{7000, 2500}};
++    longint start;
++    int code;
++    set_ctrl(1'b0);
++    set_path(1.0, 0.0, 0.0, 0.0, 0.0, 0.0);
++    impulse_at.delete();
++    path_table.delete();
++    clip_kind.delete();
++    wait_cycles(200);
++    start_update_in_phase();
++    start = upd_issue_edge + k_issue;
++    clip_kind[start + 100] = 0;
++    impulse_at[start + SEG_LEN - 1] = y[0];
++    impulse_at[start + SEG_LEN] = y[1];
++    finish_update(RESULT_RANGE, code);
++    if (out_edge[cap_m0] != start)
++      fail($sformatf("stimulus: capture from edge %0d, planned from edge %0d", out_edge[cap_m0], start));
++    if (upd_mask != 1) fail($sformatf("stimulus: clip mask %04h, planned 0001", upd_mask));
++    impulse_at.delete();
++    clip_kind.delete();
++
++    // correction stays off, as for the first fit of this path
++    set_path(1.0, 0.0, 0.0263, -0.0161, 0.0199, 0.0100);
++    impulse_update(0, RESULT_OK);
++  endtask
++
++  // the same fit with PIVOT_SHIFT 16, which the floor of a zero shift would stop
++  task pivot_shift_high();
++    cint_t coef [MAX_B];
++    int nseg;
++    reg_write(A_PIVOT, 32'd16);
++    impulse_update(0, RESULT_OK);
++    if (solve_gram(TAPS, upd_gram, upd_mask, cfg_min_seg, 0, coef, nseg) != RESULT_PIVOT)
++      fail("stimulus: the fit also passes with PIVOT_SHIFT 0");
++    reg_write(A_PIVOT, 32'd12);
++  endtask
++
++  function bit is_aclk_edge(longint at_edge);
++    return aclk_edge_after(at_edge - 1) == at_edge;
++  endfunction
++
++  // core edge at which the core side performs an access that the slave took at aclk edge 'taken'
++  function longint performed_edge(longint taken);
++    longint e = taken + 5;
++    while (((e - 1 - train_origin_edge) % 4 + 4) % 4 != 0) e++;
++    return e;
++  endfunction
++
++  // A capture issued at a fixed point of the solve_clk period, and a W1C of CAPTURE_DONE performed
++  // 'clear_after' edges after the command (none if negative). Gives the command's issue edge, the
++  // edge at which irq rose and the edge at which the write was performed.
++  task end_trial(longint clear_after, output longint issue, output longint rise, output longint performed);
++    logic [1:0] bresp, rresp;
++    logic [31:0] rdata;
++    int bc, rc;
++    longint clear_at, taken;
++    axi_step();
++    for (int i = 0; i < 2 && ((vif.core_cycle + 2 - train_origin_edge) % 4 + 4) % 4 != 3; i++) axi_step();
++    reg_write(A_CMD, CMD_CAPTURE);
++    issue = last_issue_edge;
++    performed = -1;
++    if (clear_after >= 0) begin
++      clear_at = issue + clear_after;
++      taken = clear_at - 5;
++      while (!is_aclk_edge(taken)) taken--;
++      while (vif.core_cycle < taken - 4) axi_step();
++      axi_access(1'b1, A_IRQ_STATUS, IRQ_CAPTURE_DONE, 4'hF, 1'b0, 12'h0, bresp, rresp, rdata, bc, rc);
++      if (bresp !== OKAY) fail($sformatf("W1C of IRQ_STATUS answered %0b", bresp));
++      performed = performed_edge(last_wr_edge);
++      if (performed != clear_at)
++        fail($sformatf("stimulus: W1C performed at edge %0d, planned %0d", performed, clear_at));
++    end
++    wait_idle(20000);
++    rise = -1;
++    foreach (irq_log[i]) if (rise < 0 && irq_log[i].at_edge > issue && irq_log[i].level) rise = irq_log[i].at_edge;
++  endtask
++
++  // W1C of IRQ_STATUS.CAPTURE_DONE placed against the end of a capture. The release puts solve_clk
++  // edges between aclk edges, so a write can be performed at the aclk edge at which irq rises.
++  task capture_end_clear();
++    int offsets [3] = '{-4, 0, 4};
++    longint ready_cycle, issue, rise, performed, lead;
++    logic [31:0] v;
++    int delay, used;
++    bit placed = 1'b0;
++    bit exact = 1'b0;
++
++    // release off the aclk phase
++    core_step();
++    vif.core_rst_n = 1'b0;
++    repeat (12) core_step();
++    if (is_aclk_edge(vif.core_cycle + 2)) core_step();
++    vif.core_rst_n = 1'b1;
++    note_release();
++    config_defaults();
++    fifo_run++;
++    wait_ready(200, ready_cycle);
++    reg_write(A_IRQ_EN, IRQ_CAPTURE_DONE);
++
++    // DELAY moves the end of the capture by a train_clk cycle a step
++    for (delay = 40; delay < 48 && !placed; delay += 2) begin
++      reg_write(A_ALIGN, delay);
++      reg_write(A_IRQ_STATUS, 32'h1F);
++      end_trial(-1, issue, rise, performed);
++      if (rise < 0) begin
++        fail($sformatf("irq did not rise at the end of a capture with CAPTURE_DONE enabled (DELAY %0d)", delay));
++        return;
++      end
++      lead = rise - issue;
++      used = delay;
++      placed = ((rise - 1 - train_origin_edge) % 4 == 0);
++    end
++    if (!placed) begin
++      fail("stimulus: no DELAY puts the end of a capture where a write can meet it");
++      return;
++    end
++    $display("capture end: irq up %0d edges after the command with DELAY %0d", lead, used);
++
++    foreach (offsets[i]) begin
++      string got, want;
++      reg_write(A_IRQ_STATUS, 32'h1F);
++      end_trial(lead + offsets[i], issue, rise, performed);
++      got = irq_trace(issue, vif.core_cycle);
++      reg_read(A_IRQ_STATUS, v);
++      if (rise != issue + lead)
++        fail($sformatf("stimulus: irq rose %0d edges after the capture command, %0d before", rise - issue, lead));
++
++      // irq up at or before the write: the bit was set at an earlier edge and the write clears it
++      want = $sformatf("low, up at edge %0d", rise);
++      if (rise >= 0 && rise <= performed) want = {want, $sformatf(", down at edge %0d", aclk_edge_after(performed))};
++      if (got != want)
++        fail($sformatf("irq with a W1C of CAPTURE_DONE at edge %0d and the capture command at edge %0d: %s, expected %s",
++                       performed, issue, got, want));
++      if (v !== ((rise >= 0 && rise <= performed) ? 32'h0 : IRQ_CAPTURE_DONE))
++        fail($sformatf("IRQ_STATUS 0x%0h after a W1C at edge %0d with irq up at edge %0d", v, performed, rise));
++      if (rise == performed) exact = 1'b1;
++    end
++    if (!exact) fail("stimulus: no W1C met the edge at which irq rose");
++    reg_write(A_IRQ_STATUS, 32'h1F);
++    reg_write(A_IRQ_EN, 32'h0);
++  endtask
++
    task run();
      int seed;
      real watchdog_us;
-@@ -2536,6 +3017,11 @@ class pimd_bench;
+@@ -2536,6 +3223,11 @@ class pimd_bench;
      out_count = 0;
      pending_from = -1;
      chk_model = new(TAPS);
@@ -946,7 +1183,7 @@ index d138ece..bafaa31 100644
      chk_epoch = -1;
      chk_bank = 0;
      checked = 0;
-@@ -2557,6 +3043,7 @@ class pimd_bench;
+@@ -2557,6 +3249,7 @@ class pimd_bench;
      rd_open = 1'b0;
      last_issue_edge = 0;
      last_ar_edge = 0;
@@ -954,7 +1191,7 @@ index d138ece..bafaa31 100644
      cap_issue_edge = 0;
      k_issue = -2000000;
      k_fifo = 0;
-@@ -2614,6 +3101,7 @@ class pimd_bench;
+@@ -2614,6 +3307,7 @@ class pimd_bench;
        tx_engine();
        orx_engine();
        axi_monitor();
