@@ -178,3 +178,43 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 
      - 9,693
      - r09-eco.rst
+   * - s10
+     - cfd6a3c
+     - make signoff, clean checkout: release 1.0 and the ECO of release 1.1
+     - +16.7 (1.0); +24.1 (1.1) (func, SS)
+     - 0
+     - +28.8 (1.0); +22.0 (1.1) (shift, FF)
+     - 0 edges short of tracks
+     - 0
+     - 9,665 (1.0); 9,693 (1.1)
+     - s10-release11.rst
+   * - s11
+     - cfd6a3c
+     - sign-off of the ECO, drc and mutants, seed 1
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - s11-seeds.rst
+   * - s12
+     - cfd6a3c
+     - sign-off of the ECO, drc and mutants, seed 2
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - s11-seeds.rst
+   * - s13 to s15
+     - c8ca0b5
+     - sign-off of the ECO's sources with the new checks, three seeds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - s11-seeds.rst
