@@ -218,3 +218,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 
      - 
      - s11-seeds.rst
+   * - s16
+     - 878d803
+     - release sign-off of the ECO (``--release``), on the database of s10
+     - +24.1 (func, SS)
+     - 0
+     - +22.0 (shift, FF)
+     - 
+     - 0
+     - 9,693
+     - s10-release11.rst

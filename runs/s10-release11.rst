@@ -75,3 +75,13 @@ The worst slew of release 1.1 is on the scan enable of a new register, whose bra
 gained the new flops; it is 87% of the limit. The ECO's checks of the testbench that came after s10
 (commit c8ca0b5) change no RTL and no layout; s13 to s15 ran design, bench, coverage and mutants with them
 (``runs/s11-seeds.rst``).
+
+s16 is the release run of the sign-off command, ``signoff run signoff/pimd_eco.toml --release``, on the
+release 1.1 database (the DEF of s10) with the sources of commit 878d803, whose testbench holds the checks
+of c8ca0b5. It compares its figures with the record of s10.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS pimd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
