@@ -219,7 +219,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 
      - s11-seeds.rst
    * - s16
-     - 878d803
+     - 9e66b33
      - release sign-off of the ECO (``--release``), on the database of s10
      - +24.1 (func, SS)
      - 0

@@ -77,7 +77,7 @@ gained the new flops; it is 87% of the limit. The ECO's checks of the testbench 
 (``runs/s11-seeds.rst``).
 
 s16 is the release run of the sign-off command, ``signoff run signoff/pimd_eco.toml --release``, on the
-release 1.1 database (the DEF of s10) with the sources of commit 878d803, whose testbench holds the checks
+release 1.1 database (the DEF of s10), started at commit 9e66b33, whose patch and testbench hold the checks
 of c8ca0b5. It compares its figures with the record of s10.
 
 .. code-block:: text
