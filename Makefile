@@ -49,14 +49,12 @@ clean:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off of both releases: every stage of release 1.0 to GDS, its sign-off and the own checks
-# on its routed design, then the ECO of release 1.1 on that database, its sign-off and the own checks on
-# it; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+# the whole sign-off of the head release: every stage to GDS, its sign-off, and the own checks and the
+# clock script on its routed design; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(PIMD_OUT)/final/pimd.gds
 	signoff run signoff/pimd.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
 	$(MAKE) clock_report_route; clocks=$$?; \
-	$(MAKE) eco_signoff; eco=$$?; \
-	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0 -a $$eco -eq 0
+	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0

@@ -1,4 +1,5 @@
-# release 1.1: the change as an ECO on the routed database of release 1.0
+# a later change as an ECO on the routed database of the head release: the change as patches under eco/,
+# and its own sign-off configuration, ECO_CONFIG, with a [frozen] section against that database
 
 ECO_OUT := build/pimd_eco
 ECO_SRC := $(ECO_OUT)/src
@@ -7,6 +8,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SOURCES := $(RTL) $(sort $(wildcard tests/tb/* tests/model/*)) design.json
 ECO_NETLIST := $(ECO_OUT)/synth/pimd.v
 ECO_START := $(BUILD)/final/pimd.odb
+ECO_CONFIG ?= signoff/pimd_eco.toml
 
 .PHONY: eco_sources eco_synth eco_patch eco_layout eco_finish eco_signoff eco_clean
 
@@ -53,9 +55,9 @@ eco_patch: $(ECO_OUT)/patch/edits.tcl
 
 # the patch placed, stitched, repaired and routed on the released database, then fill and GDS
 $(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
-        $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) signoff/pimd_eco.toml)
+        $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)))
 	@mkdir -p $(ECO_OUT)/eco
-	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl signoff/pimd_eco.toml
+	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl $(ECO_CONFIG)
 	@echo "layout: eco patch"
 	@start=$$(date +%s); \
 	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_EDITS=$(ECO_OUT)/patch/edits.tcl \
@@ -77,7 +79,7 @@ eco_finish: $(ECO_OUT)/final/pimd.gds
 
 # the sign-off of the ECO and the own checks on its database
 eco_signoff: $(ECO_OUT)/final/pimd.gds
-	signoff run signoff/pimd_eco.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own_checks CHECK_LAYOUT=$(ECO_OUT)/final/pimd.odb CHECK_STAGE=routed CHECK_DIR=build/checks_eco \
 	    CHECK_NETLIST=$(ECO_NETLIST) CHECK_CHAIN_REPORT=$(ECO_OUT)/eco/chains.rpt; own=$$?; \
 	$(MAKE) eco_clock_report; clocks=$$?; \

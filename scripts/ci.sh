@@ -1,5 +1,5 @@
 #!/bin/bash
-# integration run: sign-off of the sources of both releases, the flow through placement, equivalence
+# integration run: sign-off of the sources, the flow through placement, equivalence
 # and the early sign-off of the placed design
 set -u
 out=build/ci
@@ -36,8 +36,6 @@ signoff_step() {
 
 sources_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
 step sources signoff_step signoff/pimd.toml --only "$sources_checks" --out build/ci/signoff_sources
-step eco_patch make eco_sources
-step eco_sources signoff_step signoff/pimd_eco.toml --only "$sources_checks" --out build/ci/signoff_eco_sources
 step synthesis make synth
 step layout make place
 step floorplan_rules make check_floorplan
