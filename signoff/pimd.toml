@@ -5,6 +5,13 @@ patience = 3
 # aclk rises on core_clk rising edges, so the bridge between them is timed as one domain
 related_clocks = [["core_clk", "aclk"]]
 
+# release 1.2: power at TT on the workload run, measured as release 1.1 was (no [power] section, so the
+# default mode, corner, run and window), at most 5% below release 1.1's 86.2 mW of run s10; the target of
+# the plan, section "Release 1.2: power recovery at the function of release 1.1"
+[[goal]]
+figure = "power_mw"
+max = 81.9
+
 [files]
 synth = "build/pimd/synth/pimd.v"
 def = "build/pimd/final/pimd.def"
