@@ -28,6 +28,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/crossing_doc.mk
+include scripts/release12.mk
 include eco/eco.mk
 include tools/eco.mk
 

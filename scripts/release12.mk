@@ -1,0 +1,24 @@
+PYTHON ?= python3
+HANDOFF_DIR ?= build/pimd/handoff
+RELEASE11_DEF ?=
+PIN_TABLE := signoff/pins_release11.tsv
+POWER_SIGNOFF_DIR ?= build/signoff/pimd
+POWER_DIR ?= build/pimd/power
+
+.PHONY: pin_table check_pins power_breakdown
+
+# the table is committed, so it is written only on request, from the DEF of release 1.1
+pin_table:
+	@test -n "$(RELEASE11_DEF)" || { echo "pin_table: give the DEF of release 1.1 as RELEASE11_DEF=..."; exit 1; }
+	$(PYTHON) scripts/pin_table.py $(RELEASE11_DEF) -o $(PIN_TABLE) \
+	    --source "the routed DEF of release 1.1 (commit c8ca0b5, run s10)"
+
+check_pins:
+	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pimd.lef $(PIN_TABLE)
+
+power_breakdown:
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/breakdown.rst $(POWER_DIR)/breakdown.tsv
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+	    --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --netlist $(POWER_SIGNOFF_DIR)/layout/final.v \
+	    --report $(POWER_SIGNOFF_DIR)/report.json --out $(POWER_DIR)/breakdown.rst --tsv $(POWER_DIR)/breakdown.tsv
