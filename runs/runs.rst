@@ -228,3 +228,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,693
      - s10-release11.rst
+   * - s17
+     - d6759e1
+     - sign-off of the release 1.2 baseline: the sources of release 1.1 laid out unchanged
+     - +53.3 (func, SS)
+     - 0
+     - +26.4 (func, FF)
+     - 0
+     - 0
+     - 9,797
+     - r10-baseline.rst
