@@ -362,6 +362,67 @@ foreach clock {train solve aclk orx} {
   lappend hand_made $mux
 }
 
+# clock gates with many registers are split into copies by location, so that each copy drives a
+# subtree no deeper than the ungated registers of its clock
+proc split_by_location {iterms parts} {
+  if {$parts < 2} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set low [expr {$parts / 2}]
+  set cut [expr {[llength $sorted] * $low / $parts}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [split_by_location [lrange $sorted $cut end] [expr {$parts - $low}]]]
+}
+
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks [input_loads $gclk]
+  set parts [expr {([llength $sinks] + $clock_gate_sinks - 1) / $clock_gate_sinks}]
+  if {$parts < 2} continue
+  set groups [split_by_location $sinks $parts]
+  place_at_centre $inst [lindex $groups 0]
+  for {set part 1} {$part < $parts} {incr part} {
+    set name [$inst getName]_copy$part
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    move_pins [lindex $groups $part] $net
+    place_at_centre $copy [lindex $groups $part]
+  }
+  puts "[$inst getName]: [llength $sinks] registers on $parts copies"
+}
+
 # clock gates, sized up so that their branches are no deeper than the rest of the core_clk tree
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -58,6 +58,11 @@ set lockup_cell      DLLx1
 # placement
 set place_density    0.70
 
+# spare cells for a metal-only change, about 0.5% of the cells, in groups spread over the core
+set spare_groups     30
+set spare_cells      {SDFHx1 SDFHx1 INVx2 BUFx4f NAND2x1 NOR2x1 AND2x2 OR2x2 AOI22x1 XOR2x2}
+set spare_tie        TIELOx1
+
 # clock tree
 set corner_libs          {slow SS fast FF}
 set clock_layers         {M4 M7}
@@ -66,6 +71,7 @@ set divider_flop         SDFHx2_ASAP7_75t_L
 set divider_inverter     INVx3_ASAP7_75t_L
 set clock_mux            AO22x2_ASAP7_75t_L
 set clock_gate           ICGx4_ASAP7_75t_L
+set clock_gate_sinks     250
 set divided_root_share   {train 0.3 solve 0.0}
 set clock_tap_buffer     BUFx12_ASAP7_75t_L
 set data_split_buffer    BUFx2_ASAP7_75t_L
@@ -88,7 +94,8 @@ set slew_margin          20
 # routing
 set route_adjustment     0.25
 set route_setup_margin   0.0
-set route_hold_margin    30.0
+# hold margin of both modes; at 30 ps three quarters of the hold buffers sat on scan links (run r10)
+set route_hold_margin    12.0
 set antenna_margin       10
 set pin_edge_layer       M5
 set pin_edge_keepout     0.3

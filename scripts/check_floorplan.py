@@ -404,8 +404,29 @@ def check_scan(design, pins, settings, report):
         if net != enable_net:
             stray.append(inst)
     report.expect(not stray, "every clock gate takes its test enable from scan_en" + (": not %s" % stray[:4] if stray else ""))
-    orphans = scan_flops - on_chain
-    report.expect(not orphans, "every scan flop is on a chain" + (": %d are not" % len(orphans) if orphans else ""))
+
+    # spare cells stand outside the chains with every input on a tie cell of their group
+    spares = sorted(n for n in components if n.startswith("spare_") and not n.endswith("_tie"))
+    loose = []
+    for inst in spares:
+        for pin, direction in pins.get(components[inst]["master"], {}).items():
+            if direction != "INPUT":
+                continue
+            source = driver_of.get(net_of.get((inst, pin)))
+            if source is None or not components[source[0]]["master"].startswith("TIELO"):
+                loose.append("%s/%s" % (inst, pin))
+    expected = int(settings["spare_groups"][0]) * len(settings["spare_cells"])
+    report.expect(len(spares) == expected and not loose,
+                  "%d spare cells, %d expected, every input tied" % (len(spares), expected)
+                  + (": %d inputs are not, such as %s" % (len(loose), loose[0]) if loose else ""))
+    quarters = set()
+    die = design["die"]
+    for inst in spares:
+        x, y = components[inst]["x"], components[inst]["y"]
+        quarters.add((2 * (x - die[0]) >= die[2] - die[0], 2 * (y - die[1]) >= die[3] - die[1]))
+    report.expect(len(quarters) == 4, "spare cells in %d of the core's 4 quarters" % len(quarters))
+    orphans = scan_flops - on_chain - set(spares)
+    report.expect(not orphans, "every scan flop but the spares is on a chain" + (": %d are not" % len(orphans) if orphans else ""))
 
 
 def main():

@@ -47,7 +47,7 @@ proc measure_corner {corner} {
     estimate_parasitics -placement
   }
 
-  # sinks: register and macro clock pins, without the dividers and the clock gates
+  # sinks: register and macro clock pins, without the dividers, the clock gates and the spares
   set dividers {}
   foreach clock [all_clocks] {
     if {[get_property $clock is_generated]} {
@@ -63,6 +63,7 @@ proc measure_corner {corner} {
   set unclocked 0
   foreach pin $pins {
     if {[get_full_name $pin] in $dividers} continue
+    if {[string match spare_* [get_full_name $pin]]} continue
     set gate 0
     foreach out [get_pins -of_objects [$pin instance] -filter "direction == output"] {
       if {[sta::is_clock $out]} {
@@ -108,6 +109,49 @@ proc measure_corner {corner} {
     puts [format "FIGURE %s.%s.insertion_max_ps %.1f" $corner $clock [lindex $times end]]
     puts [format "FIGURE %s.%s.skew_ps %.1f" $corner $clock [expr {[lindex $times end] - [lindex $times 0]}]]
   }
+
+  # gated branches: the sinks below each clock gate, through the tree's buffers and inverters
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    set times {}
+    set clock ""
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|CKINV|INV|HB)} [[$load getMaster] getName]]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend queue [$out getNet]
+            }
+          }
+          continue
+        }
+        set name [get_full_name [sta::db_to_sta_pin $iterm]]
+        if {[dict exists $arrival $name]} {
+          lappend times [dict get $arrival $name]
+          set clock [dict get $clock_of $name]
+        }
+      }
+    }
+    regsub {/u_icg$} [string map {\\ ""} [$inst getName]] "" gate
+    if {[llength $times] == 0} {
+      puts "FIGURE $corner.gate.$gate.sinks 0"
+      continue
+    }
+    set times [lsort -real $times]
+    puts [format "FIGURE %s.gate.%s.sinks %d" $corner $gate [llength $times]]
+    puts [format "FIGURE %s.gate.%s.insertion_min_ps %.1f" $corner $gate [lindex $times 0]]
+    puts [format "FIGURE %s.gate.%s.insertion_max_ps %.1f" $corner $gate [lindex $times end]]
+    puts "NOTE $corner gate $gate on $clock"
+  }
+  puts "FIGURE $corner.gates $gates"
 
   # register pairs between clocks: the endpoints of every path from one clock to the other, and each
   # startpoint of the launching clock in their fan-in
@@ -183,6 +227,13 @@ proc check {name limit} {
 
 foreach corner [dict keys $corners] {
   check $corner.unclocked_sinks 0
+  # every clock gate drives registers, within its clock's insertion limit
+  dict for {name value} $figures {
+    if {[regexp "^$corner\\.gate\\.(.+)\\.sinks\$" $name -> gate] && $value == 0} {
+      puts "MISS $name: a clock gate with no registers"
+      set failed 1
+    }
+  }
   foreach clock $clocks {
     check $corner.$clock.skew_ps $skew_limit
   }
