@@ -45,6 +45,14 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# checks of the clock gates beyond the locked bench: updates back to back and after a SEGMENTS result,
+# settings rewritten after a long idle, the FIFO after a stopped link
+[[extra_bench]]
+top = "pimd_gate_tb"
+files = ["tests/model/pimd_model_pkg.sv", "tests/tb/pimd_gate_tb.sv"]
+plusargs = ["+test=back_to_back +seed=1", "+test=after_segments +seed=2", "+test=idle_reload +seed=3",
+            "+test=idle_fifo +seed=4"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
