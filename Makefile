@@ -29,6 +29,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/crossing_doc.mk
 include scripts/release12.mk
+include scripts/gate_activity.mk
 include eco/eco.mk
 include tools/eco.mk
 
@@ -50,12 +51,14 @@ clean:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off of the head release: every stage to GDS, its sign-off, and the own checks and the
-# clock script on its routed design; SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+# the whole sign-off of the head release: every stage to GDS, its sign-off, the own checks and the clock
+# script on its routed design, and the clock gates' activity; SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(PIMD_OUT)/final/pimd.gds
 	signoff run signoff/pimd.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
 	$(MAKE) clock_report_route; clocks=$$?; \
-	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0
+	$(MAKE) gate_activity; gates=$$?; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0 -a $$gates -eq 0
