@@ -193,14 +193,18 @@ set report [open $out_dir/scan_stitch/chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
 
-  # a chain never ends on a synchronizer's first stage
-  set last [expr {[llength $flops] - 1}]
-  if {[is_first_stage [lindex $flops $last 0]]} {
-    for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+  # a synchronizer's first stage never ends a chain or feeds a lockup latch, so it is swapped with an
+  # earlier flop of its tree
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set flop [lindex $flops $index]
+    set next [lindex $flops [expr {$index + 1}]]
+    if {![is_first_stage [lindex $flop 0]] || ($next ne "" && [lindex $next 3] eq [lindex $flop 3])} continue
+    for {set k [expr {$index - 1}]} {$k >= 0} {incr k -1} {
       set candidate [lindex $flops $k]
-      if {![is_first_stage [lindex $candidate 0]] && [lindex $candidate 3] eq [lindex $flops $last 3]} {
-        set flops [lreplace $flops $k $k [lindex $flops $last]]
-        set flops [lreplace $flops $last $last $candidate]
+      if {[lindex $candidate 3] ne [lindex $flop 3]} break
+      if {![is_first_stage [lindex $candidate 0]]} {
+        lset flops $k $flop
+        lset flops $index $candidate
         break
       }
     }
