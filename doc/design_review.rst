@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan. A second
 review of the plan added six cases (S1 to S6). After RTL freeze the changed floorplan, power grid and
 outline were reviewed in the same way (T1 to T11), and the OUT_SAT change of release 1.1 was reviewed
-from the requirements, the plan and the interface specification (U1 to U9). Each row gives the failing case, its severity, the fix
+from the requirements, the plan and the interface specification (U1 to U9). The power recovery of release
+1.2 was planned with the findings P1 to P5, and its section Clock gates of the plan was then reviewed from
+the requirements, the plan and the interface specification (V1 to V7). Each row gives the failing case, its severity, the fix
 and the test or run that covers it. Runs are the testbench runs named by their ``+test`` argument.
 
 .. list-table::
@@ -300,3 +302,79 @@ and the test or run that covers it. Runs are the testbench runs named by their `
      - irq follows IRQ_STATUS & IRQ_EN again from the second aclk edge at which s_axi_aresetn is sampled
        high.
      - not checked by a test
+   * - P1
+     - A unit gate open only in its phase closes once the sequencer drops start, so the engine never sees
+       the edge on which it clears done; the next update waits for ever and BUSY stays set. A solve that
+       ends with an error status freezes the solver the same way.
+     - critical
+     - Every unit enable is the unit's start, done or reset.
+     - further bench back_to_back and after_segments; locked runs clip and solver (an update after one
+       that ended with SEGMENTS). Dropping done from the solver's enable fails clip and solver with BUSY
+       still set after 80,000 cycles.
+   * - P2
+     - A gate closed between segments stops the Gram accumulators' segment-end shift, so every word
+       carries one value and the sums are never cleared.
+     - serious
+     - The accumulators, the FIFO read side and the odd-sample delay get no bank gate.
+     - every update run of the locked bench, on the RTL and on both netlists (gatesim)
+   * - P3
+     - Gating every flop outside the injector saves at most 4 to 5 mW, so 10% cannot be reached.
+     - serious
+     - The target is 5% (81.9 mW), and each change was estimated from a breakdown before the RTL.
+     - the breakdown before (run r10) and after (run r11), by class, unit and domain
+   * - P4
+     - A bank gate under a unit gate on solve_clk adds 90 to 150 ps against 55.7 ps of headroom.
+     - moderate
+     - One gate level on every path; unit and bank enables are combined in front of one gate.
+     - the clock script's insertion per gated branch and its arrival gaps at every register pair
+   * - P5
+     - A core_clk copy of start beside a divided gate changes one core_clk cycle after that clock's edge,
+       so RTL and netlist simulations start the engine one train_clk cycle apart.
+     - moderate
+     - Every enable into a train_clk or solve_clk gate obeys the phase rule or comes from a register of
+       that clock.
+     - the workload's update time and coefficients, equal on the RTL and on both netlists (gatesim)
+   * - V1
+     - The plan gave the OUT_SAT bank's enable as reset, transfer or write, so the count would never
+       increment.
+     - serious
+     - The enable also takes the registered flag of a limited sample (as the RTL has it); the plan says so.
+     - corners (one limited sample, a clear at the same edge, the hold at 65,535)
+   * - V2
+     - The capture gate's enable as written (reset, start, running) closes while done is high, so done
+       never falls and the next capture ends at once.
+     - serious
+     - The enable includes every capture state other than idle, done among them (as the RTL has it); the
+       plan says so.
+     - capture, further bench back_to_back (capture then update, twice)
+   * - V3
+     - An enable named by state misses the last stages of a read pipeline, so the last Gram word or a
+       read-back word is lost.
+     - moderate
+     - A bank loaded some edges after its state keeps its gate open until its last stage has loaded; the
+       solver's read gate is open through the state that takes the last word.
+     - solver, clip and coupler (coefficients equal to the model's), capture (CAP_DATA read-back)
+   * - V4
+     - If the divider flops were balanced as ordinary core_clk sinks, every divided register would sit
+       at least 130 ps after core_clk.
+     - moderate
+     - The dividers stay on a tap at the core_clk pin, outside the tree's balancing; the plan says so.
+     - clock script: arrival gaps of 56 to 61 ps at SS at every pair (run r11)
+   * - V5
+     - The static drop is judged at the run's average activity, which is lower with gates than while an
+       update runs.
+     - minor
+     - The workload's update overlaps the stream; the drop during the update is estimated in run r11.
+     - sign-off ir check on the workload run
+   * - V6
+     - The corrected-sample gate's odd-phase enable would clock the bank for ever if the phase stopped
+       high.
+     - minor
+     - The phase register is held low while the engine is idle (as the RTL has it); the plan says so.
+     - the gate activity check (corrected gate closed in 76% of train_clk edges)
+   * - V7
+     - The plan said a phase-rule register changes while the gate's latch is closed; it changes while
+       the latch is open, with one core_clk period to arrive.
+     - minor
+     - The plan gives the edge for each divided clock and the budget of an enable from core_clk.
+     - the sign-off's clock-gating checks in the slack check

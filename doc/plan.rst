@@ -310,6 +310,157 @@ Mode ``func`` is the functional mode (scan_mode = 0). Mode ``shift`` is scan shi
 ``scan_clk`` in the shift constraints. scan_mode changes only with core_clk stopped and all three resets
 asserted, and functional operation after shift starts with all three resets.
 
+Clock gates
+-----------
+
+From release 1.2 every register bank that shares a load enable and holds most cycles is clocked through
+a clock gate (``pimd_clock_gate``, an ICG cell with its test enable on scan_en), so that its flops and the
+clock wires below the gate are still while it holds. The function at the ports is that of release 1.1
+in every cycle. Banks that load on every edge while their unit runs get no bank gate: the Gram
+accumulators and their segment-end shift sit under the training engine's unit gate alone, which is open
+for the whole run, and the FIFO read side, the capture unit's odd-sample delay, the Gray pointers and
+synchronizers and each unit's run control keep a free clock. A bank of fewer than eight flops keeps its
+enable multiplexer, and so does CAP_ADDR. No SRAM clock pin is gated. The gates aim at 5% less power than
+release 1.1 on the workload run of the sign-off (86.2 mW at TT), whose update overlaps the sustained
+stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - gate
+     - enable
+     - registers
+     - flops
+   * - injector (since release 1.0)
+     - core_clk
+     - input, basis, product, output
+     - advance, a register of the output handshake, or the reset pin
+     - the pipeline stages
+     - 1,465
+   * - injector (since release 1.0)
+     - core_clk
+     - history, bank
+     - advance with a valid basis term; a swap
+     - delay line, coefficient banks
+     - 144
+   * - training engine
+     - train_clk
+     - unit
+     - start, done or the unit reset
+     - accumulators and their shift, coupler line, tap filter and gain, basis terms, products, tokens,
+       sample issue
+     - 2,604
+   * - training engine
+     - train_clk
+     - config
+     - reset, or the first cycle of start
+     - copies of FD_TAPS and GAIN
+     - 120
+   * - training engine
+     - train_clk
+     - sample, align, corrected, terms
+     - token valid, the unit enable with the even phase, the odd phase, basis valid (the phase register
+       is held low while the unit is idle)
+     - sample holds, alignment pipeline, corrected sample, basis terms
+     - 424
+   * - training engine
+     - train_clk
+     - gram
+     - the unit enable while idle, at the last token, or while shifting or zeroing
+     - Gram write address, data and counters
+     - 89
+   * - solver
+     - solve_clk
+     - unit
+     - start, done or the unit reset
+     - state, job and read control, setting copies, results
+     - 74
+   * - solver
+     - solve_clk
+     - read, term, divider, file
+     - reset or the states that use each bank, up to the state that takes the last word from the read
+       pipeline
+     - read pipeline, term accumulator and multiplier, divider, the working file and coefficients
+     - 1,842
+   * - sequencer
+     - core_clk
+     - status, count, shadow
+     - reset or the events that write status, the update count, idle or copy
+     - captured, valid, clip mask, segments, update cycles, cycle count, shadow bus
+     - 82
+   * - register block
+     - aclk
+     - bridge
+     - a held request in idle, or the acknowledge while waiting
+     - bridge request, address, data and responses
+     - 72
+   * - register block
+     - core_clk
+     - transfer, taps, gain, align, setting, out_sat
+     - reset, each step of a transfer, or a write to the register; for OUT_SAT also a limited sample
+     - transfer and decode registers, read-back, FD_TAPS, GAIN, ALIGN, CTRL, MIN_SEG, PIVOT_SHIFT,
+       IRQ_EN, OUT_SAT
+     - 297
+   * - capture unit
+     - core_clk
+     - half, pack
+     - capture running, in each phase of train_clk
+     - packer halves and words
+     - 96
+   * - capture unit
+     - train_clk
+     - capture, readback, engine read
+     - reset, start, a capture state other than idle (running or done) or a pending clip flag; the
+       read-back request or its registered copy; an engine read pending
+     - capture words, pointers, trigger and clip flags, read-back, engine read data
+     - 312
+   * - observation FIFO
+     - orx_clk
+     - one for each word
+     - write pointer on the word, in idle or run
+     - one storage word
+     - 16 x 64
+
+The rules for each enable follow from the handshakes and the trees.
+
+- Each enable includes its bank's reset, because a synchronous reset needs a clock edge.
+- A unit enable is the unit's start, done or reset. The gate then stays open until the start and done
+  handshake has returned to idle, so done can fall after start falls, and a unit that ends an update
+  with an error status is left idle.
+- A unit enable and a bank enable are combined in front of one gate, so every path from a root to a
+  flop passes one gate. Where a bank enable can be high only while the unit runs, it stands alone.
+- An enable into a train_clk or solve_clk gate comes from a core_clk register that obeys the phase rule
+  (start from the sequencer, the read-back request), from a register of the same divided clock, gated or
+  free (the unit resets train_rst and solve_rst among them), or from a few gates of these. A phase-rule
+  register changes at the core_clk edge after the divided clock's rising edge (its falling edge for
+  train_clk, a quarter period in for solve_clk), while the gate's latch is open, and a divided-clock
+  register changes just after that clock's rising edge, so RTL and gate-level simulation open the gate on
+  the same edge. An enable from core_clk has one core_clk period, less the gate's earliness, to arrive.
+- Each enable is a register or a few gates of registers, because it is timed to the gate's clock pin,
+  which is earlier than the flops' by the gate's own subtree. The timing sign-off checks each enable at
+  its gate as a clock-gating check, apart from the 80 ps rule for register pairs.
+- A bank loaded some edges after the state or request that starts it (the read pipelines of the Gram
+  store and of the capture macros) keeps its gate open until its last stage has loaded.
+- In scan shift scan_en opens every gate.
+
+The settings that the training engine and the solver copy (FD_TAPS, GAIN, MIN_SEG, PIVOT_SHIFT, the
+clip mask) are taken only while their gates are open, at the start of an update. This relies on
+writes to those registers being refused while BUSY is set, and on the clip mask changing only during a
+capture.
+
+In the layout every gate with more than 250 registers is split into copies with the same inputs, one
+for each group of its registers by location, so that each copy drives a subtree no deeper than the
+ungated registers of its clock. The tree builder balances gated and free sinks within each clock. The
+divider flops stay on a tap at the core_clk pin, ahead of the core_clk tree and outside its balancing,
+so that each divided tree has about 150 ps for its mux, gate and distribution within the 80 ps rule. The
+clock script reports the insertion of each gated branch and the launch and capture arrivals at every
+register pair between core_clk, train_clk, solve_clk and aclk, against the specification's limits:
+skew within a domain at most 80 ps, insertion at most 350 ps for core_clk and aclk and 420 ps for the
+divided clocks, and arrivals within 80 ps at every such pair. A gate adds 45 to 75 ps at SS to its
+branch, so the divided trees have room for one gate level and no more.
+
 Crossings
 =========
 
