@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a placed block: cell density in grey, macros darker, the cells that an ECO added in red."""
+"""Picture of a placed block: cell density in grey, macros darker, and marked cells in colour: the cells
+that an ECO added, or cells chosen by master or by name."""
 
 import argparse
 import re
@@ -42,19 +43,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--changes", required=True, help="the ECO's list of changes")
+    parser.add_argument("--changes", help="the ECO's list of changes; its added cells are marked in red")
+    parser.add_argument("--mark", nargs=3, action="append", default=[], metavar=("FIELD", "PATTERN", "COLOUR"),
+                        help="marks cells whose master or name (FIELD) matches PATTERN, in COLOUR (rrggbb)")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
     added = set()
-    with open(args.changes) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields and fields[0] == "added":
-                added.add(fields[1].replace("\\", ""))
-    if not added:
-        raise SystemExit(f"no added cells in {args.changes}")
+    if args.changes:
+        with open(args.changes) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0] == "added":
+                    added.add(fields[1].replace("\\", ""))
+        if not added:
+            raise SystemExit(f"no added cells in {args.changes}")
+    rules = []
+    for field, pattern, colour in args.mark:
+        if field not in ("master", "name") or not re.fullmatch(r"[0-9a-fA-F]{6}", colour):
+            raise SystemExit(f"--mark takes master or name, a pattern and a colour rrggbb, not {field} {colour}")
+        rules.append((field, re.compile(pattern), tuple(int(colour[k:k + 2], 16) for k in (0, 2, 4))))
+    if not added and not rules:
+        raise SystemExit("nothing to mark: give --changes or --mark")
     sizes = read_sizes(args.lef)
 
     units = 1000
@@ -87,6 +98,8 @@ def main():
     pixels = numpy.full((rows, columns, 3), 255, dtype=numpy.uint8)
     macros = []
     marks = []
+    found = 0
+    counts = [0] * len(rules)
     for name, master, x, y, width, height in cells:
         if master.startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
@@ -97,9 +110,17 @@ def main():
         row = min(rows - 1, int((die[3] - y - height / 2) * scale))
         density[row, column] += width * height
         if name in added:
-            marks.append((row, column))
-    if len(marks) != len(added):
-        raise SystemExit(f"{len(added)} added cells listed, {len(marks)} found in {args.def_file}")
+            marks.append((row, column, (210, 20, 20)))
+            found += 1
+        for index, (field, pattern, colour) in enumerate(rules):
+            if pattern.search(master if field == "master" else name):
+                marks.append((row, column, colour))
+                counts[index] += 1
+    if found != len(added):
+        raise SystemExit(f"{len(added)} added cells listed, {found} found in {args.def_file}")
+    for (field, pattern, colour), count in zip(rules, counts):
+        if count == 0:
+            raise SystemExit(f"no cell's {field} matches {pattern.pattern} in {args.def_file}")
 
     # grey for the cell area over a window of 9 by 9 pixels
     window = 9
@@ -119,10 +140,11 @@ def main():
         top = int((die[3] - y - height) * scale)
         bottom = int((die[3] - y) * scale)
         pixels[max(top, 0):bottom, max(left, 0):right] = (120, 140, 170)
-    for row, column in marks:
-        pixels[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = (210, 20, 20)
+    for row, column, colour in marks:
+        pixels[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = colour
     write_png(args.png, pixels)
-    print(f"picture: {len(marks)} added cells marked, {len(macros)} macros, {args.png}")
+    marked = ", ".join(f"{count} by {field} {pattern.pattern}" for (field, pattern, _), count in zip(rules, counts))
+    print(f"picture: {found} added cells marked{', ' + marked if marked else ''}, {len(macros)} macros, {args.png}")
 
 
 if __name__ == "__main__":

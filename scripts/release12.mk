@@ -22,3 +22,14 @@ power_breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
 	    --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --netlist $(POWER_SIGNOFF_DIR)/layout/final.v \
 	    --report $(POWER_SIGNOFF_DIR)/report.json --out $(POWER_DIR)/breakdown.rst --tsv $(POWER_DIR)/breakdown.tsv
+
+# picture of the routed block with the clock gates (red) and the spare cells (blue) marked
+PICTURE_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+$(PIMD_OUT)/final/pimd_gates.png: $(PIMD_OUT)/final/pimd.gds scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $(PIMD_OUT)/final/pimd.def --lef $(PICTURE_LEF) \
+	    --mark master '^ICG' d21414 --mark name '^spare_' 1450d2 --png $@
+
+.PHONY: gates_picture
+gates_picture: $(PIMD_OUT)/final/pimd_gates.png
