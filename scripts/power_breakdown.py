@@ -748,6 +748,8 @@ def main():
     unclocked = [cell.name for cell in cells.values()
                  if cell.kind in ("flop", "latch", "macro") and set(cell.clocks) - set(sink_domains.get(cell.name, {}))]
     unclocked += [name for name, cell in cells.items() if cell.kind == "gate" and name not in domain_of]
+    # spare flops wait with their clock pins tied
+    unclocked = [name for name in unclocked if not name.startswith("spare_")]
     if unclocked:
         fail(f"{len(unclocked)} clock pins are not reached from a clock root, e.g. {', '.join(sorted(unclocked)[:5])}")
 
@@ -920,7 +922,7 @@ def main():
     # register banks
     banks = defaultdict(list)
     for cell, group, domain, unit, _, _, _, total in rows:
-        if cell.kind != "flop":
+        if cell.kind != "flop" or cell.name.startswith("spare_"):
             continue
         bank = BIT_INDEX.sub("", BANK_SUFFIX.sub("", cell.name))
         banks[bank].append((cell, domain, unit, total))
