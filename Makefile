@@ -60,5 +60,5 @@ signoff: $(PIMD_OUT)/final/pimd.gds
 	signoff run signoff/pimd.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
 	$(MAKE) clock_report_route; clocks=$$?; \
-	$(MAKE) gate_activity; gates=$$?; \
+	$(MAKE) gate_activity gate_reach; gates=$$?; \
 	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0 -a $$gates -eq 0

@@ -36,7 +36,7 @@ signoff_step() {
 
 sources_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
 step sources signoff_step signoff/pimd.toml --only "$sources_checks" --out build/ci/signoff_sources
-step gate_activity make gate_activity
+step gate_activity make gate_activity gate_reach
 step synthesis make synth
 step layout make place
 step floorplan_rules make check_floorplan

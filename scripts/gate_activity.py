@@ -9,7 +9,7 @@ import sys
 
 VERILATOR_QUIET = ["-Wno-fatal", "-Wno-lint", "-Wno-style"]
 PROBE_PREFIX = "gate_activity:"
-PROBE_LINE = re.compile(r"gate_activity: (\S+) (\S+) (\d+) (\d+) (\d+)$")
+PROBE_LINE = re.compile(r"gate_activity: (\S+) (\S+) (\d+) (\d+) (\d+) (\d+)$")
 
 
 class Failure(Exception):
@@ -151,18 +151,26 @@ def write_probe(path, gates, bench_top, instance, clock, reset):
             f"  longint edges_{number} = 0;",
             f"  longint closed_{number} = 0;",
             f"  longint passed_{number} = 0;",
+            f"  longint streak_{number} = 0;",
+            f"  longint held_{number} = 0;",
             f"  always @(posedge {name}.clk)",
             "    if (counting) begin",
             f"      edges_{number}++;",
-            f"      if ({name}.en === 1'b0 && {name}.test_en === 1'b0) closed_{number}++;",
+            f"      if ({name}.en === 1'b0 && {name}.test_en === 1'b0) begin",
+            f"        closed_{number}++;",
+            f"        streak_{number}++;",
+            "      end else begin",
+            f"        if (streak_{number} > held_{number}) held_{number} = streak_{number};",
+            f"        streak_{number} = 0;",
+            "      end",
             "    end",
             f"  always @(posedge {name}.gclk)",
             f"    if (counting) passed_{number}++;",
         ]
     lines += ["", "  final begin"]
     for number, (gate, gate_clock) in enumerate(gates):
-        lines.append(f'    $display("{PROBE_PREFIX} {gate} {gate_clock} %0d %0d %0d", '
-                     f"edges_{number}, closed_{number}, passed_{number});")
+        lines.append(f'    $display("{PROBE_PREFIX} {gate} {gate_clock} %0d %0d %0d %0d", '
+                     f"edges_{number}, closed_{number}, passed_{number}, held_{number});")
     lines += ["  end", "endmodule", "", f"bind {bench_top} pimd_gate_probe u_gate_probe ();", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -177,11 +185,14 @@ def build_and_run(args, probe):
     if run(command, build_log, args.timeout) != 0:
         raise Failure("bench build failed:\n  " + "\n  ".join(tail(build_log, 15)))
 
-    run_log = os.path.join(args.out, f"{args.test}.log")
-    binary = os.path.join(build_dir, f"V{args.bench_top}")
-    status = run([binary, f"+test={args.test}", f"+period_ns={args.period_ns}"], run_log, args.timeout)
-    with open(run_log, errors="replace") as handle:
-        return status, run_log, handle.read().splitlines()
+    results = []
+    for test in args.test:
+        run_log = os.path.join(args.out, f"{test}.log")
+        binary = os.path.join(build_dir, f"V{args.bench_top}")
+        status = run([binary, f"+test={test}", f"+period_ns={args.period_ns}"], run_log, args.timeout)
+        with open(run_log, errors="replace") as handle:
+            results.append((status, run_log, handle.read().splitlines()))
+    return results
 
 
 # the bench's own verdict, then one probe line for every gate found in the design
@@ -203,10 +214,10 @@ def read_run(status, run_log, lines, gates):
         if not match:
             problems.append(f"unparsed probe line: {line!r}")
             continue
-        gate, clock, edges, closed, passed = match.groups()
+        gate, clock, edges, closed, passed, held = match.groups()
         if gate in counts:
             problems.append(f"two probe lines for {gate}")
-        counts[gate] = (clock, int(edges), int(closed), int(passed))
+        counts[gate] = (clock, int(edges), int(closed), int(passed), int(held))
     expected = {gate for gate, _ in gates}
     for gate in sorted(expected - counts.keys()):
         problems.append(f"no probe line for {gate}")
@@ -225,13 +236,17 @@ def main():
     parser.add_argument("--gate-module", default="pimd_clock_gate")
     parser.add_argument("--clock", default="core_clk", help="clock on which the reset is sampled")
     parser.add_argument("--reset", default="core_rst_n", help="active-low reset, counting starts at its release")
-    parser.add_argument("--test", default="workload")
+    parser.add_argument("--test", nargs="+", default=["workload"], help="one or more runs of the bench")
     parser.add_argument("--period-ns", default="0.8138")
     parser.add_argument("--min-closed", type=float, default=1.0,
                         help="least share of clock edges, in percent, at which every gate must be closed")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900, help="limit of each tool step, in seconds")
     parser.add_argument("--out", default="build/pimd/activity")
+    parser.add_argument("--add-table", action="append", default=[], metavar="TSV",
+                        help="a table of an earlier run of this check (another bench) to add in before judging")
+    parser.add_argument("--held-min", type=int, default=0,
+                        help="edges that every gate not listed as open must stay closed before it opens again")
     parser.add_argument("--open", nargs=2, action="append", default=[], metavar=("GATE", "REASON"),
                         help="a gate that the run holds open by design, with the reason; it is reported, not judged")
     args = parser.parse_args()
@@ -253,8 +268,31 @@ def main():
 
         probe = os.path.join(args.out, "pimd_gate_probe.sv")
         write_probe(probe, gates, args.bench_top, args.instance, args.clock, args.reset)
-        status, run_log, lines = build_and_run(args, probe)
-        counts, problems = read_run(status, run_log, lines, gates)
+        # counts add up over the runs; the longest hold is the longest of any run
+        counts = {}
+        problems = []
+        for status, run_log, lines in build_and_run(args, probe):
+            run_counts, run_problems = read_run(status, run_log, lines, gates)
+            problems += run_problems
+            for gate, (clock, edges, closed, passed, held) in run_counts.items():
+                if gate in counts:
+                    _, edges_0, closed_0, passed_0, held_0 = counts[gate]
+                    counts[gate] = (clock, edges_0 + edges, closed_0 + closed, passed_0 + passed, max(held_0, held))
+                else:
+                    counts[gate] = (clock, edges, closed, passed, held)
+        for table in args.add_table:
+            with open(table) as handle:
+                header = handle.readline().rstrip("\n").split("\t")
+                if header != ["gate", "clock", "edges", "open", "closed_pct", "held_then_open"]:
+                    raise Failure(f"{table} is not a table of this check")
+                for line in handle:
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 6 or fields[0] not in counts:
+                        raise Failure(f"{table}: unparsed or unknown row {line.strip()!r}")
+                    gate, clock, edges, opened, _, held = fields
+                    _, edges_0, closed_0, passed_0, held_0 = counts[gate]
+                    counts[gate] = (clock, edges_0 + int(edges), closed_0 + int(edges) - int(opened),
+                                    passed_0 + int(opened), max(held_0, int(held)))
     except Failure as failure:
         print(f"error: {failure}")
         print("GATE_ACTIVITY FAIL")
@@ -272,36 +310,38 @@ def main():
     for gate, _ in gates:
         if gate not in counts:
             continue
-        clock, edges, closed, passed = counts[gate]
+        clock, edges, closed, passed, held = counts[gate]
         share = 100.0 * closed / edges if edges else 0.0
-        rows.append((gate, clock, edges, edges - closed, share))
+        rows.append((gate, clock, edges, edges - closed, share, held))
         if edges == 0:
             problems.append(f"{gate}: its clock {clock} never rose after reset release")
         elif gate in allowed:
             print(f"note: {gate} closed at {share:.2f}%, open in this run by design: {allowed[gate]}")
-        elif closed == 0:
+        elif closed == 0 and args.min_closed > 0:
             problems.append(f"{gate}: never closed in {edges} edges of {clock}")
         elif share < args.min_closed:
             problems.append(f"{gate}: closed at {share:.2f}% of {edges} edges, below {args.min_closed:g}%")
+        elif held < args.held_min:
+            problems.append(f"{gate}: held closed for at most {held} edges before opening, below {args.held_min}")
         # a gate whose output pulses disagree with its enable is not measured by its enable
         if edges - closed != passed:
             problems.append(f"{gate}: {edges - closed} open edges but {passed} pulses on gclk")
 
     with open(table_path, "w") as handle:
-        handle.write("gate\tclock\tedges\topen\tclosed_pct\n")
-        for gate, clock, edges, opened, share in rows:
-            handle.write(f"{gate}\t{clock}\t{edges}\t{opened}\t{share:.2f}\n")
+        handle.write("gate\tclock\tedges\topen\tclosed_pct\theld_then_open\n")
+        for gate, clock, edges, opened, share, held in rows:
+            handle.write(f"{gate}\t{clock}\t{edges}\t{opened}\t{share:.2f}\t{held}\n")
 
     width = max(len(row[0]) for row in rows) if rows else 4
-    print(f"  {'gate':<{width}}  {'clock':<12} {'edges':>9} {'open':>9}  closed")
-    for gate, clock, edges, opened, share in rows:
-        print(f"  {gate:<{width}}  {clock:<12} {edges:>9} {opened:>9}  {share:6.2f}%")
+    print(f"  {'gate':<{width}}  {'clock':<12} {'edges':>9} {'open':>9}  closed  held then open")
+    for gate, clock, edges, opened, share, held in rows:
+        print(f"  {gate:<{width}}  {clock:<12} {edges:>9} {opened:>9}  {share:6.2f}%  {held:>9}")
     for problem in problems:
         print(f"miss: {problem}")
     print(f"table: {table_path}")
     if rows:
         least = min((row for row in rows if row[0] not in allowed), key=lambda row: row[4], default=rows[0])
-        print(f"gate activity: {len(rows)} gates over +test={args.test}, least closed {least[0]} at "
+        print(f"gate activity: {len(rows)} gates over +test={'+'.join(args.test)}, least closed {least[0]} at "
               f"{least[4]:.2f}%, threshold {args.min_closed:g}%, {len(problems)} problems")
         print(f"FIGURE gate_closed_min_pct {least[4]:.2f}")
     print("GATE_ACTIVITY FAIL" if problems else "GATE_ACTIVITY PASS")
