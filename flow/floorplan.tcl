@@ -226,28 +226,30 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 connect_supplies
 
 # pins
-proc port_names {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
+# The signal pins keep the places, layers and shapes of release 1.1, taken from its routed DEF, so that
+# the block drops into the chip unchanged.
+set table [open $pin_table]
+set placed 0
+while {[gets $table line] >= 0} {
+  if {[string index $line 0] eq "#" || [string match "name\t*" $line]} continue
+  lassign [split $line \t] name direction use layer x1 y1 x2 y2
+  if {$use ne "SIGNAL"} continue
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr placed
+}
+close $table
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr ports
   }
-  return $names
+}
+if {$placed != $ports} {
+  error "$placed pins placed from $pin_table for $ports signal ports"
 }
 set die [$block getDieArea]
-set die_top [um [$die yMax]]
-set orx_left  [expr {[um [[[lindex $orx_west end] getBBox] xMax]] + $macro_halo}]
-set orx_right [expr {[um [[[lindex $orx_east 0] getBBox] xMin]] - $macro_halo}]
-set middle [expr {($core_left + $core_right) / 2.0}]
-
-set_io_pin_constraint -pin_names [port_names {^tx_in_}] -region left:$north_bottom-$die_top
-set_io_pin_constraint -pin_names [port_names {^tx_out_}] -region right:$north_bottom-$die_top
-set_io_pin_constraint -pin_names [port_names {^orx_}] -region bottom:$orx_left-$orx_right
-set_io_pin_constraint -pin_names [port_names {^core_clk$}] \
-  -region top:[expr {$middle - $clock_pin_span / 2}]-[expr {$middle + $clock_pin_span / 2}]
-set_io_pin_constraint -pin_names [port_names {^(core_rst_n|aclk|s_axi_|irq|scan_)}] -region top:*
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 
 file mkdir $out_dir/floorplan
 set report [open $out_dir/floorplan/floorplan.rpt w]

@@ -27,7 +27,7 @@ set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set clock_pin_span   20.0
+set pin_table        signoff/pins_release11.tsv
 
 # power grid
 set rail_width       0.018
