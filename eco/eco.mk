@@ -10,6 +10,12 @@ ECO_NETLIST := $(ECO_OUT)/synth/pimd.v
 ECO_START := $(BUILD)/final/pimd.odb
 ECO_CONFIG ?= signoff/pimd_eco.toml
 
+# With ECO_METAL_ONLY=1 the new cells of the patch take free spare cells of the same master, released gates
+# left without loads stay in place and no cell is placed, sized or removed
+ECO_METAL_ONLY ?=
+ECO_METAL := $(filter 1,$(ECO_METAL_ONLY))
+ECO_SPARE_INVERTER := INVx2_ASAP7_75t_R
+
 .PHONY: eco_sources eco_synth eco_patch eco_layout eco_finish eco_signoff eco_clean
 
 # the released sources, copied and patched; the copy's design file names the copy
@@ -43,9 +49,10 @@ $(ECO_OUT)/start/pimd.v: $(ECO_OUT)/start/pimd.odb
 
 # the patch: registers whose next state changed, the cones to copy and the gates left without loads
 $(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/start/pimd.v $(ECO_NETLIST) \
-        $(call content_stamp,$(STAMP_DIR)/eco_patch.sha,scripts/eco_patch.py)
+        $(call content_stamp,$(STAMP_DIR)/eco_patch.sha,scripts/eco_patch.py,$(if $(ECO_METAL),metal_only))
 	@mkdir -p $(ECO_OUT)/patch
 	$(PYTHON) scripts/eco_patch.py --start $(ECO_OUT)/start/pimd.v --new $(ECO_NETLIST) --liberty $(SLOW_LIBS) \
+	    $(if $(ECO_METAL),--metal-only --inverter $(ECO_SPARE_INVERTER)) \
 	    --tcl $(ECO_OUT)/patch/edits.tcl.new --report $(ECO_OUT)/patch/patch.json > $(ECO_OUT)/patch/patch.log 2>&1 || \
 	    { tail -20 $(ECO_OUT)/patch/patch.log; exit 1; }
 	cat $(ECO_OUT)/patch/patch.log
@@ -55,13 +62,13 @@ eco_patch: $(ECO_OUT)/patch/edits.tcl
 
 # the patch placed, stitched, repaired and routed on the released database, then fill and GDS
 $(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
-        $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)))
+        $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)),$(if $(ECO_METAL),metal_only))
 	@mkdir -p $(ECO_OUT)/eco
 	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl $(ECO_CONFIG)
 	@echo "layout: eco patch"
 	@start=$$(date +%s); \
 	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_EDITS=$(ECO_OUT)/patch/edits.tcl \
-	    $(PNR) flow/eco_patch.tcl > $(ECO_OUT)/eco/eco.log 2>&1; status=$$?; \
+	    PIMD_ECO_METAL_ONLY=$(ECO_METAL) $(PNR) flow/eco_patch.tcl > $(ECO_OUT)/eco/eco.log 2>&1; status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/eco.log; \
 	grep "^eco: " $(ECO_OUT)/eco/eco.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/eco.log; rm -f $@; exit $$status; fi

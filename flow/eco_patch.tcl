@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
+# threads of this run, where the caller limits them
+if {[info exists ::env(PIMD_THREADS)] && $::env(PIMD_THREADS) ne ""} {
+  set_thread_count $::env(PIMD_THREADS)
+}
+# A metal-only change takes spare cells for its new cells and leaves every cell where it is.
+set metal_only [expr {[info exists ::env(PIMD_ECO_METAL_ONLY)] && $::env(PIMD_ECO_METAL_ONLY) eq "1"}]
+
 set start [clock seconds]
 set shift_sdc $::env(PIMD_SHIFT_SDC)
 set edits_file $::env(PIMD_ECO_EDITS)
@@ -154,7 +161,10 @@ proc eco_new_register {name kind args} {
   lappend new_registers [list $name $kind {*}$args]
 }
 proc eco_remove {name} {
-  global block
+  global block metal_only
+  if {$metal_only} {
+    error "the patch removes $name, which a metal-only change cannot"
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no instance $name to remove"
@@ -173,9 +183,56 @@ proc eco_remove {name} {
   }
 }
 
+# a spare is free while every input is on its group's tie net and its outputs are open
+proc free_spare {inst} {
+  if {![regexp {^(spare_[0-9]+)_[0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || [$net getName] ne "${group}_tie_net"} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 source $edits_file
 puts [format "eco: patch of %d cells and %d nets, %d new registers" [dict size $patch_insts] \
   [dict size $patch_nets] [llength $new_registers]]
+
+# free spares by master, and the new cells that find none
+if {$metal_only} {
+  set free_spares [dict create]
+  foreach inst [$block getInsts] {
+    if {[free_spare $inst]} {
+      dict lappend free_spares [[$inst getMaster] getName] $inst
+    }
+  }
+  set wanted [dict create]
+  dict for {name inst} $patch_insts {
+    dict lappend wanted [[$inst getMaster] getName] $name
+  }
+  set short {}
+  dict for {master names} $wanted {
+    set free 0
+    if {[dict exists $free_spares $master]} {
+      set free [llength [dict get $free_spares $master]]
+    }
+    if {[llength $names] > $free} {
+      puts "eco: $master wanted by [llength $names] new cells, $free free spares: [join $names]"
+      lappend short {*}[lmap name $names {list $name $master}]
+    }
+  }
+  if {[llength $short]} {
+    error "[llength $short] new cells find no free spare of their master, so the change is not\
+      metal-only: [join [lmap entry $short {format "%s (%s)" {*}$entry}] {, }]"
+  }
+}
 
 # first place of each new cell: the mean of the placed cells on its nets, repeated so that cells
 # that only meet other new cells follow them
@@ -228,21 +285,92 @@ foreach inst $new_insts {
   if {![dict exists $known $inst]} {
     error "no place for [$inst getName]: none of its nets reaches a placed cell"
   }
-  lassign [dict get $known $inst] x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
 }
 
-# Every cell of the released database is locked from here on, so that neither legalization nor the
-# repair's own legalization moves it.
+# Each new cell takes the free spare of its master nearest to its first place, the closest pairs
+# first. The cell's pins move to the spare and the cell itself is deleted. A spare register takes
+# the register's name, so that the netlist still matches the RTL by name.
 set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set spares_taken {}
+set renamed [dict create]
+if {$metal_only} {
+  set pairs {}
+  foreach inst $new_insts {
+    lassign [dict get $known $inst] x y
+    foreach spare [dict get $free_spares [[$inst getMaster] getName]] {
+      set box [$spare getBBox]
+      set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      lappend pairs [list $gap $inst $spare]
+    }
   }
+  set spare_of [dict create]
+  set taken [dict create]
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair gap inst spare
+    if {[dict exists $spare_of $inst] || [dict exists $taken $spare]} continue
+    dict set spare_of $inst [list $spare $gap]
+    dict set taken $spare 1
+  }
+
+  dict for {key inst} $patch_insts {
+    lassign [dict get $spare_of $inst] spare gap
+    set name [$inst getName]
+    set spare_name [$spare getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+
+    # the tie net and the spare gates are dont_touch, which bars any change of their pins
+    regexp {^(spare_[0-9]+)_} $spare_name -> group
+    set tie_net [$block findNet ${group}_tie_net]
+    $tie_net setDoNotTouch 0
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+      }
+    }
+    $tie_net setDoNotTouch 1
+    foreach {pin net} $pins {
+      [$spare findITerm $pin] connect $net
+    }
+    if {[regexp {^SDF} [[$spare getMaster] getName]]} {
+      if {![$spare rename $name]} {
+        error "cannot give spare $spare_name the name $name"
+      }
+      dict set renamed $name $spare_name
+    }
+    dict set patch_insts $key $spare
+    lappend spares_taken [list $spare_name [[$spare getMaster] getName] $name [um $gap]]
+  }
+  set new_insts [dict values $patch_insts]
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new $inst 1
+  }
+  puts "eco: [llength $spares_taken] spares taken:\
+    [join [lmap entry $spares_taken {format "%s as %s" [lindex $entry 0] [lindex $entry 2]}] {, }]"
+} else {
+  foreach inst $new_insts {
+    lassign [dict get $known $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every cell of the released database is locked from here on, so that neither legalization nor the
+  # repair's own legalization moves it.
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
 }
-detailed_placement
 
 # the clock tree below a root net: nets that feed registers, through buffers and inverters
 proc clock_leaves {root} {
@@ -330,7 +458,11 @@ dict for {group names} $groups {
     }
     dict set most_pins $root $most
   }
-  if {[llength $names] >= 4 && [llength [$best getITerms]] + [llength $names] > [dict get $most_pins $root]} {
+  set over [expr {[llength [$best getITerms]] + [llength $names] > [dict get $most_pins $root]}]
+  if {$metal_only && $over} {
+    puts "eco: leaf [$best getName] takes [llength $names] registers of $bus beyond the\
+      [dict get $most_pins $root] pins of the largest leaf, with no buffer of its own in a metal-only change"
+  } elseif {[llength $names] >= 4 && $over} {
     set driver NULL
     foreach iterm [$best getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -387,7 +519,7 @@ proc scan_source {net} {
 }
 set successor [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [dict exists $is_new $inst]} continue
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [dict exists $is_new $inst] || [free_spare $inst]} continue
   set source [scan_source [[$inst findITerm SI] getNet]]
   if {$source eq ""} {
     error "scan input of [$inst getName] comes from neither a scan flop nor a port"
@@ -502,6 +634,21 @@ dict for {chain length} $chain_length {
 close $report
 connect_supplies
 
+# a taken spare left its tie net, so an input that the patch did not connect would float
+if {$metal_only} {
+  set open_inputs {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open_inputs]} {
+    error "inputs of taken spares left open: [join $open_inputs {, }]"
+  }
+}
+
 # Where the patch reads a net of the released design that has little setup slack, the net's driver
 # takes its SLVT twin, which has the same footprint, to win back the delay of the added load. A driver
 # that cannot (a register, a clock cell, or one already on SLVT) gets one buffer beside it that takes the
@@ -512,6 +659,7 @@ set isolated {}
 set isolation_buffers {}
 set tapped_drivers [dict create]
 set swapped {}
+set critical_taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [dict exists $patch_nets [$net getName]]} continue
   set driver NULL
@@ -527,6 +675,10 @@ foreach net [$block getNets] {
   dict set tapped_drivers [$driver getInst] 1
   set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
   if {$slack >= $critical_slack} continue
+  if {$metal_only} {
+    lappend critical_taps [list [$net getName] [format %.1f $slack] [llength $loads]]
+    continue
+  }
 
   set driver_inst [$driver getInst]
   set master [[$driver_inst getMaster] getName]
@@ -560,51 +712,58 @@ foreach net [$block getNets] {
   lappend isolation_buffers $buffer
   lappend isolated [list [$net getName] [format %.1f $slack] [llength $loads]]
 }
-puts "eco: [llength $swapped] drivers of critical nets that the patch reads on SLVT,\
-  [llength $isolated] such nets read through an isolation buffer"
+if {$metal_only} {
+  puts "eco: [llength $critical_taps] critical nets that the patch reads, left as they are"
+} else {
+  puts "eco: [llength $swapped] drivers of critical nets that the patch reads on SLVT,\
+    [llength $isolated] such nets read through an isolation buffer"
+}
 
-# Repair on the patch's own nets: every other net is left as it is, and so is every released cell but
-# the drivers of the nets that the patch reads, which may change to a faster cell of the same footprint
-# where their load has grown.
-set held_insts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![dict exists $tapped_drivers $inst]} {
-    lappend held_insts [sta::db_inst_to_sta $inst]
-  }
-}
-foreach buffer [concat $isolation_buffers $clock_buffers] {
-  lappend held_insts [sta::db_inst_to_sta $buffer]
-}
-set_dont_touch $held_insts
-set held_nets {}
-set patch_net_names {}
-foreach net [$block getNets] {
-  set touched_net 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $is_new [$iterm getInst]]} {
-      set touched_net 1
-      break
+# A metal-only change has no repair, since every buffer or resized cell would change the base layers.
+if {!$metal_only} {
+  # Repair on the patch's own nets: every other net is left as it is, and so is every released cell but
+  # the drivers of the nets that the patch reads, which may change to a faster cell of the same footprint
+  # where their load has grown.
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![dict exists $tapped_drivers $inst]} {
+      lappend held_insts [sta::db_inst_to_sta $inst]
     }
   }
-  if {!$touched_net && [$net getSigType] eq "SIGNAL"} {
-    lappend held_nets [sta::db_net_to_sta $net]
-  } elseif {$touched_net} {
-    lappend patch_net_names [$net getName]
+  foreach buffer [concat $isolation_buffers $clock_buffers] {
+    lappend held_insts [sta::db_inst_to_sta $buffer]
   }
-}
-set_dont_touch $held_nets
-puts "eco: [llength $patch_net_names] nets open to repair"
-detailed_placement
-estimate_parasitics -placement
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 20.0 -skip_pin_swap -skip_gate_cloning -match_cell_footprint
-repair_timing -hold -hold_margin 10.0
-connect_supplies
+  set_dont_touch $held_insts
+  set held_nets {}
+  set patch_net_names {}
+  foreach net [$block getNets] {
+    set touched_net 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $is_new [$iterm getInst]]} {
+        set touched_net 1
+        break
+      }
+    }
+    if {!$touched_net && [$net getSigType] eq "SIGNAL"} {
+      lappend held_nets [sta::db_net_to_sta $net]
+    } elseif {$touched_net} {
+      lappend patch_net_names [$net getName]
+    }
+  }
+  set_dont_touch $held_nets
+  puts "eco: [llength $patch_net_names] nets open to repair"
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 20.0 -skip_pin_swap -skip_gate_cloning -match_cell_footprint
+  repair_timing -hold -hold_margin 10.0
+  connect_supplies
 
-# legalize new and resized cells, then free the released cells again
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  # legalize new and resized cells, then free the released cells again
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement
 
@@ -617,12 +776,16 @@ set removed {}
 set touched {}
 dict for {name entry} $after {
   lassign $entry master x y orient pins
-  if {![dict exists $before $name]} {
+  set old_name $name
+  if {[dict exists $renamed $name]} {
+    set old_name [dict get $renamed $name]
+  }
+  if {![dict exists $before $old_name]} {
     lappend added [list $name $master]
     lappend touched {*}[dict values $pins]
     continue
   }
-  lassign [dict get $before $name] old_master old_x old_y old_orient old_pins
+  lassign [dict get $before $old_name] old_master old_x old_y old_orient old_pins
   if {$master ne $old_master} {
     lappend resized [list $name $old_master $master]
   }
@@ -643,11 +806,16 @@ dict for {name entry} $after {
     }
   }
 }
+set spare_names [dict values $renamed]
 dict for {name entry} $before {
-  if {![dict exists $after $name]} {
+  if {![dict exists $after $name] && $name ni $spare_names} {
     lappend removed [list $name [lindex $entry 0]]
     lappend touched {*}[dict values [lindex $entry 4]]
   }
+}
+if {$metal_only && [llength $added] + [llength $resized] + [llength $moved] + [llength $removed] > 0} {
+  error "a metal-only change left [llength $added] cells added, [llength $resized] resized,\
+    [llength $moved] moved and [llength $removed] removed"
 }
 
 # wires of every net whose pins changed or moved
@@ -672,6 +840,11 @@ read_extraction $eco_dir/pimd.spef
 slack_tables $eco_dir/slack_after.rpt
 set output_stage_after [output_stage_slack]
 puts "eco: output stage setup slack $output_stage_before ps before, $output_stage_after ps after"
+if {$metal_only} {
+  report_check_types -max_slew -max_capacitance -violators > $eco_dir/limits_after.rpt
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load\
+    violations on extracted wires, see limits_after.rpt"
+}
 
 # list of changes
 set report [open $eco_dir/changes.rpt w]
@@ -688,6 +861,9 @@ foreach entry $moved {
 foreach entry $removed {
   puts $report "removed  [join $entry]"
 }
+foreach entry $spares_taken {
+  puts $report [format "spare    %s %s as %s, %.1f um from its first place" {*}$entry]
+}
 foreach name $rerouted {
   puts $report "rerouted $name"
 }
@@ -700,12 +876,18 @@ foreach entry $isolated {
 foreach entry $swapped {
   puts $report [format "swapped  %s %s to %s, slack %s ps" {*}$entry]
 }
+foreach entry $critical_taps {
+  puts $report [format "critical %s slack %s ps, %d patch loads" {*}$entry]
+}
 foreach entry $scan_joins {
   puts $report [format "scan     %d from %s into chain %d before %s, %.1f um" {*}$entry]
 }
 puts $report "chains   [dict values $chain_length]"
 puts $report "output   setup slack $output_stage_before ps before, $output_stage_after ps after"
 close $report
-puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets rerouted, %d s" \
-  [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $rerouted] \
-  [expr {[clock seconds] - $start}]]
+set summary [format "%d cells added, %d resized, %d moved, %d removed" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed]]
+if {$metal_only} {
+  append summary ", [llength $spares_taken] spares taken"
+}
+puts [format "eco: %s, %d nets rerouted, %d s" $summary [llength $rerouted] [expr {[clock seconds] - $start}]]

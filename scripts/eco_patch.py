@@ -342,6 +342,8 @@ def main():
     parser.add_argument("--conflicts", type=int, default=100000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="leave the gates that drive nothing afterwards in place instead of removing them")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -352,7 +354,12 @@ def main():
     new = Netlist(args.new, library)
     held = dict(item.split("=") for item in args.hold)
 
-    start_flops = set(start.flops)
+    # A spare flop has its clock on a tie cell, so it is no register of the design.
+    def tied(netlist, net):
+        driver = netlist.driver.get(net)
+        return driver is not None and netlist.insts[driver[0]][0].startswith("TIE")
+    spares = {name for name in start.flops if tied(start, start.insts[name][1].get("CLK"))}
+    start_flops = set(start.flops) - spares
     new_flops = set(new.flops)
     lost = sorted(start_flops - new_flops)
     if lost:
@@ -620,9 +627,14 @@ def main():
             load_count[input_net] = load_count.get(input_net, 0) - 1
             queue.append(input_net)
     lines.append("")
-    lines.append("# gates that drive nothing afterwards")
-    for name in removed:
-        lines.append(f"eco_remove {{{name}}}")
+    if args.metal_only:
+        lines.append("# gates that drive nothing afterwards, left in place for a metal-only change")
+        for name in removed:
+            lines.append(f"# {name}")
+    else:
+        lines.append("# gates that drive nothing afterwards")
+        for name in removed:
+            lines.append(f"eco_remove {{{name}}}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -638,7 +650,8 @@ def main():
         "inverters": len(inverters),
         "kept_nets": len(kept_nets),
         "patch_cells": len(cone) + len(added) + len(inverters),
-        "removed_cells": len(removed),
+        "removed_cells": 0 if args.metal_only else len(removed),
+        "unloaded_cells": len(removed) if args.metal_only else 0,
         "tapped_nets": len(tapped),
         "cone_masters": dict(sorted(masters.items())),
         "sweep_conflict_limit": args.conflicts,
@@ -646,7 +659,7 @@ def main():
     with open(args.report, "w") as handle:
         json.dump(summary, handle, indent=1)
     print(f"changed registers {len(changed)}, new registers {len(added)}, cells to copy {len(cone)}, "
-          f"cells to remove {len(removed)}")
+          + (f"cells left without loads {len(removed)}" if args.metal_only else f"cells to remove {len(removed)}"))
 
 
 if __name__ == "__main__":

@@ -43,7 +43,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--changes", help="the ECO's list of changes; its added cells are marked in red")
+    parser.add_argument("--changes", help="the ECO's list of changes; its added cells and taken spares are marked "
+                        "in red")
     parser.add_argument("--mark", nargs=3, action="append", default=[], metavar=("FIELD", "PATTERN", "COLOUR"),
                         help="marks cells whose master or name (FIELD) matches PATTERN, in COLOUR (rrggbb)")
     parser.add_argument("--png", required=True)
@@ -57,8 +58,12 @@ def main():
                 fields = line.split()
                 if fields and fields[0] == "added":
                     added.add(fields[1].replace("\\", ""))
+                # a taken spare keeps its own name, or takes the register's name
+                if fields and fields[0] == "spare":
+                    spare, register = fields[1], fields[4].rstrip(",").replace("\\", "")
+                    added.add(register if fields[2].startswith("SDF") else spare)
         if not added:
-            raise SystemExit(f"no added cells in {args.changes}")
+            raise SystemExit(f"no added cells or taken spares in {args.changes}")
     rules = []
     for field, pattern, colour in args.mark:
         if field not in ("master", "name") or not re.fullmatch(r"[0-9a-fA-F]{6}", colour):
@@ -144,7 +149,7 @@ def main():
         pixels[max(row - 2, 0):row + 3, max(column - 2, 0):column + 3] = colour
     write_png(args.png, pixels)
     marked = ", ".join(f"{count} by {field} {pattern.pattern}" for (field, pattern, _), count in zip(rules, counts))
-    print(f"picture: {found} added cells marked{', ' + marked if marked else ''}, {len(macros)} macros, {args.png}")
+    print(f"picture: {found} added cells or taken spares marked{', ' + marked if marked else ''}, {len(macros)} macros, {args.png}")
 
 
 if __name__ == "__main__":
