@@ -359,13 +359,14 @@ and the test or run that covers it. Runs are the testbench runs named by their `
        at least 130 ps after core_clk.
      - moderate
      - The dividers stay on a tap at the core_clk pin, outside the tree's balancing; the plan says so.
-     - clock script: arrival gaps of 56 to 61 ps at SS at every pair (run r11)
+     - clock script: arrival gaps of at most 73.9 ps at SS at every pair (run s22)
    * - V5
      - The static drop is judged at the run's average activity, which is lower with gates than while an
        update runs.
      - minor
-     - The workload's update overlaps the stream; the drop during the update is estimated in run r11.
-     - sign-off ir check on the workload run
+     - The workload's update overlaps the stream; the drop over the update alone was measured as well.
+     - sign-off ir check on the workload run; power and ir over 6 to 27 us of it (the update): 81.7 mW,
+       1.11% on VDD and 1.15% on VSS (run s24)
    * - V6
      - The corrected-sample gate's odd-phase enable would clock the bank for ever if the phase stopped
        high.

@@ -85,8 +85,9 @@ VDD and VSS are pins on every M9 strap of the block's mesh: 1.6 um wide, one str
 8.1 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
 must land on every M9 strap, or the block's drop rises above the figure below.
 
-At the sustained transmit workload the block draws 86.1 mW at TT, and its static drop, fed at all of
-its M9 pins, is 1.34% on VDD (9.4 mV) and 1.15% on VSS (8.0 mV) (run s07). The limit of 2.5% of the
+At the sustained transmit workload, with one model update, the block draws 80.5 mW at TT, and its
+static drop, fed at all of its M9 pins, is 1.11% on VDD (7.7 mV) and 1.15% on VSS (8.0 mV) (release 1.2,
+run s22). Over the update alone (6 to 27 us of the run) it draws 81.7 mW with the same drop (run s24). The limit of 2.5% of the
 supply on each rail is the block's share of the chip's budget: the chip's own drop from its bumps to the
 block's M9 pins adds to it, so eight copies fed from a chip grid that drops 1% at their pins stay within
 3.5% in all. For IR analysis each 256x64 macro counts 1.5 mW and each 128x64 macro 1.0 mW, all active at
@@ -95,9 +96,9 @@ once, so the power and the drop are estimates where the macros are concerned.
 Clock arrival at the neighbours
 ===============================
 
-The port budgets count from the mean clock arrival at the block's own port registers. In run s06 that
-arrival is 308.9 ps for core_clk and 317.8 ps for aclk at the slow corner (184.6 and 184.5 ps at the
-fast corner), from the clock pin. The registers of the neighbours that launch into tx_in and capture
+The port budgets count from the mean clock arrival at the block's own port registers. In release 1.2
+(run s22) that arrival is 308.2 ps for core_clk and 312.1 ps for aclk at the slow corner (181.8 and
+180.6 ps at the fast corner), from the clock pin. The registers of the neighbours that launch into tx_in and capture
 tx_out, and the AXI master's, must be clocked at those arrivals. A neighbour clocked earlier or later
 moves the port budgets by the difference, which the chip's timing then has to cover.
 
@@ -118,14 +119,38 @@ Scan
 ====
 
 Scan is inserted after placement: every register is a mux-scan flop, in 16 chains, each stitched by
-location from scan_in[k] to scan_out[k]. Release 1.0 has chains of 566 or 567 flops. The ECO of release
-1.1 strings its 41 new registers into seven of the chains in pieces of up to six neighbours, so its
-chains hold 566 to 572 flops (9,100 in all). A chain that passes from one clock tree
+location from scan_in[k] to scan_out[k]. Release 1.2 has chains of 568 or 569 flops (9,100 in all);
+release 1.1 had 566 to 572. Every clock gate takes scan_en as its test enable, so shift reaches every
+register whatever the gates' functional enables. A chain that passes from one clock tree
 to the next takes a lockup latch (DLLx1) there, 16 in all. In scan_mode = 1 the four clock muxes select
 the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the scan inputs. Shift runs
 at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of changed RTL with the function, register map and PARAMS.REVISION of
+release 1.1: software sees no change. Its RTL clocks the register banks that hold most cycles through
+69 clock gates (plan, section Clock gates), repairs hold to a smaller margin and carries 300 spare
+cells for a later metal-only change.
+
+For the chip, the outline (240.192 x 172.800 um), the pins, their layers, shapes and order, the supply
+pins and the power grid are those of release 1.1: the hand-off LEF of release 1.2 matches a table of
+pins taken from release 1.1's routed DEF (``make check_pins``: 282 pins). The floorplan and power
+connection of a chip that integrated release 1.1 stay as they are. What changes:
+
+- The timing models, netlists and parasitics are new and must be taken from release 1.2's hand-off. The
+  port budgets are met against the clock arrivals above, which moved by up to 6 ps.
+- The block draws 80.5 mW at TT on the workload run, 5.7 mW less than release 1.1, so eight copies draw
+  46 mW less. The drop at the M9 pins is 1.11% on VDD and 1.15% on VSS.
+- Scan: the chains are restitched (568 or 569 flops each), with 16 lockup latches; scan_en opens every
+  clock gate.
+- Spare cells: 30 groups of ten (two SDFHx1, INVx2, BUFx4f, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1,
+  XOR2x2) on a grid over the core, named ``spare_NN_K``, with every input on a tie cell of the group
+  (``spare_NN_tie``) and their outputs open. The spare flops' clock pins are tied, so they stand outside
+  the clock trees and the chains until a change uses them.
 
 Release 1.1
 ===========
@@ -152,8 +177,10 @@ checks passed).
 Open items
 ==========
 
-Release 1.0 (run s07) meets every target of the specification, and ``signoff/pending`` is empty. The
-chip team should know the following limits of what was checked.
+Release 1.2 (runs s22 and s23) meets every target of the specification but the utilization of 56%:
+at the outline of release 1.1, kept for the pins, the routed cells fill 55.23% of the core, since the
+clock gates replace enable multiplexers and hold repair adds fewer buffers. ``signoff/pending`` lists
+it. The chip team should know the following limits of what was checked.
 
 - The SRAM and register-file macros have typical-only Liberty views and the specification's power
   figures, so timing through them, the power and the IR drop are estimates.
@@ -165,8 +192,8 @@ chip team should know the following limits of what was checked.
   takes effect relative to an internal event, so a write-1-to-clear of IRQ_STATUS.CAPTURE_DONE in the
   cycle after a capture ends is not verified (surviving mutant 104 of release 1.0). The specification now
   gives that edge (AXI4-Lite timing), but no test checks it for CAPTURE_DONE.
-- Release 1.1's scan chains differ in length by up to six flops (566 to 572), since its new registers
-  went into the chains near them.
+- The static drop is judged at the workload run's average activity; over the update alone it is the
+  same to 0.01% (run s24).
 
 Hand-off views
 ==============
@@ -174,6 +201,9 @@ Hand-off views
 ``make handoff`` writes the views of the routed block into ``build/pimd/handoff`` (below ``PIMD_OUT``) from
 the finish stage's database, and then reads each of them back. Both steps take under a minute. The scripts
 are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``.
+``make check_pins`` then compares the LEF's outline, pin names, directions, layers, shapes and order
+along each edge with the table of release 1.1's pins (``signoff/pins_release11.tsv``, written by
+``scripts/pin_table.py`` from release 1.1's routed DEF).
 
 .. list-table::
    :header-rows: 1
