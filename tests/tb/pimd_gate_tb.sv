@@ -1128,6 +1128,8 @@ class pimd_gate_bench;
     cint_t gain;
     int aligned;
     logic [31:0] v;
+    logic [1:0] resp;
+    logic [11:0] alias_bits [3] = '{12'h200, 12'h400, 12'h800};
     longint at_edge, seen;
     bit ok;
     cint_t r [4];
@@ -1148,6 +1150,16 @@ class pimd_gate_bench;
     write_bank(coef);
     set_ctrl(1'b0);
     read_config("first values");
+
+    // address bits above the register map select nothing, so aliases of GAIN answer SLVERR and zero
+    foreach (alias_bits[k]) begin
+      axi_access(1'b1, A_GAIN | alias_bits[k], 32'h0000_5a5a, resp, v);
+      if (resp !== 2'b10) fail($sformatf("write to 0x%03h answered %b, expected SLVERR", A_GAIN | alias_bits[k], resp));
+      axi_access(1'b0, A_GAIN | alias_bits[k], 32'd0, resp, v);
+      if (resp !== 2'b10 || v !== 32'd0)
+        fail($sformatf("read of 0x%03h answered %b with 0x%08h, expected SLVERR and zero", A_GAIN | alias_bits[k], resp, v));
+    end
+    read_config("after writes to aliases");
 
     wait_cycles(IDLE_CYCLES);
     reg_write(A_ALIGN, aligned);
