@@ -191,7 +191,8 @@ Release
 ``make signoff --record`` from a clean checkout of f96d76c (run s22, 42 minutes) rebuilt the layout with
 the pins of release 1.1 and gave SIGNOFF PASS with 28 checks; the clock script, the gate activity and
 reach checks and four of the five own checks passed, and utilization read 55.23% (listed as open). The
-release run s23 followed on the same database. A run of power and ir over the update alone (6 to 27 us of
+release run s23 (``signoff run signoff/pimd.toml --release``) on the same database gave SIGNOFF PASS
+with 29 checks, the record included. A run of power and ir over the update alone (6 to 27 us of
 the workload run, run s24) gave 81.7 mW and the same drop.
 
 .. list-table:: Release 1.2 against the baseline
@@ -237,4 +238,43 @@ the workload run, run s24) gave 81.7 mW and the same drop.
 By domain the release draws 7.31 mW on core_clk, 33.72 on train_clk with its 16 capture macros, 0.14 on
 solve_clk, 0.11 on aclk and 0.75 on orx_clk, and 10.43 mW in the Gram store macros. The layout picture
 ``doc/pimd_gates_layout.png`` marks the 69 clock gates in red and the 30 spare groups in blue.
+
+Mutant draws under other seeds
+==============================
+
+``signoff run signoff/pimd.toml --only mutants`` under ``--seed 1`` and ``--seed 2`` on the release
+sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - draw
+     - all modules
+     - control logic
+   * - s25
+     - seed 1
+     - 22 of 30 (FAIL, bar 85%)
+     - 17 of 20
+   * - s26
+     - seed 1, with the alias check of the further bench
+     - 23 of 30 (FAIL; 22 by the locked bench alone)
+     - 17 of 20
+   * - s27
+     - seed 2
+     - 26 of 30
+     - 18 of 20
+
+Of the seed-1 survivors, 17 (a Gram register file's read enable stuck at 1), 20 (a clock mux's select),
+21 (a bit of the coupler filter's compare), 24 (the FIFO's write enable in its flush states), 34 (the
+flush match in the logic of rd_ack), 93 (tx_in_ready one edge earlier after reset) and 95 (the solver's
+range flag cleared while idle) are those argued for release 1.1 in ``runs/s11-seeds.rst``. Mutant 27
+removes the zero writes of the Gram store's diagonal imaginary words, which the solver never reads.
+Mutant 91 keeps the divider iterating after it has finished; its clock stops as the solver leaves the
+divide state, and a new division's start takes priority, so no quotient that the solver reads changes.
+Mutant 31 moves the load of the transfer's write flag to the state after idle, where the bridge still
+holds the same flag, before it is used; this one rests on reading the code only. Mutant 22 (an address
+bit of the bridge stuck at 0) made aliases of the registers answer OKAY; the further bench now checks
+that GAIN's aliases answer SLVERR and zero, which catches it. The seed-2 survivors include 28, the
+solver's term gate opened in other states, which changes no output.
 

@@ -238,3 +238,83 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,797
      - r10-baseline.rst
+   * - s18
+     - f350e5a
+     - sign-off of the first layout with clock gates, split gates, hold at 12 ps and spares
+     - +46.3 (func, SS)
+     - 0
+     - +11.4 (shift, FF)
+     - 0
+     - 0
+     - 9,335
+     - r11-gates.rst
+   * - s19
+     - baabed7
+     - make signoff --record from a clean checkout; pins moved by the pin placer
+     - +41.9 (func, SS)
+     - 0
+     - +11.0 (shift, FF)
+     - 0
+     - 0
+     - 9,271
+     - r11-gates.rst
+   * - s20
+     - baabed7
+     - power and ir over the update alone (6 to 27 us), on the layout of s19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11-gates.rst
+   * - s21
+     - d64a1a0
+     - release sign-off on the layout of s19, stopped when the pin check failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11-gates.rst
+   * - s22
+     - f96d76c
+     - make signoff --record from a clean checkout, pins from release 1.1's table
+     - +19.2 (func, SS)
+     - 0
+     - +12.0 (shift, FF)
+     - 0
+     - 0
+     - 9,410
+     - r11-gates.rst
+   * - s23
+     - c4b2b00
+     - release sign-off (``--release``) on the database of s22
+     - +19.2 (func, SS)
+     - 0
+     - +12.0 (shift, FF)
+     - 0
+     - 0
+     - 9,410
+     - r11-gates.rst
+   * - s24
+     - f96d76c
+     - power and ir over the update alone (6 to 27 us), on the database of s22
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11-gates.rst
+   * - s25, s26, s27
+     - 5109b8d (s25), 4649e00 (s26, s27)
+     - mutants under ``--seed 1`` (s25, and s26 with the alias check) and ``--seed 2`` (s27)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r11-gates.rst
