@@ -12,9 +12,22 @@ ECO_CONFIG ?= signoff/pimd_eco.toml
 
 # With ECO_METAL_ONLY=1 the new cells of the patch take free spare cells of the same master, released gates
 # left without loads stay in place and no cell is placed, sized or removed
-ECO_METAL_ONLY ?=
+ECO_METAL_ONLY ?= 1
 ECO_METAL := $(filter 1,$(ECO_METAL_ONLY))
 ECO_SPARE_INVERTER := INVx2_ASAP7_75t_R
+
+# Release 1.3's patch is written against the database's nets (eco/lock_patch.v, with the database pin of
+# each port in eco/lock_patch.tsv) and mapped by synthesis onto the spare masters alone; without it the
+# cones of the changed registers are copied from the new netlist.
+ECO_PATCH_LOGIC := $(wildcard eco/lock_patch.v)
+ECO_PATCH_MAP := $(ECO_PATCH_LOGIC:.v=.tsv)
+ECO_PATCH_TOP := pimd_lock_patch
+ECO_PATCH_NETLIST := $(if $(ECO_PATCH_LOGIC),$(ECO_OUT)/patch/mapped.v)
+ECO_SPARE_MASTERS := $(filter-out SDFH%,$(shell sed -n 's/^set spare_cells *{\(.*\)}/\1/p' flow/settings.tcl))
+
+$(ECO_OUT)/patch/spare.lib: scripts/spare_liberty.py flow/settings.tcl
+	@mkdir -p $(ECO_OUT)/patch
+	$(PYTHON) scripts/spare_liberty.py --masters $(ECO_SPARE_MASTERS) --output $@ $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS))
 
 .PHONY: eco_sources eco_synth eco_patch eco_layout eco_finish eco_signoff eco_clean
 
@@ -48,11 +61,12 @@ $(ECO_OUT)/start/pimd.v: $(ECO_OUT)/start/pimd.odb
 	@:
 
 # the patch: registers whose next state changed, the cones to copy and the gates left without loads
-$(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/start/pimd.v $(ECO_NETLIST) \
-        $(call content_stamp,$(STAMP_DIR)/eco_patch.sha,scripts/eco_patch.py,$(if $(ECO_METAL),metal_only))
+$(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/start/pimd.v $(ECO_NETLIST) $(ECO_PATCH_NETLIST) \
+        $(call content_stamp,$(STAMP_DIR)/eco_patch.sha,scripts/eco_patch.py $(ECO_PATCH_MAP),$(if $(ECO_METAL),metal_only))
 	@mkdir -p $(ECO_OUT)/patch
 	$(PYTHON) scripts/eco_patch.py --start $(ECO_OUT)/start/pimd.v --new $(ECO_NETLIST) --liberty $(SLOW_LIBS) \
 	    $(if $(ECO_METAL),--metal-only --inverter $(ECO_SPARE_INVERTER)) \
+	    $(if $(ECO_PATCH_NETLIST),--patch-netlist $(ECO_PATCH_NETLIST) --patch-map $(ECO_PATCH_MAP)) \
 	    --tcl $(ECO_OUT)/patch/edits.tcl.new --report $(ECO_OUT)/patch/patch.json > $(ECO_OUT)/patch/patch.log 2>&1 || \
 	    { tail -20 $(ECO_OUT)/patch/patch.log; exit 1; }
 	cat $(ECO_OUT)/patch/patch.log
@@ -60,8 +74,11 @@ $(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/start/pimd.v $(ECO_NETLIST) \
 
 eco_patch: $(ECO_OUT)/patch/edits.tcl
 
-# the patch placed, stitched, repaired and routed on the released database, then fill and GDS
-$(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
+# the patch placed, stitched, repaired and routed on the released database, then fill and GDS; a metal-only
+# change stops before routing, and the routing stage routes its nets alone, with every other wire held
+ECO_EDIT_STAGE := $(if $(ECO_METAL),eco_edit,eco)
+
+$(ECO_OUT)/$(ECO_EDIT_STAGE)/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
         $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)),$(if $(ECO_METAL),metal_only))
 	@mkdir -p $(ECO_OUT)/eco
 	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl $(ECO_CONFIG)
@@ -73,12 +90,28 @@ $(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
 	grep "^eco: " $(ECO_OUT)/eco/eco.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/eco.log; rm -f $@; exit $$status; fi
 
+ifneq ($(ECO_METAL),)
+$(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/eco_edit/pimd.odb \
+        $(call content_stamp,$(STAMP_DIR)/eco_route.sha,flow/eco_route.tcl flow/eco_timing.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC))
+	@echo "layout: eco route"
+	@start=$$(date +%s); \
+	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_route.tcl > $(ECO_OUT)/eco/route.log 2>&1; status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/route.log; \
+	grep "^eco: " $(ECO_OUT)/eco/route.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/route.log; rm -f $@; exit $$status; fi
+	@echo "layout: eco timing"
+	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_timing.tcl > $(ECO_OUT)/eco/timing.log 2>&1; status=$$?; \
+	grep "^eco: " $(ECO_OUT)/eco/timing.log; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/timing.log; rm -f $@; exit $$status; fi
+endif
+
 eco_layout: $(ECO_OUT)/eco/pimd.odb
 
 $(ECO_OUT)/final/pimd.gds: $(ECO_OUT)/eco/pimd.odb $(call content_stamp,$(STAMP_DIR)/eco_finish.sha,flow/finish.tcl $(LAYOUT_COMMON))
 	@mkdir -p $(ECO_OUT)/final
 	@echo "layout: eco finish"
-	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/finish.tcl > $(ECO_OUT)/final/finish.log 2>&1; status=$$?; \
+	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_METAL_ONLY=$(ECO_METAL) $(PNR) flow/finish.tcl \
+	    > $(ECO_OUT)/final/finish.log 2>&1; status=$$?; \
 	tail -n 1 $(ECO_OUT)/final/finish.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/final/finish.log; rm -f $@; exit $$status; fi
 

@@ -69,11 +69,20 @@ proc output_stage_slack {} {
 read_extraction $eco_dir/pimd_before.spef
 slack_tables $eco_dir/slack_before.rpt
 set output_stage_before [output_stage_slack]
+if {$metal_only} {
+  source [file join [file dirname [info script]] eco_paths.tcl]
+  set changed_registers [patch_registers [file join [file dirname $edits_file] patch.json]]
+  path_slacks [lmap name $changed_registers {expr {[$block findInst $name] eq "NULL" ? [continue] : $name}}] \
+    $eco_dir/paths_before.rpt
+}
 set before [cell_state]
 
-# fill comes out, and goes in again at the finish
-remove_fillers
-global_route -start_incremental
+# Fill comes out, and goes in again at the finish. A metal-only change keeps every filler cell and is
+# routed in a stage of its own.
+if {!$metal_only} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 # commands of the generated patch
 set patch_nets {}
@@ -287,6 +296,37 @@ foreach inst $new_insts {
   }
 }
 
+# the clock tree below a root net: nets that feed registers, through buffers and inverters
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|CKINV|INV)} $name]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^SDFH} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    # only the tree's own leaves; the dividers' tap beside the clock pin is none
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$sinks > 0 && $driver ne "NULL" && [string match clkbuf_* [$driver getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
 # Each new cell takes the free spare of its master nearest to its first place, the closest pairs
 # first. The cell's pins move to the spare and the cell itself is deleted. A spare register takes
 # the register's name, so that the netlist still matches the RTL by name.
@@ -294,12 +334,41 @@ set locked {}
 set spares_taken {}
 set renamed [dict create]
 if {$metal_only} {
+  # A new register counts, beside its logic, the way from the spare to the nearest register on a leaf
+  # of its clock, which its clock stub must cover.
+  set leaf_sinks [dict create]
+  foreach entry $new_registers {
+    lassign $entry name kind source pin
+    set root [expr {$kind eq "port" ? [[$block findBTerm $source] getNet] : [eco_pin_net $source $pin]}]
+    set sinks {}
+    foreach leaf [clock_leaves $root] {
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks [[$iterm getInst] getLocation]
+        }
+      }
+    }
+    dict set leaf_sinks [dict get $patch_insts $name] $sinks
+  }
+  set leaf_gap [dict create]
   set pairs {}
   foreach inst $new_insts {
     lassign [dict get $known $inst] x y
     foreach spare [dict get $free_spares [[$inst getMaster] getName]] {
       set box [$spare getBBox]
       set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {[dict exists $leaf_sinks $inst]} {
+        lassign [$spare getLocation] spare_x spare_y
+        set nearest ""
+        foreach sink [dict get $leaf_sinks $inst] {
+          set way [expr {abs([lindex $sink 0] - $spare_x) + abs([lindex $sink 1] - $spare_y)}]
+          if {$nearest eq "" || $way < $nearest} {
+            set nearest $way
+          }
+        }
+        dict set leaf_gap $spare $nearest
+        set gap [expr {$gap + $nearest}]
+      }
       lappend pairs [list $gap $inst $spare]
     }
   }
@@ -345,6 +414,10 @@ if {$metal_only} {
       dict set renamed $name $spare_name
     }
     dict set patch_insts $key $spare
+    if {[dict exists $leaf_gap $spare]} {
+      puts [format "eco: %s takes %s, %.1f um from its logic and a leaf together, %.1f um from the leaf" \
+        $name $spare_name [um $gap] [um [dict get $leaf_gap $spare]]]
+    }
     lappend spares_taken [list $spare_name [[$spare getMaster] getName] $name [um $gap]]
   }
   set new_insts [dict values $patch_insts]
@@ -372,30 +445,6 @@ if {$metal_only} {
   detailed_placement
 }
 
-# the clock tree below a root net: nets that feed registers, through buffers and inverters
-proc clock_leaves {root} {
-  set leaves {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      set name [$master getName]
-      if {[regexp {^(BUF|CKINV|INV)} $name]} {
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[regexp {^SDFH} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        incr sinks
-      }
-    }
-    if {$sinks > 0} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
 proc distance {inst_a inst_b} {
   lassign [$inst_a getLocation] xa ya
   lassign [$inst_b getLocation] xb yb
@@ -818,6 +867,56 @@ if {$metal_only && [llength $added] + [llength $resized] + [llength $moved] + [l
     [llength $moved] moved and [llength $removed] removed"
 }
 
+# A metal-only change ends here: a net that only gained pins keeps its wires and gets a stub to each
+# new pin, every other touched net loses its wires, and the routing stage routes these alone.
+if {$metal_only} {
+  set pins_before [dict create]
+  set pins_after [dict create]
+  foreach {state pin_sets} [list $before pins_before $after pins_after] {
+    dict for {name entry} $state {
+      foreach {pin net} [lindex $entry 4] {
+        dict lappend $pin_sets $net "$name $pin"
+      }
+    }
+  }
+  set routing [open $eco_dir/nets.tsv w]
+  set stubs 0
+  set rerouted {}
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set old_pins [expr {[dict exists $pins_before $name] ? [dict get $pins_before $name] : {}}]
+    set new_pins [expr {[dict exists $pins_after $name] ? [dict get $pins_after $name] : {}}]
+    set lost {}
+    foreach pin $old_pins {
+      if {$pin ni $new_pins} {
+        lappend lost $pin
+      }
+    }
+    set gained {}
+    foreach pin $new_pins {
+      if {$pin ni $old_pins} {
+        lappend gained $pin
+      }
+    }
+    if {[llength $old_pins] > 0 && [llength $lost] == 0 && [$net getWire] ne "NULL"} {
+      foreach pin $gained {
+        puts $routing "stub\t$name\t[join $pin \t]"
+        incr stubs
+      }
+    } else {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $routing "reroute\t$name"
+    }
+    lappend rerouted $name
+  }
+  close $routing
+  puts "eco: [llength $rerouted] nets to route, $stubs of their pins joined by stubs"
+  save_stage eco_edit
+} else {
+
 # wires of every net whose pins changed or moved
 set rerouted {}
 foreach name [lsort -unique $touched] {
@@ -840,10 +939,6 @@ read_extraction $eco_dir/pimd.spef
 slack_tables $eco_dir/slack_after.rpt
 set output_stage_after [output_stage_slack]
 puts "eco: output stage setup slack $output_stage_before ps before, $output_stage_after ps after"
-if {$metal_only} {
-  report_check_types -max_slew -max_capacitance -violators > $eco_dir/limits_after.rpt
-  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load\
-    violations on extracted wires, see limits_after.rpt"
 }
 
 # list of changes
@@ -883,7 +978,9 @@ foreach entry $scan_joins {
   puts $report [format "scan     %d from %s into chain %d before %s, %.1f um" {*}$entry]
 }
 puts $report "chains   [dict values $chain_length]"
-puts $report "output   setup slack $output_stage_before ps before, $output_stage_after ps after"
+if {!$metal_only} {
+  puts $report "output   setup slack $output_stage_before ps before, $output_stage_after ps after"
+}
 close $report
 set summary [format "%d cells added, %d resized, %d moved, %d removed" \
   [llength $added] [llength $resized] [llength $moved] [llength $removed]]

@@ -3,8 +3,10 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage eco
 file mkdir $out_dir/final
 
-# fill
-filler_placement $fill_cells
+# Fill, except after a metal-only change, which keeps the released filler cells as they are.
+if {![info exists ::env(PIMD_ECO_METAL_ONLY)] || $::env(PIMD_ECO_METAL_ONLY) ne "1"} {
+  filler_placement $fill_cells
+}
 connect_supplies
 check_placement
 

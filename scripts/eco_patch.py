@@ -144,6 +144,9 @@ class Netlist:
     def __init__(self, path, library):
         self.ports, self.insts = read_netlist(path)
         self.library = library
+        self.index()
+
+    def index(self):
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (master, pins) in self.insts.items():
@@ -151,7 +154,7 @@ class Netlist:
             for pin, net in pins.items():
                 if pin in outputs:
                     if net in self.driver:
-                        raise SystemExit(f"{path}: net {net} has two drivers")
+                        raise SystemExit(f"net {net} has two drivers")
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
@@ -330,6 +333,164 @@ def prove(start, new, pairs, held, path, abc, conflicts):
     return [pair[0] for index, pair in enumerate(pairs) if f"x{index}" not in constant]
 
 
+def written_patch(args, library, start, new, held, spares, changed, added, pairs):
+    """A patch written against the database's own nets and mapped by synthesis, proved before use.
+
+    The map gives each port of the patch a database pin: 'net INST PIN' reads the net on that pin,
+    'drive INST PIN' moves that pin onto the port's output, and 'register NAME PIN' is the pin of a new
+    register (QN read, D driven)."""
+    ports, cells = read_netlist(args.patch_netlist)
+    mapping = {}
+    with open(args.patch_map) as handle:
+        for line in handle:
+            words = line.split("#", 1)[0].split()
+            if words:
+                if len(words) != 4:
+                    raise SystemExit(f"{args.patch_map}: cannot read '{line.strip()}'")
+                mapping[words[0]] = words[1:]
+    unmapped = sorted(set(ports) ^ set(mapping))
+    if unmapped:
+        raise SystemExit(f"ports of the patch and the map differ: {unmapped}")
+
+    # registers that the patch is meant to change: each driven pin, followed through buffers
+    def register_behind(name, pin):
+        for _ in range(16):
+            master, pins = start.insts[name]
+            if FLOP.match(master):
+                if pin != "D":
+                    raise SystemExit(f"the patch drives {name}/{pin}")
+                return name
+            if not re.match(r"^(BUF|HB)", master):
+                raise SystemExit(f"the patch drives {name}/{pin}, which is neither a register nor a buffer")
+            loads = start.loads.get(pins["Y"], [])
+            if len(loads) != 1:
+                raise SystemExit(f"{name} drives {len(loads)} loads")
+            name, pin = loads[0]
+        raise SystemExit(f"no register behind {name}")
+    expected = sorted({register_behind(words[1], words[2]) for words in mapping.values() if words[0] == "drive"})
+    expected_new = sorted({words[1] for words in mapping.values() if words[0] == "register"})
+    if expected != sorted(changed) or expected_new != sorted(added):
+        raise SystemExit(f"changed registers {sorted(changed)} and new {sorted(added)}, but the patch changes "
+                         f"{expected} and adds {expected_new}")
+    print(f"changed registers as the patch expects: {', '.join(expected)}; new: {', '.join(expected_new)}")
+
+    # the database with the patch, as a netlist
+    patched = Netlist.__new__(Netlist)
+    patched.ports = dict(start.ports)
+    patched.insts = {name: (master, dict(pins)) for name, (master, pins) in start.insts.items()}
+    patched.library = library
+    net_names = {}
+    new_q = {name: f"eco_q_{index}" for index, name in enumerate(expected_new)}
+
+    def patch_net(net):
+        if net in ("1'b0", "1'b1"):
+            raise SystemExit("a constant reaches the patch; this script expects none")
+        if net in mapping:
+            kind, name, pin = mapping[net]
+            if kind == "net":
+                if ports[net] != "input":
+                    raise SystemExit(f"port {net} reads {name}/{pin} but is an output")
+                return start.insts[name][1][pin]
+            if kind == "register" and pin == "QN":
+                return new_q[name]
+        net_names.setdefault(net, f"eco_net_{len(net_names)}")
+        return net_names[net]
+
+    cell_names = {}
+    for index, (cell, (master, pins)) in enumerate(sorted(cells.items())):
+        if master not in library:
+            raise SystemExit(f"the patch uses {master}, which no Liberty file given has")
+        cell_names[cell] = f"eco_cell_{index}"
+        patched.insts[cell_names[cell]] = (master, {pin: patch_net(net) for pin, net in pins.items()})
+    for name in expected_new:
+        master = new.insts[name][0]
+        kind, vt = re.match(r"^(\w+x\d+)_ASAP7_75t_([A-Z]+)$", master).groups()
+        d_port = [port for port, words in mapping.items() if words == ["register", name, "D"]]
+        if len(d_port) != 1:
+            raise SystemExit(f"the map gives {name}/D {len(d_port)} ports")
+        patched.insts[name] = (f"{SCAN_TWIN.get(kind, kind)}_ASAP7_75t_{vt}",
+                               {"D": patch_net(d_port[0]), "QN": new_q[name]})
+    for port, (kind, name, pin) in mapping.items():
+        if kind == "drive":
+            patched.insts[name][1][pin] = patch_net(port)
+    patched.index()
+
+    # every register, gate enable, macro input and output of the patched database against the new netlist
+    proof = [(label, patched.insts[label][1]["D"] if label in patched.insts and FLOP.match(patched.insts[label][0])
+              else start_net, new_net) for label, start_net, new_net in pairs]
+    proof = [(label, patched_net, new_net) for label, patched_net, new_net in proof]
+    for name in expected_new:
+        proof.append((name, patched.insts[name][1]["D"], new.insts[name][1]["D"]))
+    different = prove(patched, new, proof, held, args.tcl + ".patch.blif", args.abc, args.conflicts)
+    if different:
+        raise SystemExit("the patched database differs from the new netlist at:\n  " + "\n  ".join(different))
+    print(f"proof: {len(proof)} points of the patched database equal to the new netlist")
+
+    def tcl_net(net):
+        if net in new_q.values():
+            return f"[eco_net {net}]"
+        if net in net_names.values():
+            return f"[eco_net {net}]"
+        driver = start.driver.get(net)
+        if driver is None:
+            if net in start.ports:
+                return f"[eco_port_net {{{net}}}]"
+            raise SystemExit(f"net {net} has no driver in the database")
+        return f"[eco_pin_net {{{driver[0]}}} {{{driver[1]}}}]"
+
+    lines = ["# generated by scripts/eco_patch.py from a written patch; do not edit", ""]
+    lines.append("# nets of the patch")
+    for net in sorted(set(net_names.values()) | set(new_q.values()), key=lambda text: (text[:5], int(text.rsplit("_", 1)[1]))):
+        lines.append(f"eco_new_net {net}")
+    lines.append("")
+    lines.append("# gates of the patch")
+    for cell, name in sorted(cell_names.items(), key=lambda item: int(item[1].rsplit("_", 1)[1])):
+        master, pins = patched.insts[name]
+        lines.append(f"eco_new_inst {name} {master}")
+        for pin, net in sorted(pins.items()):
+            lines.append(f"eco_connect {name} {pin} {tcl_net(net)}")
+    lines.append("")
+    lines.append("# new registers, as scan flops; clock, scan enable and scan input follow placement")
+    for name in expected_new:
+        master, pins = patched.insts[name]
+        net = new.insts[name][1]["CLK"]
+        if net in new.ports:
+            source = ["port", net]
+        else:
+            source = ["pin", *new.driver[net]]
+        lines.append(f"eco_new_inst {{{name}}} {master}")
+        lines.append(f"eco_connect {{{name}}} QN [eco_net {pins['QN']}]")
+        lines.append(f"eco_connect {{{name}}} D {tcl_net(pins['D'])}")
+        lines.append(f"eco_new_register {{{name}}} {{{source[0]}}} " + " ".join(f"{{{s}}}" for s in source[1:]))
+    lines.append("")
+    lines.append("# pins that take the patch's outputs")
+    for port, (kind, name, pin) in sorted(mapping.items()):
+        if kind == "drive":
+            lines.append(f"eco_reconnect {{{name}}} {pin} {tcl_net(patched.insts[name][1][pin])}")
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    masters = defaultdict(int)
+    for name in cell_names.values():
+        masters[patched.insts[name][0]] += 1
+    summary = {
+        "changed_registers": sorted(changed),
+        "new_registers": sorted(added),
+        "expected_registers": expected,
+        "patch": args.patch_netlist,
+        "patch_cells": len(cell_names) + len(expected_new),
+        "patch_gates": len(cell_names),
+        "patch_masters": dict(sorted(masters.items())),
+        "proved_points": len(proof),
+        "removed_cells": 0,
+        "unloaded_cells": 0,
+        "sweep_conflict_limit": args.conflicts,
+    }
+    with open(args.report, "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"changed registers {len(changed)}, new registers {len(added)}, patch gates {len(cell_names)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="netlist written from the routed database")
@@ -344,6 +505,8 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--metal-only", action="store_true",
                         help="leave the gates that drive nothing afterwards in place instead of removing them")
+    parser.add_argument("--patch-netlist", help="mapped netlist of a written patch, in place of copied cones")
+    parser.add_argument("--patch-map", help="database pin of each port of the written patch")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -387,6 +550,9 @@ def main():
     if problems:
         raise SystemExit("the patch changes what this script does not copy:\n  " + "\n  ".join(problems))
     print(f"sweep: {len(pairs)} points compared, {len(changed)} registers differ")
+    if args.patch_netlist:
+        written_patch(args, library, start, new, held, spares, changed, added, pairs)
+        return
 
     # fan-in cones in the new netlist, up to registers, ports, macros and constants
     def cone_of(targets, stops):
