@@ -760,3 +760,40 @@ or training is running.
 Gram store. The training engine drives ``gram_we[3:0]``, ``gram_waddr[6:0]`` and ``gram_wdata[63:0]``
 on train_clk; the solver drives ``gram_re[3:0]`` and ``gram_raddr[6:0]`` on solve_clk and receives the
 four macros' read data, valid after the next solve_clk edge.
+
+Configuration lock
+------------------
+
+Release 1.3 adds CTRL.LOCK to release 1.2 as a change of the metal and via layers alone
+(``doc/interface.rst``, Lock). The change enters at registers that already head the cones that it alters,
+so that no write enable or read multiplexer downstream is touched.
+
+* The refusal under LOCK is folded into ``dec_write_known``, the decode bit that is registered one cycle
+  before the access is performed. An access is taken only after the previous one has been answered, so
+  LOCK cannot change between decode and perform, and ``do_write``, the performed-write term that gates
+  every write enable of the block, keeps its logic.
+* LOCK is set from registered terms of an accepted CTRL write (perform, write, CTRL decode, decode known,
+  READY and data bit 1), not from ``do_write``, which would gain a late load. It holds through its own
+  feedback and is cleared only by ``core_rst``.
+* LOCK is read back in bit 1 of ``xfer_rdata_extra``, the read-back register of the fields added since
+  release 1.1. REVISION 2 is bit 16 of that register, which the aclk side now merges into bit 17 of the
+  response.
+
+The registers whose next state changes are ``lock`` (new), ``dec_write_known``, ``xfer_rdata_extra[1]``
+and ``s_axi_rdata[16]`` and ``[17]``. The patch is written against the nets of release 1.2's routed
+database in ``eco/lock_patch.v``, with the pin of each port in ``eco/lock_patch.tsv``, and is mapped by
+synthesis onto the spare masters alone. It is proved equal to the synthesized RTL of release 1.3 at every
+register, clock gate enable, macro input and output before any spare is taken, and the script stops
+unless the registers that it changes are exactly those above.
+
+Spare cells. Release 1.2 holds 30 spare groups spread over the core, each of two SDFHx1, INVx2, BUFx4f,
+NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1 and XOR2x2, with their inputs on the group's TIELOx1. Each gate of
+the patch takes the free spare of its master nearest to the pins that it joins. LOCK takes the free
+SDFHx1 whose way to its logic and to the nearest register of an ungated core_clk leaf is shortest, and its
+clock pin joins that leaf by a stub, so that the leaf's other sinks keep their wires. Its scan enable
+joins the scan-enable net of the flop that it precedes on a chain.
+
+Routing. Only the nets that the change touches are routed. A net that only gains pins keeps its wires and
+gets a stub to each new pin; every other touched net is routed anew. The router sees every other net as
+fixed wiring, so that it cannot move them, and the released filler cells stay. Release 1.2 has no metal
+fill, so none is redone.
