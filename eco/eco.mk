@@ -150,3 +150,13 @@ $(ECO_OUT)/final/pimd_eco.png: $(ECO_OUT)/final/pimd.gds scripts/eco_picture.py
 
 .PHONY: eco_picture
 eco_picture: $(ECO_OUT)/final/pimd_eco.png
+
+# the patched bench on the patched RTL, every run that the patched design file lists; make -j4 eco_sim
+ECO_SIM_BENCH := $(ECO_SRC)/tests/model/pimd_model_pkg.sv $(ECO_SRC)/tests/tb/pimd_tb.sv
+ECO_SIM_DESIGN := $(ECO_RTL) $(sort $(wildcard models/*.v)) $(sort $(wildcard tests/models/*.v))
+
+.PHONY: eco_sim
+eco_sim: $(ECO_SRC)/design.json
+	$(MAKE) sim SIM_DIR=$(ECO_OUT)/tb SIM_THREADS=4 SIM_BENCH="$(ECO_SIM_BENCH)" SIM_DESIGN="$(ECO_SIM_DESIGN)" \
+	    SIM_TESTS="$$($(PYTHON) -c 'import json, sys; \
+	        print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $<)"

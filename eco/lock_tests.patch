@@ -1,0 +1,297 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-21 11:40:31.631810006 +0000
++++ b/design.json	2026-12-21 11:41:03.936396341 +0000
+@@ -80,7 +80,8 @@
+       "+test=solver",
+       "+test=coupler",
+       "+test=corners",
+-      "+test=capture"
++      "+test=capture",
++      "+test=lock"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
+--- a/tests/tb/pimd_tb.sv	2026-12-21 11:40:31.626851424 +0000
++++ b/tests/tb/pimd_tb.sv	2026-12-21 11:54:29.845819041 +0000
+@@ -130,6 +130,7 @@
+   virtual pimd_tb_out_if dout;
+   string test_name;
+   int failures;
++  int fail_lines;
+   real period_ns;
+   real orx_ppm;
+   longint unsigned rng_state;
+@@ -141,7 +142,7 @@
+ 
+   function void fail(string msg);
+     failures++;
+-    if (failures <= 40)
++    if (failures <= fail_lines)
+       $display("BENCH FAIL [%0.3f ns, core edge %0d] %s", $realtime, vif.core_cycle, msg);
+   endfunction
+ 
+@@ -800,6 +801,8 @@
+   int cfg_align;
+   cint_t cfg_shadow [MAX_B];
+   cint_t cfg_active [MAX_B];
++  bit cfg_corr_en;
++  bit cfg_lock;
+ 
+   task config_defaults();
+     foreach (cfg_fd[j]) cfg_fd[j] = 0;
+@@ -810,6 +813,8 @@
+     cfg_align = 0;
+     foreach (cfg_shadow[k]) cfg_shadow[k] = '{0, 0};
+     foreach (cfg_active[k]) cfg_active[k] = '{0, 0};
++    cfg_corr_en = 1'b0;
++    cfg_lock = 1'b0;
+   endtask
+ 
+   task note_write(logic [11:0] addr, logic [31:0] data);
+@@ -820,6 +825,11 @@
+       A_MIN_SEG: cfg_min_seg = int'(data[4:0]);
+       A_PIVOT: cfg_pivot = int'(data[4:0]);
+       A_ALIGN: cfg_align = int'(data[9:0]);
++      // a CTRL write sets LOCK with bit 1 and leaves it with bit 1 clear
++      A_CTRL: begin
++        cfg_corr_en = data[0];
++        if (data[1]) cfg_lock = 1'b1;
++      end
+       default: ;
+     endcase
+   endtask
+@@ -1480,7 +1490,7 @@
+ 
+     // reset values
+     read_expect(A_ID, 32'h50494D44, "reset value");
+-    read_expect(A_PARAMS, 32'h00011042, "reset value");
++    read_expect(A_PARAMS, 32'h00021042, "reset value");
+     read_expect(A_CTRL, 32'h0, "reset value");
+     read_expect(A_CMD, 32'h0, "reset value");
+     read_expect(A_STATUS, 32'h1, "reset value");
+@@ -1501,8 +1511,8 @@
+     end
+     if (dout.irq !== 1'b0) fail("irq high after reset");
+ 
+-    // field widths and sign extension
+-    reg_write(A_CTRL, 32'hFFFF_FFFF);
++    // field widths and sign extension; CTRL bit 1 would set LOCK, which only a core reset clears
++    reg_write(A_CTRL, 32'hFFFF_FFFD);
+     read_expect(A_CTRL, 32'h1, "CTRL field");
+     reg_write(A_CTRL, 32'h0);
+     reg_write(A_ALIGN, 32'hFFFF_FFFF);
+@@ -2983,7 +2993,7 @@
+     core_reset(12);
+     wait_ready(200, ready_cycle);
+     reg_read(A_PARAMS, v);
+-    if (v[19:16] !== 4'd1) fail($sformatf("PARAMS 0x%08h, REVISION should be 1", v));
++    if (v[19:16] !== 4'd2) fail($sformatf("PARAMS 0x%08h, REVISION should be 2", v));
+     read_expect(A_OUT_SAT, 32'h0, "after core reset");
+     read_expect(A_IRQ_STATUS, 32'h0, "after core reset");
+ 
+@@ -3167,11 +3177,196 @@
+     reg_write(A_IRQ_EN, 32'h0);
+   endtask
+ 
++  // lock of the settings
++
++  // CORR_EN [0] and LOCK [1] against the bench's copies
++  task check_ctrl(string what);
++    read_expect(A_CTRL, {30'h0, cfg_lock, cfg_corr_en}, what);
++  endtask
++
++  // CTRL write with the bank bookkeeping of the stream check
++  task ctrl_write(logic [31:0] data, string what);
++    bank_begin();
++    write_expect(A_CTRL, data, 4'hF, OKAY);
++    bank_settle();
++    check_ctrl(what);
++  endtask
++
++  // held registers against the bench's copies
++  task held_readback(string what);
++    read_expect(A_GAIN, coef_readback(cfg_gain), what);
++    read_expect(A_MIN_SEG, cfg_min_seg, what);
++    read_expect(A_PIVOT, cfg_pivot, what);
++    for (int j = 0; j < FD_TAPS; j++) read_expect(A_FD_TAP + 4 * j, {16'h0, 16'(cfg_fd[j])}, what);
++    for (int k = 0; k < B; k++) read_expect(A_SHADOW + 4 * k, coef_readback(cfg_shadow[k]), what);
++  endtask
++
++  // each held register written with a value unlike its own; a refused write must change nothing
++  task held_writes(logic [1:0] want, string what);
++    logic [11:0] re, im;
++    re = 12'(cfg_gain.re) + 12'h0A5;
++    im = 12'(cfg_gain.im) - 12'h05A;
++    write_expect(A_GAIN, {4'h0, im, 4'h0, re}, 4'hF, want);
++    write_expect(A_MIN_SEG, 32'((cfg_min_seg + 9) % 32), 4'hF, want);
++    write_expect(A_PIVOT, 32'((cfg_pivot + 20) % 32), 4'hF, want);
++    for (int j = 0; j < FD_TAPS; j++)
++      write_expect(A_FD_TAP + 4 * j, {20'h0, 12'(cfg_fd[j]) + 12'h155 + 12'(j)}, 4'hF, want);
++    for (int k = 0; k < B; k++) begin
++      re = 12'(cfg_shadow[k].re) + 12'h3C1 + 12'(k);
++      im = 12'(cfg_shadow[k].im) ^ 12'h2D2;
++      write_expect(A_SHADOW + 4 * k, {4'h0, im, 4'h0, re}, 4'hF, want);
++    end
++    held_readback(what);
++  endtask
++
++  // registers that LOCK leaves writable; called with CORR_EN clear, so that no sample is limited and
++  // IRQ_STATUS stays clear after its W1C
++  task free_writes(string what);
++    write_expect(A_IRQ_EN, 32'h1B, 4'hF, OKAY);
++    read_expect(A_IRQ_EN, 32'h1B, what);
++    write_expect(A_IRQ_EN, 32'h0, 4'hF, OKAY);
++    read_expect(A_IRQ_EN, 32'h0, what);
++    write_expect(A_CAP_ADDR, 32'h1234, 4'hF, OKAY);
++    read_expect(A_CAP_ADDR, 32'h1234, what);
++    write_expect(A_IRQ_STATUS, 32'h1F, 4'hF, OKAY);
++    read_expect(A_IRQ_STATUS, 32'h0, what);
++    clear_out_sat(32'h0);
++    read_expect(A_OUT_SAT, 32'h0, what);
++    write_expect(A_ALIGN, cfg_align, 4'hF, OKAY);
++    read_expect(A_ALIGN, cfg_align, what);
++  endtask
++
++  // LOCK writes with partial strobes or at unaligned addresses, refused with LOCK clear
++  task lock_refusals(string what);
++    logic [3:0] strb [5] = '{4'hE, 4'hD, 4'hB, 4'h7, 4'h0};
++    logic [11:0] near [3] = '{A_CTRL + 1, A_CTRL + 2, A_CTRL + 3};
++    foreach (strb[s]) write_expect(A_CTRL, {31'h1, !cfg_corr_en}, strb[s], SLVERR);
++    foreach (near[i]) write_expect(near[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
++    check_ctrl(what);
++    write_expect(A_MIN_SEG, cfg_min_seg, 4'hF, OKAY);
++    write_expect(A_SHADOW + 4 * (B - 1), pack_coef(cfg_shadow[B - 1]), 4'hF, OKAY);
++  endtask
++
++  task test_lock();
++    cint_t coef [MAX_B];
++    logic [31:0] v;
++    longint ready_cycle, checked_at_lock;
++
++    start_up();
++    read_expect(A_PARAMS, 32'h0002_1042, "LOCK: PARAMS with REVISION 2");
++    check_ctrl("LOCK: CTRL after the first core reset");
++
++    // settings other than the reset values, a bank in use and another in the shadow bank
++    set_tones(6, 0.9, 0.2);
++    default_path();
++    reg_write(A_GAIN, pack_coef(inverse_gain()));
++    reg_write(A_MIN_SEG, 32'd7);
++    reg_write(A_PIVOT, 32'd13);
++    random_bank(600, coef);
++    write_bank(coef);
++    swap_bank();
++    random_bank(600, coef);
++    write_bank(coef);
++    stream_on();
++    link_on = 1'b1;
++    wait_cycles(600);
++    lock_refusals("LOCK: CTRL after refused LOCK writes");
++
++    // one write sets LOCK and CORR_EN; writes with bit 1 clear move CORR_EN both ways and leave LOCK
++    ctrl_write(32'h3, "LOCK: set together with CORR_EN");
++    checked_at_lock = checked;
++    ctrl_write(32'h0, "LOCK: CORR_EN cleared under LOCK");
++    free_writes("LOCK: register left writable under LOCK");
++    ctrl_write(32'h1, "LOCK: CORR_EN set under LOCK");
++
++    // held registers refused and unchanged while the stream runs with the correction on
++    held_writes(SLVERR, "LOCK: held register after a refused write");
++    wait_cycles(300);
++
++    // capture, ALIGN, SWAP and UPDATE under LOCK, with the settings in place
++    align_link(PATH_DELAY);
++    swap_bank();
++    run_update(RESULT_OK);
++    check_ctrl("LOCK: CTRL after SWAP and UPDATE under LOCK");
++    check_stream();
++    if (checked - checked_at_lock < 20000)
++      fail($sformatf("stimulus: %0d transmit samples checked under LOCK", checked - checked_at_lock));
++
++    // s_axi_aresetn alone leaves LOCK set
++    axi_reset(6);
++    check_ctrl("LOCK: CTRL after s_axi_aresetn");
++    held_writes(SLVERR, "LOCK: held register after s_axi_aresetn");
++
++    // orx_rst_n alone leaves LOCK set and makes ALIGN stale: UPDATE is refused until a capture and an
++    // accepted ALIGN write, after which it ends with OK and swaps; another path gives other coefficients
++    reg_write(A_IRQ_STATUS, 32'h1F);
++    orx_reset(4);
++    wait_cycles(100);
++    reg_read(A_STATUS, v);
++    if (v[ST_ALIGN_STALE] !== 1'b1 || v[ST_FIFO_RUN] !== 1'b1)
++      fail($sformatf("LOCK: STATUS 0x%02h after orx_rst_n", v[7:0]));
++    check_ctrl("LOCK: CTRL after orx_rst_n");
++    write_expect(A_CMD, CMD_UPDATE, 4'hF, OKAY);
++    reg_read(A_RESULT, v);
++    if (v[3:0] !== RESULT_STALE)
++      fail($sformatf("LOCK: UPDATE after orx_rst_n, ahead of ALIGN: RESULT 0x%08h, expected STALE", v));
++    reg_write(A_IRQ_STATUS, 32'h1F);
++    set_path(0.95, 0.1, 0.014, -0.003, 0.005, 0.002);
++    wait_cycles(200);
++    align_link(PATH_DELAY);
++    run_update(RESULT_OK);
++    begin
++      bit same = 1'b1;
++      for (int k = 0; k < B; k++) if (cfg_active[k] != upd_active_before[k]) same = 1'b0;
++      if (same) fail("stimulus: the update after orx_rst_n gave the coefficients already active");
++    end
++    held_readback("LOCK: held register after the update after orx_rst_n");
++    check_ctrl("LOCK: CTRL after the update after orx_rst_n");
++
++    // core_rst_n clears LOCK, and the held registers take writes again
++    core_reset(12);
++    wait_ready(200, ready_cycle);
++    pending_from = -1;
++    check_ctrl("LOCK: CTRL after core_rst_n");
++    held_writes(OKAY, "LOCK: held register written after core_rst_n");
++
++    // a LOCK write during a core reset and one before READY are refused and leave LOCK clear
++    core_step();
++    vif.core_rst_n = 1'b0;
++    wait_cycles(4);
++    write_expect(A_CTRL, 32'h3, 4'hF, SLVERR);
++    wait_cycles(4);
++    core_step();
++    vif.core_rst_n = 1'b1;
++    note_release();
++    config_defaults();
++    fifo_run++;
++    write_expect(A_CTRL, 32'h3, 4'hF, SLVERR);
++    wait_ready(200, ready_cycle);
++    pending_from = -1;
++    check_ctrl("LOCK: CTRL after LOCK writes before READY");
++    lock_refusals("LOCK: CTRL after refused LOCK writes, after the resets");
++
++    // a LOCK write while BUSY is taken, and clears CORR_EN in the same write
++    ctrl_write(32'h1, "LOCK: CORR_EN set with LOCK clear");
++    reg_write(A_CMD, CMD_CAPTURE);
++    expect_status(ST_BUSY, 1'b1, "LOCK: capture started");
++    ctrl_write(32'h2, "LOCK: set while BUSY, CORR_EN cleared");
++    expect_status(ST_BUSY, 1'b1, "LOCK: still BUSY after the LOCK write");
++    wait_idle(20000);
++    held_writes(SLVERR, "LOCK: held register after LOCK set while BUSY");
++    check_ctrl("LOCK: CTRL at the end");
++    read_expect(A_PARAMS, 32'h0002_1042, "LOCK: PARAMS with REVISION 2 at the end");
++    wait_cycles(200);
++    finish_test();
++  endtask
++
+   task run();
+     int seed;
+     real watchdog_us;
+ 
+     failures = 0;
++    if (!$value$plusargs("fail_lines=%d", fail_lines)) fail_lines = 40;
+     vif.config_done = 1'b0;
+     vif.core_cycle = 0;
+     period_ns = 0.8138;
+@@ -3332,6 +3527,7 @@
+       "coupler":    test_coupler();
+       "corners":    test_corners();
+       "capture":    test_capture();
++      "lock":       test_lock();
+       default: begin
+         fail($sformatf("unknown test %s", test_name));
+         $display("BENCH FAIL");
