@@ -45,11 +45,15 @@ Software sequence
    and estimate the loop delay and the coupler gain.
 3. Write ALIGN, FD_TAP and GAIN from that estimate. Check that STATUS.ALIGN_STALE is clear; if not, the
    FIFO has slipped since the capture, so return to step 2.
-4. Write CTRL.CORR_EN = 1 and CMD.UPDATE, and wait for UPDATE_DONE or UPDATE_FAIL. RESULT tells why an
-   update failed.
+4. Write CTRL = 0x1 (CORR_EN set, the bits not listed zero) and CMD.UPDATE, and wait for UPDATE_DONE or
+   UPDATE_FAIL. RESULT tells why an update failed.
 5. From release 1.1 (PARAMS.REVISION = 1), watch OUT_SAT or enable IRQ_EN.OUT_SAT. A count that grows
    means that the correction drives samples past the DAC's range, so the coefficients or the drive level
    should be reduced. Release 1.0 reads REVISION as 0 and answers an access to OUT_SAT with SLVERR.
+6. From release 1.3 (PARAMS.REVISION = 2), write CTRL = 0x3 (CORR_EN and LOCK) once an update has
+   succeeded and MIN_SEG, PIVOT, FD_TAP and GAIN hold their final values. Later updates then run with
+   these settings. After a FIFO restart, steps 2 and 3 are repeated with ALIGN alone, because FD_TAP and
+   GAIN writes are refused until core_rst_n. CTRL = 0x2 turns the correction off and leaves LOCK set.
 
 Pins
 ====
@@ -127,6 +131,41 @@ the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the
 at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 changed in its metal and via layers alone. The new logic is made from the spare
+cells that release 1.2 placed, and no cell is added or moved. It adds CTRL.LOCK, which software sets once
+the block is set up, so that a stray write cannot change the training settings or the coefficients
+afterwards. While LOCK is set, writes to GAIN, MIN_SEG, PIVOT, FD_TAP and SHADOW complete with SLVERR,
+and only core_rst_n clears it (``interface.rst``, Lock). PARAMS.REVISION reads 2.
+
+In every release, software must write the bits of CTRL that are not listed as zero. Releases 1.0 to 1.2
+ignore writes to bits 31:1, but in release 1.3 bit 1 is LOCK, and a release 1.2 driver that writes ones
+there would lock the block until core_rst_n. A driver tells the releases apart by PARAMS.REVISION:
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - release
+     - registers added
+   * - 0
+     - 1.0
+     - 
+   * - 1
+     - 1.1 and 1.2
+     - OUT_SAT, IRQ_EN.OUT_SAT, IRQ_STATUS.OUT_SAT
+   * - 2
+     - 1.3
+     - CTRL.LOCK
+
+For the chip, release 1.3 is release 1.2. The outline (240.192 x 172.800 um), the pins, their layers,
+shapes and order, the supply pins and the power grid are unchanged, and so are the port budgets, the
+latency of 12 core_clk cycles and the update time of 6,852 solve_clk cycles. A chip that integrated
+release 1.2 keeps its floorplan and power connection. The netlists and parasitics follow the changed
+metal, so the timing views must be taken from release 1.3's hand-off and not from release 1.2's.
 
 Release 1.2
 ===========

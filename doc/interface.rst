@@ -166,8 +166,10 @@ Registers
 
 Every register is 32 bits wide at a word address. Bits not listed read as zero and ignore writes. A read
 or a write of an address not listed (addresses with bits 1:0 not zero included), a write with any wstrb
-bit low and a write of a read-only register complete with SLVERR, return zero data and change nothing. A read of CMD returns zero. Reset values are those after core_rst_n, unless the table says otherwise; no register is
-reset by s_axi_aresetn.
+bit low and a write of a read-only register complete with SLVERR, return zero data and change nothing. While
+CTRL.LOCK is set, so does a write to a register that LOCK protects (see Lock). A read of CMD returns zero.
+Reset values are those after core_rst_n, unless the table says otherwise; no register is reset by
+s_axi_aresetn.
 
 .. list-table::
    :header-rows: 1
@@ -186,12 +188,13 @@ reset by s_axi_aresetn.
      - PARAMS
      - RO
      - 
-     - TAPS [1:0], B [7:4], S [12:8], REVISION [19:16] (1; 0 in release 1.0, which has no OUT_SAT)
+     - TAPS [1:0], B [7:4], S [12:8], REVISION [19:16] (2; 1 in releases 1.1 and 1.2, which have no LOCK,
+       and 0 in release 1.0, which has no OUT_SAT either)
    * - 0x010
      - CTRL
      - RW
      - 0
-     - CORR_EN [0]
+     - CORR_EN [0], LOCK [1] (see Lock)
    * - 0x014
      - CMD
      - WO
@@ -402,6 +405,28 @@ reset values at edge r + 1.
 A write to OUT_SAT clears COUNT whatever its data. Only a write with all wstrb bits set is performed, as
 for every register.
 
+Lock
+----
+
+From release 1.3, CTRL.LOCK keeps the training settings and the coefficients from being changed by a
+stray write once software has set the block up. A CTRL write with bit 1 set sets LOCK, and one with bit 1
+clear leaves it as it is. Only core_rst_n clears it. s_axi_aresetn and orx_rst_n leave it set. CTRL reads
+LOCK back in bit 1. Every CTRL write that is performed also writes CORR_EN, with LOCK set or not, so
+software can always turn the correction off, and a single write can set LOCK and change CORR_EN.
+
+While LOCK is set, a write to GAIN, MIN_SEG, PIVOT, FD_TAP j or SHADOW k completes with SLVERR and changes
+nothing, as it does while BUSY. LOCK refuses no read, nor a write to CTRL, CMD, ALIGN, IRQ_EN, IRQ_STATUS,
+CAP_ADDR or OUT_SAT, and captures, updates and swaps run on with the settings in place. ALIGN stays
+writable because only an accepted ALIGN write clears ALIGN_STALE, which every FIFO start and slip sets and
+which refuses UPDATE.
+
+LOCK is set only by a CTRL write that is performed, with bit 1 set. Whether a write is refused for LOCK is
+decided when the write is decoded, one core_clk cycle before it is performed. Accesses are handled one at
+a time, so LOCK cannot change in between, and every write that follows the one that sets LOCK is checked
+against it.
+
+In releases 1.0 to 1.2, bit 1 of CTRL is not listed and ignores writes.
+
 Requests that meet
 ==================
 
@@ -430,6 +455,16 @@ Requests that meet
      - COUNT is 1
    * - AXI write to OUT_SAT, CTRL, IRQ_EN, IRQ_STATUS or CAP_ADDR while BUSY
      - OKAY, performed
+   * - AXI write to CTRL with bit 1 set while BUSY
+     - OKAY, LOCK is set and CORR_EN written; the update or capture goes on
+   * - AXI write to CTRL with bit 1 set before STATUS.READY is set
+     - SLVERR, LOCK and CORR_EN unchanged
+   * - AXI write to CTRL with bit 1 set and any wstrb bit low
+     - SLVERR, LOCK and CORR_EN unchanged
+   * - AXI write to CTRL that sets LOCK and changes CORR_EN
+     - OKAY, both take effect at the same edge
+   * - AXI write to GAIN, MIN_SEG, PIVOT, FD_TAP or SHADOW k while BUSY and LOCK are both set
+     - SLVERR, nothing written
    * - AXI read and write in the same cycle
      - both complete; the write is performed first
    * - swap while the pipeline is stalled
