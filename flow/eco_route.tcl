@@ -10,6 +10,11 @@ set held_layers {V7 M8 V8 M9}
 if {[info exists ::env(PIMD_ECO_HELD_LAYERS)] && $::env(PIMD_ECO_HELD_LAYERS) ne ""} {
   set held_layers $::env(PIMD_ECO_HELD_LAYERS)
 }
+foreach {name variable} {PIMD_ECO_SIGNAL_LAYERS signal_layers PIMD_ECO_CLOCK_LAYERS clock_layers} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
 set stage eco_route
 set stage_dir $out_dir/$stage
 file mkdir $stage_dir
@@ -65,7 +70,8 @@ puts "eco route: [llength $reroute] nets to reroute, [llength $stubs] stubs"
 
 # stubs
 # The new pins of a net and its pin nearest to them move to a net of their own, which the router joins,
-# and the new wiring is added to the net afterwards, so the net's other sinks keep theirs.
+# and the new wiring is added to the net afterwards, so the net's other sinks keep theirs. Only pins of
+# standard cells serve, whose pins lie on M1.
 proc pin_xy {iterm} {
   lrange [$iterm getAvgXY] 1 2
 }
@@ -79,7 +85,7 @@ set terminal_of {}
 dict for {net pins} $new_pins {
   set terminal NULL
   foreach other [$net getITerms] {
-    if {$other in $pins} continue
+    if {$other in $pins || [[[$other getInst] getMaster] isBlock]} continue
     lassign [pin_xy $other] other_x other_y
     foreach iterm $pins {
       lassign [pin_xy $iterm] x y
@@ -91,7 +97,7 @@ dict for {net pins} $new_pins {
     }
   }
   if {$terminal eq "NULL"} {
-    error "no pin of [$net getName] left to join its new pins to"
+    error "no cell pin of [$net getName] left to join its new pins to"
   }
   set stub_net [odb::dbNet_create $block eco_stub_[llength $stub_nets]]
   $stub_net setSigType [$net getSigType]
@@ -232,10 +238,36 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# copy of a net's wiring as special wires, less the shapes in removed, and the wiring detached
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
-set held {}
 set detached {}
+proc hold_wiring {net wire removed} {
+  global shape shapes detached
+  set copy [odb::dbSWire_create $net ROUTED]
+  set index 0
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[dict exists $removed $index]} {
+      incr index
+      continue
+    }
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $copy $via {*}[$shape getViaXY] NONE
+    } else {
+      odb::dbSBox_create $copy [$shape getTechLayer] {*}[box_of $shape] NONE
+    }
+    incr index
+  }
+  $wire detach
+  lappend detached $wire $net
+}
+
+set held {}
 set left_out 0
 set stack_blocks {}
 foreach net [$block getNets] {
@@ -280,46 +312,61 @@ foreach net [$block getNets] {
       }
     }
   }
-  set copy [odb::dbSWire_create $net ROUTED]
-  set index 0
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[dict exists $removed $index]} {
-      incr index
-      continue
-    }
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      odb::dbSBox_create $copy $via {*}[$shape getViaXY] NONE
-    } else {
-      odb::dbSBox_create $copy [$shape getTechLayer] {*}[box_of $shape] NONE
-    }
-    incr index
-  }
-  $wire detach
-  lappend detached $wire $net
+  hold_wiring $net $wire $removed
 }
 puts "eco route: [llength $held] nets held as special, $left_out shapes on stub terminals left out"
 
 # routing
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-route_details $stage_dir/drc.rpt
-set violations [detailed_route_num_drvs]
+# The global router takes a net for a clock by its timing alone, which a stub net without a driver
+# lacks, so clock stubs are routed first in a pass of their own on the clock layers, with the other
+# nets of the change held back as special nets without wiring.
+proc route_pass {layers name} {
+  global signal_layers route_adjustment stage_dir
+  set_routing_layers -signal [join $layers -]
+  set_global_routing_layer_adjustment [join $layers -] $route_adjustment
+  global_route -congestion_report_file $stage_dir/congestion_$name.rpt -verbose
+  # route_details takes its layers from signal_layers
+  set kept $signal_layers
+  set signal_layers $layers
+  route_details $stage_dir/drc_$name.rpt
+  set signal_layers $kept
+  return [detailed_route_num_drvs]
+}
+set clock_stubs {}
+foreach entry $stub_nets {
+  lassign $entry net stub_net
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_stubs $stub_net
+  }
+}
+set violations 0
+if {[llength $clock_stubs]} {
+  set others [lmap net [dict keys $routed] {expr {$net in $clock_stubs ? [continue] : $net}}]
+  foreach net $others {
+    $net setSpecial
+  }
+  incr violations [route_pass $clock_layers clock]
+  foreach net $clock_stubs {
+    if {[$net getWire] eq "NULL"} {
+      error "the router left the clock stub [$net getName] without wiring"
+    }
+    hold_wiring $net [$net getWire] {}
+    $net setSpecial
+  }
+  foreach net $others {
+    $net clearSpecial
+  }
+}
+incr violations [route_pass $signal_layers signal]
 foreach stack_block $stack_blocks {
   odb::dbObstruction_destroy $stack_block
 }
 
 # held nets back to their own wiring
-foreach net [concat $held [lmap entry $stub_nets {lindex $entry 1}]] {
+foreach net [concat $held $clock_stubs] {
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
   }
-  if {[dict exists $routed $net]} continue
   $net clearSpecial
 }
 foreach {wire net} $detached {
@@ -360,6 +407,94 @@ if {[file exists $stage_dir/check_drc.rpt]} {
   set markers [llength [regexp -all -inline -line {^\s*violation type} [exec cat $stage_dir/check_drc.rpt]]]
 }
 puts "eco route: $antennas antenna violations, $markers routing markers"
+
+# opens on the nets of the change: pins joined by metal alone, each pin taken as its bounding box on
+# its own layers
+proc root {parents node} {
+  while {[dict get $parents $node] != $node} {
+    set node [dict get $parents $node]
+  }
+  return $node
+}
+proc open_pins {net} {
+  global shape shapes
+  set nodes {}
+  set group 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $shapes begin $wire
+  }
+  while {$wire ne "NULL" && [$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach box [$via getBoxes] {
+        dict lappend nodes [[$box getTechLayer] getName] [list $group [moved [box_of $box] {*}[$shape getViaXY]]]
+      }
+    } else {
+      dict lappend nodes [[$shape getTechLayer] getName] [list $group [box_of $shape]]
+    }
+    incr group
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        lappend layers [[$geometry getTechLayer] getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      dict lappend nodes $layer [list $group [box_of [$iterm getBBox]]]
+    }
+    dict set pins $group "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr group
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend nodes [[$box getTechLayer] getName] [list $group [box_of $box]]
+      }
+    }
+    dict set pins $group [$bterm getName]
+    incr group
+  }
+
+  set parents {}
+  for {set node 0} {$node < $group} {incr node} {
+    dict set parents $node $node
+  }
+  dict for {layer boxes} $nodes {
+    set count [llength $boxes]
+    for {set first 0} {$first < $count} {incr first} {
+      lassign [lindex $boxes $first] first_group first_box
+      for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+        lassign [lindex $boxes $second] second_group second_box
+        if {[touch $first_box $second_box]} {
+          dict set parents [root $parents $first_group] [root $parents $second_group]
+        }
+      }
+    }
+  }
+  set open {}
+  set main [root $parents [lindex [dict keys $pins] 0]]
+  dict for {node name} $pins {
+    if {[root $parents $node] != $main} {
+      lappend open $name
+    }
+  }
+  return $open
+}
+set opens {}
+foreach name [dict keys $target_names] {
+  set pins [open_pins [$block findNet $name]]
+  if {[llength $pins]} {
+    lappend opens "$name ([join $pins {, }])"
+  }
+}
+puts "eco route: [llength $opens] nets of the change with open pins"
 
 save_stage $stage
 
@@ -452,8 +587,10 @@ proc route_shapes {text} {
 set failures {}
 set before [def_sections $def_file]
 set after [def_sections $stage_dir/pimd.def]
+set sections_changed {}
 foreach name {header COMPONENTS PINS BLOCKAGES SPECIALNETS} {
   if {[dict get $before $name] ne [dict get $after $name]} {
+    lappend sections_changed $name
     lappend failures "the DEF's $name section changed"
   }
 }
@@ -529,6 +666,9 @@ if {$antennas > 0} {
 if {$markers > 0} {
   lappend failures "$markers routing markers, see $stage_dir/check_drc.rpt"
 }
+if {[llength $opens]} {
+  lappend failures "pins left open: [join $opens {; }]"
+}
 
 # report
 set seconds [expr {[clock seconds] - $start}]
@@ -548,11 +688,12 @@ foreach name $touched_layers {
 puts $report ""
 puts $report "nets changed      [llength $changed] of [dict size $nets_after]"
 puts $report "held nets changed [llength $unexpected]"
-puts $report "instances         $instances, none added, removed, moved or resized\
-  [expr {[dict get $before COMPONENTS] eq [dict get $after COMPONENTS] ? "" : "(FAILED)"}]"
+puts $report "instances         $instances"
+puts $report "sections changed  [expr {[llength $sections_changed] ? [join $sections_changed] : "none"}]"
 puts $report "route violations  $violations"
 puts $report "routing markers   $markers"
 puts $report "antennas          $antennas"
+puts $report "open nets         [llength $opens]"
 puts $report "run time          $seconds s"
 close $report
 puts "eco route: [llength $changed] nets rerouted, layers [join $touched_layers {, }], $seconds s"
