@@ -10,10 +10,9 @@ set held_layers {V7 M8 V8 M9}
 if {[info exists ::env(PIMD_ECO_HELD_LAYERS)] && $::env(PIMD_ECO_HELD_LAYERS) ne ""} {
   set held_layers $::env(PIMD_ECO_HELD_LAYERS)
 }
-foreach {name variable} {PIMD_ECO_SIGNAL_LAYERS signal_layers PIMD_ECO_CLOCK_LAYERS clock_layers} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    set $variable $::env($name)
-  }
+set low_layers $signal_layers
+if {[info exists ::env(PIMD_ECO_SIGNAL_LAYERS)] && $::env(PIMD_ECO_SIGNAL_LAYERS) ne ""} {
+  set low_layers $::env(PIMD_ECO_SIGNAL_LAYERS)
 }
 set stage eco_route
 set stage_dir $out_dir/$stage
@@ -68,190 +67,40 @@ foreach stub $stubs {
 }
 puts "eco route: [llength $reroute] nets to reroute, [llength $stubs] stubs"
 
-# stubs
-# The new pins of a net and its pin nearest to them move to a net of their own, which the router joins,
-# and the new wiring is added to the net afterwards, so the net's other sinks keep theirs. Only pins of
-# standard cells serve, whose pins lie on M1.
-proc pin_xy {iterm} {
-  lrange [$iterm getAvgXY] 1 2
-}
-set new_pins {}
-foreach stub $stubs {
-  lassign $stub net iterm
-  dict lappend new_pins $net $iterm
-}
-set stub_nets {}
-set terminal_of {}
-dict for {net pins} $new_pins {
-  set terminal NULL
-  foreach other [$net getITerms] {
-    if {$other in $pins || [[[$other getInst] getMaster] isBlock]} continue
-    lassign [pin_xy $other] other_x other_y
-    foreach iterm $pins {
-      lassign [pin_xy $iterm] x y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$terminal eq "NULL" || $distance < $nearest} {
-        set terminal $other
-        set nearest $distance
-      }
-    }
-  }
-  if {$terminal eq "NULL"} {
-    error "no cell pin of [$net getName] left to join its new pins to"
-  }
-  set stub_net [odb::dbNet_create $block eco_stub_[llength $stub_nets]]
-  $stub_net setSigType [$net getSigType]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $stub_net setNonDefaultRule [$net getNonDefaultRule]
-  }
-  foreach pin [concat $pins [list $terminal]] {
-    $pin disconnect
-    $pin connect $stub_net
-  }
-  lappend stub_nets [list $net $stub_net [concat $pins [list $terminal]]]
-  dict set terminal_of $net $terminal
-  puts [format "eco route: stub of %s from %s to %s/%s, %.2f um" [$net getName] \
-    [join [lmap pin $pins {format %s/%s [[$pin getInst] getName] [[$pin getMTerm] getName]}]] \
-    [[$terminal getInst] getName] [[$terminal getMTerm] getName] [um $nearest]]
-}
-
 # held nets
-# Every other net becomes special for the router, with a copy of its wiring as special wires, which the
-# router keeps as they are (FIXED wires and dont_touch do not stop it from moving them). The net's own
-# wiring is detached meanwhile, because the router's closing check takes each via and its copy for a
-# cut short.
-set routed {}
-foreach net [concat $reroute [lmap entry $stub_nets {lindex $entry 1}]] {
-  dict set routed $net 1
-}
-
-proc overlap {a b} {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
-}
+# Every net but those of the change becomes special for the router, with a copy of its wiring as special
+# wires, which the router keeps as they are (FIXED wires and dont_touch do not stop it from moving them).
+# The net's own wiring is detached meanwhile, because the router's closing check takes each via and its
+# copy for a cut short. A stub's net stays a regular net with its wiring, which the router loads as it
+# is and joins the new pin to.
 proc box_of {object} {
   list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
-}
-# bottom level with bottom and top boxes of a via, about its origin
-set via_boxes {}
-proc via_boxes {via} {
-  global via_boxes
-  if {![dict exists $via_boxes $via]} {
-    set bottom [$via getBottomLayer]
-    set top [$via getTopLayer]
-    set boxes {}
-    foreach layer [list $bottom $top] {
-      set union {}
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne $layer} continue
-        if {$union eq ""} {
-          set union [box_of $box]
-        } else {
-          lassign $union x0 y0 x1 y1
-          set union [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        }
-      }
-      lappend boxes $union
-    }
-    dict set via_boxes $via [list [$bottom getRoutingLevel] {*}$boxes]
-  }
-  return [dict get $via_boxes $via]
 }
 proc moved {box x y} {
   lassign $box x0 y0 x1 y1
   list [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]
 }
-
-# The held copy of a stub's net leaves out the via stack on the pin that moved to the stub net, which
-# would short to that pin, up to the first piece of wire of full area, so that no remnant falls below the
-# minimum area. The stack's cuts, and its metal below that wire, are blocked meanwhile, so that the stub
-# keeps the spacing to another net from them and no other net takes their place.
 proc touch {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
   expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
 }
-proc stack_on_pin {records pin_box} {
-  global min_area
-  set removed {}
-  set blocks {}
-  set landings [list [list 1 $pin_box]]
-  while {[llength $landings]} {
-    set landings [lassign $landings landing]
-    lassign $landing level box
 
-    # the piece of wire under the landing, and its area
-    set piece {}
-    set area 0.0
-    set reach [list $box]
-    while {[llength $reach]} {
-      set reach [lassign $reach next]
-      foreach record $records {
-        lassign $record index kind record_level first
-        if {$kind ne "wire" || $record_level != $level || [dict exists $piece $index] || \
-            [dict exists $removed $index] || ![touch $first $next]} continue
-        dict set piece $index 1
-        set area [expr {$area + [lindex $record 4]}]
-        lappend reach $first
-      }
-    }
-    if {$level > 1 && $area >= [dict get $min_area $level]} continue
-
-    set boxes [list $box]
-    foreach index [dict keys $piece] {
-      dict set removed $index 1
-      lappend boxes [lindex $records $index 3]
-    }
-    set cleared $boxes
-    foreach record $records {
-      lassign $record index kind record_level first second
-      if {$kind ne "via" || $record_level != $level || [dict exists $removed $index]} continue
-      foreach piece_box $boxes {
-        if {[overlap $first $piece_box]} {
-          dict set removed $index 1
-          lappend cleared $first
-          lappend landings [list [expr {$level + 1}] $second]
-          break
-        }
-      }
-    }
-    if {$level > 1} {
-      foreach cleared_box $cleared {
-        lappend blocks [list $level $cleared_box]
-      }
-    }
-  }
-  return [list $removed $blocks]
-}
-set min_area {}
-set units [$block getDbUnitsPerMicron]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    # the router gives the minimum area in square database units, OpenROAD in square microns
-    set area [$layer getArea]
-    if {$area < 1.0} {
-      set area [expr {$area * $units * $units}]
-    }
-    dict set min_area [$layer getRoutingLevel] $area
-  }
-}
-
-# copy of a net's wiring as special wires, less the shapes in removed, and the wiring detached
 set shape [odb::new_dbShape]
 set shapes [odb::new_dbWireShapeItr]
 set detached {}
-proc hold_wiring {net wire removed} {
-  global shape shapes detached
+set holding {}
+proc hold_wiring {net} {
+  global shape shapes detached holding
+  $net setSpecial
+  dict set holding $net 1
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
   set copy [odb::dbSWire_create $net ROUTED]
-  set index 0
   $shapes begin $wire
   while {[$shapes next $shape]} {
-    if {[dict exists $removed $index]} {
-      incr index
-      continue
-    }
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {
@@ -261,67 +110,83 @@ proc hold_wiring {net wire removed} {
     } else {
       odb::dbSBox_create $copy [$shape getTechLayer] {*}[box_of $shape] NONE
     }
-    incr index
   }
   $wire detach
-  lappend detached $wire $net
+  dict set detached $net $wire
+}
+proc release_wiring {net} {
+  global detached holding
+  dict unset holding $net
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  if {[dict exists $detached $net]} {
+    [dict get $detached $net] attach $net
+    dict unset detached $net
+  }
+  $net clearSpecial
 }
 
-set held {}
-set left_out 0
-set stack_blocks {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed $net]} continue
-  $net setSpecial
-  lappend held $net
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set removed {}
-  if {[dict exists $terminal_of $net]} {
-    set records {}
-    set index 0
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        lassign [via_boxes $via] level bottom top
-        lappend records [list $index via $level [moved $bottom $x $y] [moved $top $x $y] $via $x $y]
-      } else {
-        set area [expr {double([$shape getDX]) * [$shape getDY]}]
-        lappend records [list $index wire [[$shape getTechLayer] getRoutingLevel] [box_of $shape] $area]
+# metal of a net's wiring by layer, vias included, and its patches apart
+proc wiring_boxes {net} {
+  global shape shapes
+  set boxes {}
+  set patches {}
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
       }
-      incr index
-    }
-    lassign [stack_on_pin $records [box_of [[dict get $terminal_of $net] getBBox]]] removed blocks
-    incr left_out [dict size $removed]
-    foreach entry $blocks {
-      lassign $entry level box
-      lappend stack_blocks [odb::dbObstruction_create $block [$tech findRoutingLayer $level] {*}$box]
-    }
-    foreach index [dict keys $removed] {
-      lassign [lindex $records $index] index kind level bottom top via x y
-      if {$kind ne "via"} continue
       foreach box [$via getBoxes] {
-        if {[[$box getTechLayer] getType] eq "CUT"} {
-          lappend stack_blocks [odb::dbObstruction_create $block [$box getTechLayer] {*}[moved [box_of $box] $x $y]]
-        }
+        dict lappend boxes [[$box getTechLayer] getName] [moved [box_of $box] {*}[$shape getViaXY]]
       }
+    } elseif {[$shapes isPatch]} {
+      dict lappend patches [[$shape getTechLayer] getName] [box_of $shape]
+    } else {
+      dict lappend boxes [[$shape getTechLayer] getName] [box_of $shape]
     }
   }
-  hold_wiring $net $wire $removed
+  return [list $boxes $patches]
 }
-puts "eco route: [llength $held] nets held as special, $left_out shapes on stub terminals left out"
+proc joined {metal patches} {
+  dict for {layer boxes} $patches {
+    dict lappend metal $layer {*}$boxes
+  }
+  return $metal
+}
+
+set stub_nets [lsort -unique [lmap stub $stubs {lindex $stub 0}]]
+set routed [concat $reroute $stub_nets]
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $routed} continue
+  hold_wiring $net
+  incr held
+}
+set old_boxes {}
+set old_length {}
+foreach net $stub_nets {
+  dict set old_boxes $net [wiring_boxes $net]
+  dict set old_length $net [[$net getWire] getLength]
+}
+puts "eco route: $held nets held as special"
 
 # routing
-# The global router takes a net for a clock by its timing alone, which a stub net without a driver
-# lacks, so clock stubs are routed first in a pass of their own on the clock layers, with the other
-# nets of the change held back as special nets without wiring.
-proc route_pass {layers name} {
-  global signal_layers route_adjustment stage_dir
+# The nets of the change are routed in groups, each with the others held: the nets of clock stubs on the
+# clock layers, since the global router takes a net for a clock by its timing, which this session has
+# not; then the other nets on the low signal layers (PIMD_ECO_SIGNAL_LAYERS); last the nets of stubs
+# with wiring above those, which the router would route anew there, on all signal layers.
+proc route_group {nets layers name} {
+  global routed signal_layers route_adjustment stage_dir
+  set others {}
+  foreach net $routed {
+    if {$net ni $nets && ![$net isSpecial]} {
+      hold_wiring $net
+      lappend others $net
+    }
+  }
   set_routing_layers -signal [join $layers -]
   set_global_routing_layer_adjustment [join $layers -] $route_adjustment
   global_route -congestion_report_file $stage_dir/congestion_$name.rpt -verbose
@@ -330,50 +195,64 @@ proc route_pass {layers name} {
   set signal_layers $layers
   route_details $stage_dir/drc_$name.rpt
   set signal_layers $kept
+  foreach net $others {
+    release_wiring $net
+  }
+  foreach net $nets {
+    hold_wiring $net
+  }
   return [detailed_route_num_drvs]
 }
-set clock_stubs {}
-foreach entry $stub_nets {
-  lassign $entry net stub_net
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_stubs $stub_net
+proc top_level {net} {
+  global shape shapes
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+set low_top [[$tech findLayer [lindex $low_layers 1]] getRoutingLevel]
+set groups [dict create clock {} low {} high {}]
+foreach net $routed {
+  if {$net in $stub_nets && [$net getSigType] eq "CLOCK"} {
+    dict lappend groups clock $net
+  } elseif {[top_level $net] <= $low_top} {
+    dict lappend groups low $net
+  } else {
+    dict lappend groups high $net
   }
 }
 set violations 0
-if {[llength $clock_stubs]} {
-  set others [lmap net [dict keys $routed] {expr {$net in $clock_stubs ? [continue] : $net}}]
-  foreach net $others {
-    $net setSpecial
-  }
-  incr violations [route_pass $clock_layers clock]
-  foreach net $clock_stubs {
-    if {[$net getWire] eq "NULL"} {
-      error "the router left the clock stub [$net getName] without wiring"
-    }
-    hold_wiring $net [$net getWire] {}
-    $net setSpecial
-  }
-  foreach net $others {
-    $net clearSpecial
-  }
-}
-incr violations [route_pass $signal_layers signal]
-foreach stack_block $stack_blocks {
-  odb::dbObstruction_destroy $stack_block
+foreach {name layers} [list clock $clock_layers low $low_layers high $signal_layers] {
+  set nets [dict get $groups $name]
+  if {[llength $nets] == 0} continue
+  puts "eco route: [llength $nets] nets routed on [join $layers -]"
+  incr violations [route_group $nets $layers $name]
 }
 
 # held nets back to their own wiring
-foreach net [concat $held $clock_stubs] {
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
-  }
-  $net clearSpecial
+foreach net [dict keys $holding] {
+  release_wiring $net
 }
-foreach {wire net} $detached {
-  $wire attach $net
+if {[dict size $detached]} {
+  error "[dict size $detached] wires left detached"
 }
 
-# stub wiring onto its net
+# new wiring
 set new_length {}
 foreach net $reroute {
   set wire [$net getWire]
@@ -382,21 +261,79 @@ foreach net $reroute {
   }
   dict set new_length [$net getName] [$wire getLength]
 }
-foreach entry $stub_nets {
-  lassign $entry net stub_net pins
-  set wire [$stub_net getWire]
-  if {$wire eq "NULL"} {
-    error "the router left the stub of [$net getName] without wiring"
-  }
-  dict incr new_length [$net getName] [$wire getLength]
-  [$net getWire] append $wire
-  odb::dbWire_destroy $wire
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  odb::dbNet_destroy $stub_net
+foreach net $stub_nets {
+  dict set new_length [$net getName] [expr {[[$net getWire] getLength] - [dict get $old_length $net]}]
 }
+
+# The router may drop a minimum-area patch of a stub's net where the stub joins it. Such patches are put
+# back, so that the old metal stays whole.
+proc uncovered {box cutters} {
+  set pieces [list $box]
+  foreach cutter $cutters {
+    lassign $cutter cx0 cy0 cx1 cy1
+    set left {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+        lappend left $piece
+        continue
+      }
+      if {$x0 < $cx0} {
+        lappend left [list $x0 $y0 $cx0 $y1]
+      }
+      if {$cx1 < $x1} {
+        lappend left [list $cx1 $y0 $x1 $y1]
+      }
+      set mx0 [expr {max($x0, $cx0)}]
+      set mx1 [expr {min($x1, $cx1)}]
+      if {$y0 < $cy0} {
+        lappend left [list $mx0 $y0 $mx1 $cy0]
+      }
+      if {$cy1 < $y1} {
+        lappend left [list $mx0 $cy1 $mx1 $y1]
+      }
+    }
+    set pieces $left
+    if {[llength $pieces] == 0} {
+      break
+    }
+  }
+  return $pieces
+}
+proc lost_boxes {old new} {
+  set lost {}
+  dict for {layer boxes} $old {
+    set cutters [expr {[dict exists $new $layer] ? [dict get $new $layer] : {}}]
+    foreach box $boxes {
+      if {[llength [uncovered $box $cutters]]} {
+        lappend lost [list $layer $box]
+      }
+    }
+  }
+  return $lost
+}
+set restored 0
+foreach net $stub_nets {
+  lassign [dict get $old_boxes $net] old_metal old_patches
+  lassign [wiring_boxes $net] metal patches
+  set lost [lost_boxes $old_patches [joined $metal $patches]]
+  if {[llength $lost] == 0} continue
+  set encoder [odb::new_dbWireEncoder]
+  $encoder append [$net getWire]
+  foreach entry $lost {
+    lassign $entry layer box
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    incr restored
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+}
+puts "eco route: $restored patches of stub nets put back"
 
 # final checks
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
@@ -495,6 +432,19 @@ foreach name [dict keys $target_names] {
   }
 }
 puts "eco route: [llength $opens] nets of the change with open pins"
+
+# old metal of the stub nets, which the router may have split where a stub joins it but not moved
+set stubs_moved {}
+foreach net $stub_nets {
+  lassign [dict get $old_boxes $net] old_metal old_patches
+  lassign [wiring_boxes $net] metal patches
+  set all [joined $metal $patches]
+  set lost [concat [lost_boxes $old_metal $all] [lost_boxes $old_patches $all]]
+  if {[llength $lost]} {
+    lappend stubs_moved "[$net getName] ([llength $lost] shapes)"
+  }
+}
+puts "eco route: [llength $stubs_moved] stub nets with old metal uncovered"
 
 save_stage $stage
 
@@ -627,10 +577,8 @@ foreach name $changed {
   if {[dict exists $nets_after $name]} {
     set new [route_shapes [dict get $nets_after $name]]
   }
-  set removed 0
   dict for {key layers} $old {
     if {![dict exists $new $key]} {
-      incr removed
       foreach layer $layers {
         dict incr layer_removed $layer
       }
@@ -642,9 +590,6 @@ foreach name $changed {
         dict incr layer_added $layer
       }
     }
-  }
-  if {$removed && [dict exists $target_names $name] && [dict get $target_names $name] eq "stub"} {
-    lappend failures "stub net $name lost $removed shapes of its wiring"
   }
 }
 set touched_layers {}
@@ -668,6 +613,9 @@ if {$markers > 0} {
 }
 if {[llength $opens]} {
   lappend failures "pins left open: [join $opens {; }]"
+}
+if {[llength $stubs_moved]} {
+  lappend failures "stub nets whose old wiring moved: [join $stubs_moved {; }]"
 }
 
 # report
@@ -694,6 +642,7 @@ puts $report "route violations  $violations"
 puts $report "routing markers   $markers"
 puts $report "antennas          $antennas"
 puts $report "open nets         [llength $opens]"
+puts $report "stub nets moved   [llength $stubs_moved]"
 puts $report "run time          $seconds s"
 close $report
 puts "eco route: [llength $changed] nets rerouted, layers [join $touched_layers {, }], $seconds s"
