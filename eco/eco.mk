@@ -21,6 +21,7 @@ ECO_SPARE_INVERTER := INVx2_ASAP7_75t_R
 # cones of the changed registers are copied from the new netlist.
 ECO_PATCH_LOGIC := $(wildcard eco/lock_patch.v)
 ECO_PATCH_MAP := $(ECO_PATCH_LOGIC:.v=.tsv)
+ECO_PATCH_SDC := $(wildcard $(ECO_PATCH_LOGIC:.v=.sdc))
 ECO_PATCH_TOP := pimd_lock_patch
 ECO_PATCH_NETLIST := $(if $(ECO_PATCH_LOGIC),$(ECO_OUT)/patch/mapped.v)
 ECO_SPARE_MASTERS := $(filter-out SDFH%,$(shell sed -n 's/^set spare_cells *{\(.*\)}/\1/p' flow/settings.tcl))
@@ -95,9 +96,10 @@ $(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/eco_edit/pimd.odb \
         $(call content_stamp,$(STAMP_DIR)/eco_route.sha,flow/eco_route.tcl flow/eco_timing.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC))
 	@echo "layout: eco route"
 	@start=$$(date +%s); \
-	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_route.tcl > $(ECO_OUT)/eco/route.log 2>&1; status=$$?; \
+	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_DEF=$(ECO_OUT)/eco_edit/pimd.def \
+	    PIMD_ECO_NETS=$(ECO_OUT)/eco/nets.tsv $(PNR) flow/eco_route.tcl > $(ECO_OUT)/eco/route.log 2>&1; status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/route.log; \
-	grep "^eco: " $(ECO_OUT)/eco/route.log; \
+	grep "^eco route: " $(ECO_OUT)/eco/route.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/route.log; rm -f $@; exit $$status; fi
 	@echo "layout: eco timing"
 	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_timing.tcl > $(ECO_OUT)/eco/timing.log 2>&1; status=$$?; \

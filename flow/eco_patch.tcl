@@ -381,6 +381,124 @@ if {$metal_only} {
     dict set taken $spare 1
   }
 
+  # The nearest spare of each cell alone can string a patch between groups far apart. Each cell then
+  # moves to the free spare of its master, or swaps spares with a cell of the same master, where the
+  # half-perimeter of the nets that it joins shrinks, until no move gains.
+  proc spare_center {spare} {
+    set box [$spare getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set cell_nets [dict create]
+  set net_fixed [dict create]
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict lappend cell_nets $inst $net
+      if {[dict exists $net_fixed $net]} continue
+      set points {}
+      foreach other [$net getITerms] {
+        if {[dict exists $is_new [$other getInst]]} continue
+        set center [pin_center $other]
+        if {$center ne ""} {
+          lappend points $center
+        }
+      }
+      dict set net_fixed $net $points
+    }
+  }
+  proc net_length {net} {
+    upvar 1 net_fixed net_fixed spare_of spare_of
+    set points [dict get $net_fixed $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $spare_of $inst]} {
+        lappend points [spare_center [lindex [dict get $spare_of $inst] 0]]
+      }
+    }
+    if {[llength $points] < 2} {
+      return 0
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  proc cell_cost {insts} {
+    upvar 1 net_fixed net_fixed spare_of spare_of cell_nets cell_nets leaf_gap leaf_gap
+    set nets [lsort -unique [concat {*}[lmap inst $insts {dict get $cell_nets $inst}]]]
+    set cost 0
+    foreach net $nets {
+      incr cost [net_length $net]
+    }
+    foreach inst $insts {
+      set spare [lindex [dict get $spare_of $inst] 0]
+      if {[dict exists $leaf_gap $spare]} {
+        incr cost [dict get $leaf_gap $spare]
+      }
+    }
+    return $cost
+  }
+  set length_before [cell_cost $new_insts]
+  for {set round 0} {$round < 10} {incr round} {
+    set gained 0
+    foreach inst $new_insts {
+      set master [[$inst getMaster] getName]
+      set current [lindex [dict get $spare_of $inst] 0]
+      set best_gain 0
+      set best ""
+      foreach spare [dict get $free_spares $master] {
+        if {$spare eq $current} continue
+        set owner ""
+        if {[dict exists $taken $spare]} {
+          foreach other $new_insts {
+            if {[lindex [dict get $spare_of $other] 0] eq $spare} {
+              set owner $other
+            }
+          }
+        }
+        set involved [expr {$owner eq "" ? [list $inst] : [list $inst $owner]}]
+        set cost_before [cell_cost $involved]
+        dict set spare_of $inst [list $spare 0]
+        if {$owner ne ""} {
+          dict set spare_of $owner [list $current 0]
+        }
+        set cost_after [cell_cost $involved]
+        dict set spare_of $inst [list $current 0]
+        if {$owner ne ""} {
+          dict set spare_of $owner [list $spare 0]
+        }
+        if {$cost_before - $cost_after > $best_gain} {
+          set best [list $spare $owner]
+          set best_gain [expr {$cost_before - $cost_after}]
+        }
+      }
+      if {$best ne ""} {
+        lassign $best spare owner
+        dict set spare_of $inst [list $spare 0]
+        dict set taken $spare 1
+        if {$owner ne ""} {
+          dict set spare_of $owner [list $current 0]
+        } else {
+          dict unset taken $current
+        }
+        incr gained
+      }
+    }
+    if {$gained == 0} break
+  }
+  set length_after [cell_cost $new_insts]
+  puts [format "eco: spare wires %.1f um by nearest spare, %.1f um after %d rounds of moves" \
+    [um $length_before] [um $length_after] [expr {$round + 1}]]
+
+  # distance of each cell from its first place, for the report
+  foreach inst $new_insts {
+    lassign [dict get $known $inst] x y
+    lassign [spare_center [lindex [dict get $spare_of $inst] 0]] spare_x spare_y
+    dict set spare_of $inst [list [lindex [dict get $spare_of $inst] 0] \
+      [expr {abs($spare_x - $x) + abs($spare_y - $y)}]]
+  }
+
   dict for {key inst} $patch_insts {
     lassign [dict get $spare_of $inst] spare gap
     set name [$inst getName]
@@ -867,15 +985,17 @@ if {$metal_only && [llength $added] + [llength $resized] + [llength $moved] + [l
     [llength $moved] moved and [llength $removed] removed"
 }
 
-# A metal-only change ends here: a net that only gained pins keeps its wires and gets a stub to each
-# new pin, every other touched net loses its wires, and the routing stage routes these alone.
+# A metal-only change ends here. A clock leaf or scan-enable net that only gained pins keeps its wires
+# and gets a stub to each new pin, so that its other sinks see the same wire; every other touched net
+# loses its wires, and the routing stage routes these alone. A data net that gained a load is routed
+# anew, because the router moved the old metal of such a net when it only had to join a stub to it.
 if {$metal_only} {
   set pins_before [dict create]
   set pins_after [dict create]
   foreach {state pin_sets} [list $before pins_before $after pins_after] {
     dict for {name entry} $state {
       foreach {pin net} [lindex $entry 4] {
-        dict lappend $pin_sets $net "$name $pin"
+        dict lappend $pin_sets $net [list $name $pin]
       }
     }
   }
@@ -899,9 +1019,14 @@ if {$metal_only} {
         lappend gained $pin
       }
     }
-    if {[llength $old_pins] > 0 && [llength $lost] == 0 && [$net getWire] ne "NULL"} {
+    set shared_net [expr {[$net getSigType] eq "CLOCK" || [llength [lsearch -all -index 1 $gained SE]] > 0}]
+    if {$shared_net && [llength $old_pins] > 0 && [llength $lost] == 0 && [$net getWire] ne "NULL"} {
       foreach pin $gained {
-        puts $routing "stub\t$name\t[join $pin \t]"
+        lassign $pin inst_name pin_name
+        if {[dict exists $renamed $inst_name]} {
+          set inst_name [dict get $renamed $inst_name]
+        }
+        puts $routing "stub\t$name\t$inst_name\t$pin_name"
         incr stubs
       }
     } else {
@@ -914,6 +1039,26 @@ if {$metal_only} {
   }
   close $routing
   puts "eco: [llength $rerouted] nets to route, $stubs of their pins joined by stubs"
+
+  # A taken spare flop keeps its own name, since a new name would count as a cell removed and one added.
+  # The equivalence checks match it to its register by function.
+  set registers [open $eco_dir/registers.txt w]
+  foreach name $changed_registers {
+    set escaped [string map {/ \\/ [ \\[ ] \\]} $name]
+    if {[dict exists $renamed $escaped]} {
+      set spare_name [dict get $renamed $escaped]
+      if {![[$block findInst $escaped] rename $spare_name]} {
+        error "cannot give $escaped its spare name $spare_name back"
+      }
+      puts "eco: $spare_name keeps its name as $name"
+      puts $registers [list $spare_name $name]
+    } elseif {[$block findInst $name] ne "NULL"} {
+      puts $registers [list $name $name]
+    } else {
+      error "no register $name in the database"
+    }
+  }
+  close $registers
   save_stage eco_edit
 } else {
 

@@ -14,7 +14,7 @@ set low_layers $signal_layers
 if {[info exists ::env(PIMD_ECO_SIGNAL_LAYERS)] && $::env(PIMD_ECO_SIGNAL_LAYERS) ne ""} {
   set low_layers $::env(PIMD_ECO_SIGNAL_LAYERS)
 }
-set stage eco_route
+set stage eco
 set stage_dir $out_dir/$stage
 file mkdir $stage_dir
 
@@ -254,12 +254,25 @@ if {[dict size $detached]} {
 
 # new wiring
 set new_length {}
+# a net that the change left with its driver alone keeps no wiring
+set emptied {}
 foreach net $reroute {
   set wire [$net getWire]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {$wire ne "NULL"} {
+      error "the router wired [$net getName], which has a single pin"
+    }
+    lappend emptied [$net getName]
+    dict set new_length [$net getName] 0
+    continue
+  }
   if {$wire eq "NULL"} {
     error "the router left [$net getName] without wiring"
   }
   dict set new_length [$net getName] [$wire getLength]
+}
+if {[llength $emptied]} {
+  puts "eco route: [llength $emptied] nets left with one pin and no wiring: [join $emptied]"
 }
 foreach net $stub_nets {
   dict set new_length [$net getName] [expr {[[$net getWire] getLength] - [dict get $old_length $net]}]
@@ -557,7 +570,7 @@ foreach name [lsort -unique [concat [dict keys $nets_before] [dict keys $nets_af
   }
 }
 set unexpected [lmap name $changed {expr {[dict exists $target_names $name] ? [continue] : $name}}]
-set unchanged [lmap name [dict keys $target_names] {expr {$name in $changed ? [continue] : $name}}]
+set unchanged [lmap name [dict keys $target_names] {expr {$name in $changed || $name in $emptied ? [continue] : $name}}]
 puts "eco route: [dict size $nets_after] nets compared, [llength $changed] changed: [join $changed]"
 if {[llength $unexpected]} {
   lappend failures "held nets changed: [join $unexpected]"

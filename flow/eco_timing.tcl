@@ -19,7 +19,13 @@ puts $report $line
 close $report
 puts $line
 
-set registers [patch_registers $out_dir/patch/patch.json]
+# instances of the patch's registers, a taken spare flop under its own name
+set registers {}
+set handle [open $eco_dir/registers.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lappend registers [lindex $line 0]
+}
+close $handle
 path_slacks $registers $eco_dir/paths_after.rpt
 
 # the flops that the new registers now precede on their chains

@@ -61,7 +61,7 @@ def main():
                 # a taken spare keeps its own name, or takes the register's name
                 if fields and fields[0] == "spare":
                     spare, register = fields[1], fields[4].rstrip(",").replace("\\", "")
-                    added.add(register if fields[2].startswith("SDF") else spare)
+                    added.update({register, spare} if fields[2].startswith("SDF") else {spare})
         if not added:
             raise SystemExit(f"no added cells or taken spares in {args.changes}")
     rules = []
