@@ -12,11 +12,12 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json $(call content_stamp,$(STAMP_DIR)/eco_syn
 
 eco_synth: $(ECO_NETLIST)
 
-# the written patch of a metal-only change, mapped onto the spare masters alone; no path is timed, so the
-# mapping is for area, and the placement onto spares decides the wires
-$(ECO_PATCH_NETLIST): $(ECO_PATCH_LOGIC) $(ECO_OUT)/patch/spare.lib tools/eco.mk
+# the written patch of a metal-only change, mapped onto the spare masters alone, with the arrival of its
+# inputs from its constraints
+$(ECO_PATCH_NETLIST): $(ECO_PATCH_LOGIC) $(ECO_PATCH_SDC) $(ECO_OUT)/patch/spare.lib tools/eco.mk
 	@mkdir -p $(ECO_OUT)/patch
-	$(GATESYN) --top $(ECO_PATCH_TOP) --lib $(ECO_OUT)/patch/spare.lib --threads 1 -o $@.new $(ECO_PATCH_LOGIC) \
+	$(GATESYN) --top $(ECO_PATCH_TOP) --lib $(ECO_OUT)/patch/spare.lib --threads 1 \
+	    $(if $(ECO_PATCH_SDC),--sdc $(ECO_PATCH_SDC)) -o $@.new $(ECO_PATCH_LOGIC) \
 	    > $(ECO_OUT)/patch/patch_synth.log 2>&1 || { tail -20 $(ECO_OUT)/patch/patch_synth.log; exit 1; }
 	grep -h "cells, " $(ECO_OUT)/patch/patch_synth.log
 	mv $@.new $@
