@@ -51,8 +51,8 @@ Software sequence
    means that the correction drives samples past the DAC's range, so the coefficients or the drive level
    should be reduced. Release 1.0 reads REVISION as 0 and answers an access to OUT_SAT with SLVERR.
 6. From release 1.3 (PARAMS.REVISION = 2), write CTRL = 0x3 (CORR_EN and LOCK) once an update has
-   succeeded and MIN_SEG, PIVOT, FD_TAP and GAIN hold their final values. Later updates then run with
-   these settings. After a FIFO restart, steps 2 and 3 are repeated with ALIGN alone, because FD_TAP and
+   succeeded and MIN_SEG, PIVOT, FD_TAP, GAIN and any coefficients loaded by hand through SHADOW and SWAP
+   hold their final values. Later updates then run with these settings. After a FIFO restart, steps 2 and 3 are repeated with ALIGN alone, because FD_TAP and
    GAIN writes are refused until core_rst_n. CTRL = 0x2 turns the correction off and leaves LOCK set.
 
 Pins
@@ -139,7 +139,7 @@ Release 1.3 is release 1.2 changed in its metal and via layers alone. The new lo
 cells that release 1.2 placed, and no cell is added or moved. It adds CTRL.LOCK, which software sets once
 the block is set up, so that a stray write cannot change the training settings or the coefficients
 afterwards. While LOCK is set, writes to GAIN, MIN_SEG, PIVOT, FD_TAP and SHADOW complete with SLVERR,
-and only core_rst_n clears it (``interface.rst``, Lock). PARAMS.REVISION reads 2.
+and only core_rst_n clears it (Interface, section Lock). PARAMS.REVISION reads 2.
 
 In every release, software must write the bits of CTRL that are not listed as zero. Releases 1.0 to 1.2
 ignore writes to bits 31:1, but in release 1.3 bit 1 is LOCK, and a release 1.2 driver that writes ones
@@ -153,7 +153,7 @@ there would lock the block until core_rst_n. A driver tells the releases apart b
      - registers added
    * - 0
      - 1.0
-     - 
+     - none
    * - 1
      - 1.1 and 1.2
      - OUT_SAT, IRQ_EN.OUT_SAT, IRQ_STATUS.OUT_SAT

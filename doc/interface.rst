@@ -194,7 +194,7 @@ s_axi_aresetn.
      - CTRL
      - RW
      - 0
-     - CORR_EN [0], LOCK [1] (see Lock)
+     - CORR_EN [0], LOCK [1] (set only, see Lock)
    * - 0x014
      - CMD
      - WO
@@ -420,12 +420,14 @@ CAP_ADDR or OUT_SAT, and captures, updates and swaps run on with the settings in
 writable because only an accepted ALIGN write clears ALIGN_STALE, which every FIFO start and slip sets and
 which refuses UPDATE.
 
-LOCK is set only by a CTRL write that is performed, with bit 1 set. Whether a write is refused for LOCK is
-decided when the write is decoded, one core_clk cycle before it is performed. Accesses are handled one at
-a time, so LOCK cannot change in between, and every write that follows the one that sets LOCK is checked
-against it.
+Whether a write is refused for LOCK is decided when it is decoded, at least one core_clk cycle before it
+is performed. Accesses are handled one at a time, so every write that follows the one that sets LOCK is
+checked against it.
 
-In releases 1.0 to 1.2, bit 1 of CTRL is not listed and ignores writes.
+A refusal for LOCK answers SLVERR like a refusal while BUSY, so a driver that must tell them apart reads
+CTRL.LOCK and STATUS.BUSY. A read-modify-write of CTRL is safe, because bit 1 written back as read never
+clears LOCK. A CTRL write cut off by s_axi_aresetn may have been performed, so CTRL is read back after
+that reset. In releases 1.0 to 1.2, bit 1 of CTRL is not listed and ignores writes.
 
 Requests that meet
 ==================
