@@ -52,6 +52,7 @@ def main():
     args = parser.parse_args()
 
     added = set()
+    renamed = {}
     if args.changes:
         with open(args.changes) as handle:
             for line in handle:
@@ -61,7 +62,9 @@ def main():
                 # a taken spare keeps its own name, or takes the register's name
                 if fields and fields[0] == "spare":
                     spare, register = fields[1], fields[4].rstrip(",").replace("\\", "")
-                    added.update({register, spare} if fields[2].startswith("SDF") else {spare})
+                    added.add(spare)
+                    if fields[2].startswith("SDF"):
+                        renamed[register] = spare
         if not added:
             raise SystemExit(f"no added cells or taken spares in {args.changes}")
     rules = []
@@ -87,6 +90,7 @@ def main():
             match = re.match(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
             if match:
                 name, master = match.group(1).replace("\\", ""), match.group(2)
+                name = renamed.get(name, name)
                 if master not in sizes:
                     raise SystemExit(f"no size for {master}")
                 width, height = sizes[master]
