@@ -7,8 +7,11 @@ review of the plan added six cases (S1 to S6). After RTL freeze the changed floo
 outline were reviewed in the same way (T1 to T11), and the OUT_SAT change of release 1.1 was reviewed
 from the requirements, the plan and the interface specification (U1 to U9). The power recovery of release
 1.2 was planned with the findings P1 to P5, and its section Clock gates of the plan was then reviewed from
-the requirements, the plan and the interface specification (V1 to V7). Each row gives the failing case, its severity, the fix
-and the test or run that covers it. Runs are the testbench runs named by their ``+test`` argument.
+the requirements, the plan and the interface specification (V1 to V7). The configuration lock of release
+1.3 was reviewed as a plan (L1 to L6), and the change as built, with its RTL and bench patches, layout
+scripts and notes, was then reviewed from the requirements, the plan and the interface specification
+(W1 to W9). Each row gives the failing case, its severity, the fix and the test or run that covers it.
+Runs are the testbench runs named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +382,103 @@ and the test or run that covers it. Runs are the testbench runs named by their `
      - minor
      - The plan gives the edge for each divided clock and the budget of an enable from core_clk.
      - the sign-off's clock-gating checks in the slack check
+   * - L1
+     - A locked ALIGN stops the training loop. Every FIFO start and slip, and orx_rst_n alone, sets
+       ALIGN_STALE, which only an accepted ALIGN write clears, so every later UPDATE would end STALE
+       until core_rst_n.
+     - critical
+     - ALIGN stays writable under LOCK.
+     - axi (lock sequence: orx_rst_n alone under LOCK, UPDATE refused as STALE, capture, ALIGN, UPDATE
+       ends OK and swaps in new coefficients)
+   * - L2
+     - A refusal at the performed-write term would change the next state of at least 141 registers,
+       whose enable multiplexers have no spare master, and put a spare gate on a late, wide net.
+     - high
+     - The refusal is decided in the registered decode bit ``dec_write_known`` a cycle or more before the
+       write is performed. LOCK is set from registered terms of an accepted CTRL write and read back
+       through the extra read-back register. The patch's changed registers are checked before any spare
+       is taken.
+     - the changed-register check of the ECO (exactly ``dec_write_known``, ``xfer_rdata_extra[1]`` and
+       ``s_axi_rdata[16]`` and ``[17]``, with LOCK new), setup at SS on the ECO layout (+16.8 ps, run s28)
+   * - L3
+     - A metal-only change adds no cell, so utilization stays at release 1.2's 55.23% against 56% +/- 0.5.
+     - high
+     - Utilization stays open in ``signoff/pending`` for release 1.3 with that cause, and the README says
+       that release 1.3 is not signed off on that check.
+     - own utilization check on the ECO database (55.23%, run s28)
+   * - L4
+     - LOCK on a gated leaf, or a leaf rerouted as a whole, would shift the setting flops and could close
+       the gap to solve_clk (73.9 of 80 ps) or core_clk insertion (318.0 of 350 ps).
+     - medium
+     - LOCK is the spare flop nearest an ungated core_clk leaf, joined by a stub on the clock layers. The
+       leaf's other wires are held.
+     - clock script on the ECO database (insertion 318.4 ps, skew 15.6 ps, gap 73.3 ps), shift hold at
+       LOCK's scan link (+18.0 ps in the stage's timing, +11.8 ps worst in the sign-off, run s28)
+   * - L5
+     - A bound of twice the patch's nets ignores the tie nets, stubs and scan links that the stage must
+       reroute, and removing filler cells would change base layers.
+     - medium
+     - The bound is twice the 53 nets that the stage must reroute, counted before the first sign-off run,
+       and filler cells stay.
+     - sign-off frozen check (base layers, ports, pins, pin order, outline, V7 to M9 unchanged) and
+       goals (53 nets rerouted, at most 106; no cell added, removed, resized or moved), run s28
+   * - L6
+     - A release 1.2 driver that writes ones to unlisted CTRL bits would lock the block.
+     - minor
+     - REVISION reads 2, and the integration notes say that unlisted bits are written as zero.
+     - axi, corners (PARAMS reads 0x0002_1042); ``doc/integration.rst``, Release 1.3
+   * - W1
+     - The sign-off configuration of release 1.3 was not in the repository, so a clean checkout could
+       not sign the change off.
+     - serious
+     - ``signoff/pimd_eco.toml`` is committed, and ``make signoff`` runs it after release 1.2.
+     - run s28
+   * - W2
+     - A clear of OUT_SAT under LOCK was only tried with a count of zero, so a design that ignores the
+       clear under LOCK passed.
+     - moderate
+     - OUT_SAT is cleared under LOCK from a count of several hundred, against the model.
+     - reset_axi (lock rules sequence), planted fault F03
+   * - W3
+     - No write was tried while BUSY and LOCK were both set, so a design that refuses CTRL then, or
+       clears LOCK with a CTRL write during BUSY, passed.
+     - moderate
+     - CTRL writes with bit 1 clear during a capture under LOCK must be performed and leave LOCK set.
+       Writes to the held registers then answer SLVERR.
+     - reset_axi (lock rules sequence), planted faults F05 and F24
+   * - W4
+     - The plan's review findings had no rows here, so their covering tests were not recorded.
+     - minor
+     - Rows L1 to L6.
+     - this table
+   * - W5
+     - The set-up sequence of the integration notes did not say that coefficients loaded by hand through
+       SHADOW and SWAP must be in place before LOCK, after which SHADOW refuses writes.
+     - minor
+     - Step 6 of the sequence names them with the settings that LOCK keeps.
+     - ``doc/integration.rst``, Software sequence; axi (lock sequence: SHADOW refused under LOCK)
+   * - W6
+     - The interface specification said that a LOCK refusal is decided one cycle before the write is
+       performed, where the RTL gives at least one core_clk cycle.
+     - minor
+     - The specification says at least one core_clk cycle.
+     - ``doc/interface.rst``, Lock
+   * - W7
+     - A driver could not tell a LOCK refusal from a BUSY refusal, nor knew whether a CTRL write cut off by
+       s_axi_aresetn was performed.
+     - minor
+     - The specification says to read CTRL.LOCK and STATUS.BUSY after SLVERR and to read CTRL back after
+       s_axi_aresetn.
+     - ``doc/interface.rst``, Lock; reset_axi (LOCK after s_axi_aresetn, and after a cut-off CTRL write)
+   * - W8
+     - CTRL's address aliases written with bit 1 set, unaligned CTRL reads under LOCK and LOCK across
+       s_axi_aresetn were untested.
+     - moderate
+     - Writes of all ones to CTRL's unaligned addresses and single-bit aliases must answer SLVERR and leave
+       LOCK clear. Unaligned reads under LOCK return zero.
+     - reset_axi (lock rules sequence), planted faults F06, F13 and F23
+   * - W9
+     - The faults planted to judge the bench were not recorded.
+     - minor
+     - The planted faults, and the runs that catch each, are listed in the run record.
+     - ``runs/r12-lock.rst``, Planted faults

@@ -52,8 +52,9 @@ Software sequence
    should be reduced. Release 1.0 reads REVISION as 0 and answers an access to OUT_SAT with SLVERR.
 6. From release 1.3 (PARAMS.REVISION = 2), write CTRL = 0x3 (CORR_EN and LOCK) once an update has
    succeeded and MIN_SEG, PIVOT, FD_TAP, GAIN and any coefficients loaded by hand through SHADOW and SWAP
-   hold their final values. Later updates then run with these settings. After a FIFO restart, steps 2 and 3 are repeated with ALIGN alone, because FD_TAP and
-   GAIN writes are refused until core_rst_n. CTRL = 0x2 turns the correction off and leaves LOCK set.
+   hold their final values. Later updates then run with these settings. After a FIFO restart, steps 2
+   and 3 are repeated with ALIGN alone, because FD_TAP and GAIN writes are refused until core_rst_n.
+   CTRL = 0x2 turns the correction off and leaves LOCK set.
 
 Pins
 ====
@@ -166,6 +167,13 @@ shapes and order, the supply pins and the power grid are unchanged, and so are t
 latency of 12 core_clk cycles and the update time of 6,852 solve_clk cycles. A chip that integrated
 release 1.2 keeps its floorplan and power connection. The netlists and parasitics follow the changed
 metal, so the timing views must be taken from release 1.3's hand-off and not from release 1.2's.
+
+The change takes 22 of release 1.2's 300 spare cells (21 gates and the LOCK flop, ``runs/r12-lock.rst``)
+and reroutes 53 nets. Its wiring lies on M1 to M7, so the masks of M1 to M7 and V1 to V6 change, and
+those of the base layers and of V7 to M9 are release 1.2's. The power at TT on the workload run is
+80.5 mW, as in release 1.2, and the drop at the M9 pins is 1.11% on VDD and 1.15% on VSS (run s28). LOCK
+enters scan chain 15, which grows from 568 to 569 flops. The other chains and the lockup latches are
+unchanged, and 278 spare cells are left for a later change.
 
 Release 1.2
 ===========
