@@ -1,19 +1,20 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 11:40:31.631810006 +0000
-+++ b/design.json	2026-12-21 11:41:03.936396341 +0000
-@@ -80,7 +80,8 @@
+--- a/design.json	2026-12-21 13:25:26.350611511 +0000
++++ b/design.json	2026-12-21 13:25:26.359463574 +0000
+@@ -80,7 +80,9 @@
        "+test=solver",
        "+test=coupler",
        "+test=corners",
 -      "+test=capture"
 +      "+test=capture",
-+      "+test=lock"
++      "+test=lock",
++      "+test=lock_rules"
      ]
    },
    "spec": "doc/plan.rst",
 diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
---- a/tests/tb/pimd_tb.sv	2026-12-21 11:40:31.626851424 +0000
-+++ b/tests/tb/pimd_tb.sv	2026-12-21 11:54:29.845819041 +0000
+--- a/tests/tb/pimd_tb.sv	2026-12-21 13:25:26.354295187 +0000
++++ b/tests/tb/pimd_tb.sv	2026-12-21 13:25:26.363747052 +0000
 @@ -130,6 +130,7 @@
    virtual pimd_tb_out_if dout;
    string test_name;
@@ -53,7 +54,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
        A_MIN_SEG: cfg_min_seg = int'(data[4:0]);
        A_PIVOT: cfg_pivot = int'(data[4:0]);
        A_ALIGN: cfg_align = int'(data[9:0]);
-+      // a CTRL write sets LOCK with bit 1 and leaves it with bit 1 clear
++      // lock, set only
 +      A_CTRL: begin
 +        cfg_corr_en = data[0];
 +        if (data[1]) cfg_lock = 1'b1;
@@ -76,7 +77,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
  
 -    // field widths and sign extension
 -    reg_write(A_CTRL, 32'hFFFF_FFFF);
-+    // field widths and sign extension; CTRL bit 1 would set LOCK, which only a core reset clears
++    // field widths and sign extension, lock bit clear
 +    reg_write(A_CTRL, 32'hFFFF_FFFD);
      read_expect(A_CTRL, 32'h1, "CTRL field");
      reg_write(A_CTRL, 32'h0);
@@ -90,18 +91,16 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
      read_expect(A_OUT_SAT, 32'h0, "after core reset");
      read_expect(A_IRQ_STATUS, 32'h0, "after core reset");
  
-@@ -3167,11 +3177,196 @@
+@@ -3167,11 +3177,366 @@
      reg_write(A_IRQ_EN, 32'h0);
    endtask
  
 +  // lock of the settings
 +
-+  // CORR_EN [0] and LOCK [1] against the bench's copies
 +  task check_ctrl(string what);
 +    read_expect(A_CTRL, {30'h0, cfg_lock, cfg_corr_en}, what);
 +  endtask
 +
-+  // CTRL write with the bank bookkeeping of the stream check
 +  task ctrl_write(logic [31:0] data, string what);
 +    bank_begin();
 +    write_expect(A_CTRL, data, 4'hF, OKAY);
@@ -109,7 +108,6 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    check_ctrl(what);
 +  endtask
 +
-+  // held registers against the bench's copies
 +  task held_readback(string what);
 +    read_expect(A_GAIN, coef_readback(cfg_gain), what);
 +    read_expect(A_MIN_SEG, cfg_min_seg, what);
@@ -118,7 +116,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    for (int k = 0; k < B; k++) read_expect(A_SHADOW + 4 * k, coef_readback(cfg_shadow[k]), what);
 +  endtask
 +
-+  // each held register written with a value unlike its own; a refused write must change nothing
++  // held registers, each written with a new value
 +  task held_writes(logic [1:0] want, string what);
 +    logic [11:0] re, im;
 +    re = 12'(cfg_gain.re) + 12'h0A5;
@@ -136,8 +134,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    held_readback(what);
 +  endtask
 +
-+  // registers that LOCK leaves writable; called with CORR_EN clear, so that no sample is limited and
-+  // IRQ_STATUS stays clear after its W1C
++  // registers left writable, correction off
 +  task free_writes(string what);
 +    write_expect(A_IRQ_EN, 32'h1B, 4'hF, OKAY);
 +    read_expect(A_IRQ_EN, 32'h1B, what);
@@ -153,7 +150,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    read_expect(A_ALIGN, cfg_align, what);
 +  endtask
 +
-+  // LOCK writes with partial strobes or at unaligned addresses, refused with LOCK clear
++  // narrow and unaligned lock writes, lock clear
 +  task lock_refusals(string what);
 +    logic [3:0] strb [5] = '{4'hE, 4'hD, 4'hB, 4'h7, 4'h0};
 +    logic [11:0] near [3] = '{A_CTRL + 1, A_CTRL + 2, A_CTRL + 3};
@@ -173,7 +170,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    read_expect(A_PARAMS, 32'h0002_1042, "LOCK: PARAMS with REVISION 2");
 +    check_ctrl("LOCK: CTRL after the first core reset");
 +
-+    // settings other than the reset values, a bank in use and another in the shadow bank
++    // settings, a bank in use and another in the shadow bank
 +    set_tones(6, 0.9, 0.2);
 +    default_path();
 +    reg_write(A_GAIN, pack_coef(inverse_gain()));
@@ -189,18 +186,18 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    wait_cycles(600);
 +    lock_refusals("LOCK: CTRL after refused LOCK writes");
 +
-+    // one write sets LOCK and CORR_EN; writes with bit 1 clear move CORR_EN both ways and leave LOCK
++    // lock set, correction switched both ways
 +    ctrl_write(32'h3, "LOCK: set together with CORR_EN");
 +    checked_at_lock = checked;
 +    ctrl_write(32'h0, "LOCK: CORR_EN cleared under LOCK");
 +    free_writes("LOCK: register left writable under LOCK");
 +    ctrl_write(32'h1, "LOCK: CORR_EN set under LOCK");
 +
-+    // held registers refused and unchanged while the stream runs with the correction on
++    // held registers under lock, correction on
 +    held_writes(SLVERR, "LOCK: held register after a refused write");
 +    wait_cycles(300);
 +
-+    // capture, ALIGN, SWAP and UPDATE under LOCK, with the settings in place
++    // capture, align, swap and update under lock
 +    align_link(PATH_DELAY);
 +    swap_bank();
 +    run_update(RESULT_OK);
@@ -209,13 +206,12 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    if (checked - checked_at_lock < 20000)
 +      fail($sformatf("stimulus: %0d transmit samples checked under LOCK", checked - checked_at_lock));
 +
-+    // s_axi_aresetn alone leaves LOCK set
++    // s_axi_aresetn
 +    axi_reset(6);
 +    check_ctrl("LOCK: CTRL after s_axi_aresetn");
 +    held_writes(SLVERR, "LOCK: held register after s_axi_aresetn");
 +
-+    // orx_rst_n alone leaves LOCK set and makes ALIGN stale: UPDATE is refused until a capture and an
-+    // accepted ALIGN write, after which it ends with OK and swaps; another path gives other coefficients
++    // orx_rst_n, stale alignment, new path
 +    reg_write(A_IRQ_STATUS, 32'h1F);
 +    orx_reset(4);
 +    wait_cycles(100);
@@ -240,14 +236,14 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    held_readback("LOCK: held register after the update after orx_rst_n");
 +    check_ctrl("LOCK: CTRL after the update after orx_rst_n");
 +
-+    // core_rst_n clears LOCK, and the held registers take writes again
++    // core_rst_n
 +    core_reset(12);
 +    wait_ready(200, ready_cycle);
 +    pending_from = -1;
 +    check_ctrl("LOCK: CTRL after core_rst_n");
 +    held_writes(OKAY, "LOCK: held register written after core_rst_n");
 +
-+    // a LOCK write during a core reset and one before READY are refused and leave LOCK clear
++    // lock writes in a core reset and before ready
 +    core_step();
 +    vif.core_rst_n = 1'b0;
 +    wait_cycles(4);
@@ -264,7 +260,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    check_ctrl("LOCK: CTRL after LOCK writes before READY");
 +    lock_refusals("LOCK: CTRL after refused LOCK writes, after the resets");
 +
-+    // a LOCK write while BUSY is taken, and clears CORR_EN in the same write
++    // lock set while busy
 +    ctrl_write(32'h1, "LOCK: CORR_EN set with LOCK clear");
 +    reg_write(A_CMD, CMD_CAPTURE);
 +    expect_status(ST_BUSY, 1'b1, "LOCK: capture started");
@@ -278,6 +274,181 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    finish_test();
 +  endtask
 +
++  // ctrl aliases
++  task ctrl_aliases(string what);
++    logic [11:0] refused [$] = '{A_CTRL + 1, A_CTRL + 2, A_CTRL + 3, A_ID, A_STATUS, 12'h090, 12'h210, 12'h410,
++                                 12'h810};
++    logic [31:0] v, irq_en;
++    logic [1:0] resp;
++    if (B <= 4) refused.push_back(12'h110);
++    foreach (refused[i]) begin
++      write_expect(refused[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
++      if (refused[i] != A_ID && refused[i] != A_STATUS) begin
++        axi_read(refused[i], v, resp);
++        if (resp !== SLVERR || v !== 32'h0)
++          fail($sformatf("%s: read of 0x%03h answered %0b with 0x%08h", what, refused[i], resp, v));
++      end
++    end
++    check_ctrl(what);
++    reg_read(A_IRQ_EN, irq_en);
++    reg_write(A_IRQ_EN, 32'h2);
++    check_ctrl(what);
++    reg_write(A_IRQ_EN, irq_en);
++    write_expect(A_FD_TAP + 16, 32'h2, 4'hF, cfg_lock ? SLVERR : OKAY);
++    check_ctrl(what);
++    if (!cfg_lock) reg_write(A_FD_TAP + 16, 32'h0);
++  endtask
++
++  task test_lock_rules();
++    cint_t coef [MAX_B];
++    logic [31:0] v;
++    logic [1:0] bresp, rresp;
++    logic [3:0] strb [5] = '{4'hE, 4'hD, 4'hB, 4'h7, 4'h0};
++    longint ready_cycle;
++    int bc, rc;
++
++    start_up();
++    default_path();
++    wait_cycles(1);
++    src_kind = SRC_IMPULSE;
++    stream_on();
++    link_on = 1'b1;
++    wait_cycles(400);
++
++    // refusals with lock clear
++    ctrl_aliases("lock_rules: CTRL after writes to its aliases");
++    foreach (strb[s]) write_expect(A_CTRL, 32'h3, strb[s], SLVERR);
++    check_ctrl("lock_rules: CTRL after narrow writes");
++
++    // settings and banks
++    reg_write(A_GAIN, pack_coef(cval(-700, 350)));
++    reg_write(A_MIN_SEG, 32'd5);
++    reg_write(A_PIVOT, 32'd17);
++    for (int j = 0; j < FD_TAPS; j++) reg_write(A_FD_TAP + 4 * j, 32'(12'(-100 * j + 37)));
++    impulse_bank();
++    random_bank(900, coef);
++    write_bank(coef);
++
++    // lock with a read in the same cycle, held write right after
++    bank_begin();
++    axi_access(1'b1, A_CTRL, 32'h3, 4'hF, 1'b1, A_CTRL, bresp, rresp, v, bc, rc);
++    if (bresp !== OKAY) fail($sformatf("lock_rules: CTRL write 0x3 answered %0b", bresp));
++    else note_write(A_CTRL, 32'h3);
++    if (rresp !== OKAY || v !== 32'h3)
++      fail($sformatf("lock_rules: CTRL read with the write reads 0x%08h (%0b)", v, rresp));
++    write_expect(A_MIN_SEG, 32'd9, 4'hF, SLVERR);
++    bank_settle();
++    check_ctrl("lock_rules: CTRL after LOCK");
++    held_readback("lock_rules: held register after the write behind LOCK");
++
++    // out_sat and its flag cleared under lock
++    write_expect(A_IRQ_STATUS, 32'h1F, 4'hF, OKAY);
++    wait_cycles(1);
++    src_fixed = full_scale();
++    src_kind = SRC_FIXED;
++    wait_cycles(300);
++    src_kind = SRC_IMPULSE;
++    wait_cycles(64);
++    check_out_sat("lock_rules: count under LOCK", 1'b1);
++    reg_read(A_OUT_SAT, v);
++    if (v < 32'd100) fail($sformatf("stimulus: OUT_SAT 0x%08h ahead of the clear under LOCK", v));
++    check_sat_flag("lock_rules: flag under LOCK");
++    clear_out_sat(32'h0000_FFFF);
++    check_out_sat("lock_rules: cleared under LOCK", 1'b1);
++    read_expect(A_OUT_SAT, 32'h0, "lock_rules: OUT_SAT cleared under LOCK");
++    clear_sat_flag();
++    check_sat_flag("lock_rules: flag cleared under LOCK");
++
++    // registers left writable
++    ctrl_write(32'h0, "lock_rules: CORR_EN cleared under LOCK");
++    ctrl_write(32'hFFFF_FFFD, "lock_rules: CORR_EN set under LOCK");
++    ctrl_write(32'hFFFF_FFFC, "lock_rules: CORR_EN cleared under LOCK");
++    ctrl_write(32'h3, "lock_rules: CTRL 0x3 under LOCK");
++    write_expect(A_IRQ_EN, 32'h15, 4'hF, OKAY);
++    read_expect(A_IRQ_EN, 32'h15, "lock_rules: IRQ_EN under LOCK");
++    write_expect(A_IRQ_EN, 32'h0, 4'hF, OKAY);
++    write_expect(A_CAP_ADDR, 32'h1ABC, 4'hF, OKAY);
++    read_expect(A_CAP_ADDR, 32'h1ABC, "lock_rules: CAP_ADDR under LOCK");
++    write_expect(A_CAP_ADDR, 32'h0, 4'hF, OKAY);
++    write_expect(A_ALIGN, 32'h2A5, 4'hF, OKAY);
++    read_expect(A_ALIGN, 32'h2A5, "lock_rules: ALIGN under LOCK");
++    expect_status(ST_ALIGN_STALE, 1'b1, "stimulus: ahead of the capture under LOCK");
++    swap_bank();
++
++    // busy and lock
++    reg_write(A_CMD, CMD_CAPTURE);
++    expect_status(ST_BUSY, 1'b1, "lock_rules: capture under LOCK");
++    ctrl_write(32'h0, "lock_rules: CORR_EN cleared while BUSY under LOCK");
++    ctrl_write(32'h1, "lock_rules: CORR_EN set while BUSY under LOCK");
++    held_writes(SLVERR, "lock_rules: held register written while BUSY under LOCK");
++    write_expect(A_ALIGN, 32'h1, 4'hF, SLVERR);
++    write_expect(A_IRQ_EN, 32'h4, 4'hF, OKAY);
++    clear_out_sat(32'h0);
++    ctrl_write(32'h0, "lock_rules: CORR_EN cleared while BUSY under LOCK");
++    expect_status(ST_BUSY, 1'b1, "stimulus: still BUSY after the writes");
++    wait_idle(20000);
++    read_expect(A_ALIGN, 32'h2A5, "lock_rules: ALIGN after a write while BUSY");
++    read_expect(A_IRQ_STATUS, IRQ_CAPTURE_DONE, "lock_rules: capture done under LOCK");
++    write_expect(A_IRQ_STATUS, IRQ_CAPTURE_DONE, 4'hF, OKAY);
++    read_expect(A_IRQ_STATUS, 32'h0, "lock_rules: IRQ_STATUS cleared under LOCK");
++    write_expect(A_IRQ_EN, 32'h0, 4'hF, OKAY);
++    write_expect(A_ALIGN, 32'h15, 4'hF, OKAY);
++    expect_status(ST_ALIGN_STALE, 1'b0, "lock_rules: ALIGN accepted under LOCK");
++    read_expect(A_ALIGN, 32'h15, "lock_rules: ALIGN under LOCK");
++
++    // narrow and unaligned under lock
++    foreach (strb[s]) write_expect(A_CTRL, 32'h0, strb[s], SLVERR);
++    check_ctrl("lock_rules: CTRL after narrow writes under LOCK");
++    ctrl_aliases("lock_rules: CTRL after writes to its aliases under LOCK");
++    held_readback("lock_rules: held register under LOCK");
++
++    // register-bus reset
++    axi_reset(6);
++    check_ctrl("lock_rules: CTRL after s_axi_aresetn");
++    bank_begin();
++    cut_write(A_CTRL, 32'h1, 1'b0);
++    reg_read(A_CTRL, v);
++    if (v[31:1] !== 31'h1) fail($sformatf("lock_rules: CTRL 0x%08h after a cut write of 0x1 under LOCK", v));
++    cfg_corr_en = v[0];
++    bank_settle();
++    bank_begin();
++    cut_write(A_CTRL, 32'h0, 1'b1);
++    note_write(A_CTRL, 32'h0);
++    bank_settle();
++    check_ctrl("lock_rules: CTRL after a cut write of 0x0 under LOCK");
++    held_writes(SLVERR, "lock_rules: held register after s_axi_aresetn");
++
++    // core reset
++    core_reset(12);
++    wait_ready(200, ready_cycle);
++    pending_from = -1;
++    check_ctrl("lock_rules: CTRL after core_rst_n");
++    read_expect(A_PARAMS, 32'h0002_1042, "lock_rules: PARAMS after core_rst_n");
++    held_readback("lock_rules: held register after core_rst_n");
++    held_writes(OKAY, "lock_rules: held register written after core_rst_n");
++
++    // cut lock write, both bits or neither
++    bank_begin();
++    cut_write(A_CTRL, 32'h3, 1'b0);
++    reg_read(A_CTRL, v);
++    if (v !== 32'h0 && v !== 32'h3) fail($sformatf("lock_rules: CTRL 0x%08h after a cut write of 0x3", v));
++    $display("lock write cut right after its handshake: CTRL 0x%0h", v);
++    cfg_corr_en = v[0];
++    cfg_lock = v[1];
++    bank_settle();
++    if (!cfg_lock) begin
++      bank_begin();
++      cut_write(A_CTRL, 32'h3, 1'b1);
++      note_write(A_CTRL, 32'h3);
++      bank_settle();
++      check_ctrl("lock_rules: CTRL after an answered cut write of 0x3");
++    end
++    held_writes(SLVERR, "lock_rules: held register after a cut lock write");
++    wait_cycles(200);
++    finish_test();
++  endtask
++
++
    task run();
      int seed;
      real watchdog_us;
@@ -287,11 +458,12 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
      vif.config_done = 1'b0;
      vif.core_cycle = 0;
      period_ns = 0.8138;
-@@ -3332,6 +3527,7 @@
+@@ -3332,6 +3697,8 @@
        "coupler":    test_coupler();
        "corners":    test_corners();
        "capture":    test_capture();
 +      "lock":       test_lock();
++      "lock_rules": test_lock_rules();
        default: begin
          fail($sformatf("unknown test %s", test_name));
          $display("BENCH FAIL");
