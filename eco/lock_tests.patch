@@ -1,21 +1,7 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 13:25:26.350611511 +0000
-+++ b/design.json	2026-12-21 13:25:26.359463574 +0000
-@@ -80,7 +80,9 @@
-       "+test=solver",
-       "+test=coupler",
-       "+test=corners",
--      "+test=capture"
-+      "+test=capture",
-+      "+test=lock",
-+      "+test=lock_rules"
-     ]
-   },
-   "spec": "doc/plan.rst",
 diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
---- a/tests/tb/pimd_tb.sv	2026-12-21 13:25:26.354295187 +0000
-+++ b/tests/tb/pimd_tb.sv	2026-12-21 13:25:26.363747052 +0000
-@@ -130,6 +130,7 @@
+--- a/tests/tb/pimd_tb.sv	2026-12-21 14:26:27.370155439 +0000
++++ b/tests/tb/pimd_tb.sv	2026-12-21 14:26:27.378467105 +0000
+@@ -130,9 +130,16 @@
    virtual pimd_tb_out_if dout;
    string test_name;
    int failures;
@@ -23,7 +9,16 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
    real period_ns;
    real orx_ppm;
    longint unsigned rng_state;
-@@ -141,7 +142,7 @@
++  int rng_seed;
++
++  // sequences that continue this run after its own checks
++  string follow_on [$];
++  bit continued;
++  int part_failures;
+ 
+   function new(virtual pimd_tb_if vif, virtual pimd_tb_out_if dout);
+     this.vif = vif;
+@@ -141,10 +148,16 @@
  
    function void fail(string msg);
      failures++;
@@ -32,7 +27,16 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
        $display("BENCH FAIL [%0.3f ns, core edge %0d] %s", $realtime, vif.core_cycle, msg);
    endfunction
  
-@@ -800,6 +801,8 @@
++  function void seed_rng(string name);
++    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(rng_seed) << 20) ^ longint'(name.len() * 7919);
++    foreach (name[i]) rng_state = rng_state * 31 + name[i];
++    if (rng_state == 0) rng_state = 1;
++  endfunction
++
+   function int unsigned rnd32();
+     rng_state ^= rng_state << 13;
+     rng_state ^= rng_state >> 7;
+@@ -800,6 +813,8 @@
    int cfg_align;
    cint_t cfg_shadow [MAX_B];
    cint_t cfg_active [MAX_B];
@@ -41,7 +45,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
  
    task config_defaults();
      foreach (cfg_fd[j]) cfg_fd[j] = 0;
-@@ -810,6 +813,8 @@
+@@ -810,6 +825,8 @@
      cfg_align = 0;
      foreach (cfg_shadow[k]) cfg_shadow[k] = '{0, 0};
      foreach (cfg_active[k]) cfg_active[k] = '{0, 0};
@@ -50,7 +54,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
    endtask
  
    task note_write(logic [11:0] addr, logic [31:0] data);
-@@ -820,6 +825,11 @@
+@@ -820,6 +837,11 @@
        A_MIN_SEG: cfg_min_seg = int'(data[4:0]);
        A_PIVOT: cfg_pivot = int'(data[4:0]);
        A_ALIGN: cfg_align = int'(data[9:0]);
@@ -62,7 +66,22 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
        default: ;
      endcase
    endtask
-@@ -1480,7 +1490,7 @@
+@@ -1349,8 +1371,13 @@
+         break;
+       end
+     if (out_q.size() > 0) fail($sformatf("%0d output samples without inputs", out_q.size()));
+-    if (lat_figure >= 0) $display("FIGURE injector_latency_cycles %0d", lat_figure);
++    if (lat_figure >= 0 && follow_on.size() == 0) $display("FIGURE injector_latency_cycles %0d", lat_figure);
+     $display("checked %0d samples, %0d with exact latency", checked, lat_clean);
++    if (continued) $display("part %s: %0d errors", test_name, failures - part_failures);
++    if (follow_on.size() > 0) begin
++      part_failures = failures;
++      return;
++    end
+     if (failures == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL %0d errors", failures);
+     $finish;
+@@ -1480,7 +1507,7 @@
  
      // reset values
      read_expect(A_ID, 32'h50494D44, "reset value");
@@ -71,7 +90,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
      read_expect(A_CTRL, 32'h0, "reset value");
      read_expect(A_CMD, 32'h0, "reset value");
      read_expect(A_STATUS, 32'h1, "reset value");
-@@ -1501,8 +1511,8 @@
+@@ -1501,8 +1528,8 @@
      end
      if (dout.irq !== 1'b0) fail("irq high after reset");
  
@@ -82,7 +101,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
      read_expect(A_CTRL, 32'h1, "CTRL field");
      reg_write(A_CTRL, 32'h0);
      reg_write(A_ALIGN, 32'hFFFF_FFFF);
-@@ -2983,7 +2993,7 @@
+@@ -2983,7 +3010,7 @@
      core_reset(12);
      wait_ready(200, ready_cycle);
      reg_read(A_PARAMS, v);
@@ -91,7 +110,7 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
      read_expect(A_OUT_SAT, 32'h0, "after core reset");
      read_expect(A_IRQ_STATUS, 32'h0, "after core reset");
  
-@@ -3167,11 +3177,366 @@
+@@ -3167,20 +3194,437 @@
      reg_write(A_IRQ_EN, 32'h0);
    endtask
  
@@ -448,9 +467,74 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
 +    finish_test();
 +  endtask
 +
++  // sequence continuing a run
++  task continue_with(string name);
++    $display("test %s continues with %s", test_name, name);
++    test_name = name;
++    seed_rng(name);
++    // Skip the draw that a run of its own spends on the orx phase, so the sequence gets the same values
++    // as when it runs alone. Its start_up asserts every reset.
++    void'(rnd32());
++
++    // stimulus as at the start of a run
++    src_kind = SRC_TONES;
++    src_tones = 1;
++    src_amp = 0.0;
++    src_index = 0;
++    src_enable = 1'b0;
++    impulse_at.delete();
++    src_fixed = '{0, 0};
++    peak_pct = 0;
++    gap_pct = 0;
++    stall_pct = 0;
++    force_gap = 1'b0;
++    force_stall = 1'b0;
++    ready_after_valid = 1'b0;
++    pending_from = -1;
++
++    // path, link and capture offsets
++    path_half = 1'b0;
++    set_path(1.0, 0.0, 0.0, 0.0, 0.0, 0.0);
++    clip_kind.delete();
++    path_table.delete();
++    link_on = 1'b0;
++    orx_gap = 0;
++    set_orx_ppm(0.0);
++    vif.orx_stretch_ns = 0.0;
++    k_issue = -2000000;
++    k_fifo = 0;
++    k_fifo_run = -1;
++
++    config_defaults();
++    core_step();
++  endtask
++
++  task run_test(string name);
++    case (name)
++      "workload":   test_workload();
++      "stalls":     test_stalls();
++      "axi":        test_axi();
++      "reset_core": test_reset_core();
++      "reset_axi":  test_reset_axi();
++      "reset_orx":  test_reset_orx();
++      "fifo":       test_fifo();
++      "clip":       test_clip();
++      "solver":     test_solver();
++      "coupler":    test_coupler();
++      "corners":    test_corners();
++      "capture":    test_capture();
++      "lock":       test_lock();
++      "lock_rules": test_lock_rules();
++      default: begin
++        fail($sformatf("unknown test %s", name));
++        $display("BENCH FAIL");
++        $finish;
++      end
++    endcase
++  endtask
 +
    task run();
-     int seed;
+-    int seed;
      real watchdog_us;
  
      failures = 0;
@@ -458,12 +542,53 @@ diff -ruN a/tests/tb/pimd_tb.sv b/tests/tb/pimd_tb.sv
      vif.config_done = 1'b0;
      vif.core_cycle = 0;
      period_ns = 0.8138;
-@@ -3332,6 +3697,8 @@
-       "coupler":    test_coupler();
-       "corners":    test_corners();
-       "capture":    test_capture();
-+      "lock":       test_lock();
-+      "lock_rules": test_lock_rules();
-       default: begin
-         fail($sformatf("unknown test %s", test_name));
-         $display("BENCH FAIL");
+     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8138;
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(test_name.len() * 7919);
+-    foreach (test_name[i]) rng_state = rng_state * 31 + test_name[i];
+-    if (rng_state == 0) rng_state = 1;
++    if (!$value$plusargs("seed=%d", rng_seed)) rng_seed = 1;
++    seed_rng(test_name);
+ 
+     set_orx_ppm(0.0);
+     vif.orx_phase_ns = (0.15 + 0.7 * rnd_real()) * vif.orx_period_ns;
+@@ -3319,25 +3763,21 @@
+       end
+     join_none
+ 
++    // The lock sequences continue two of the twelve runs, because the bench may not have more runs.
++    follow_on.delete();
+     case (test_name)
+-      "workload":   test_workload();
+-      "stalls":     test_stalls();
+-      "axi":        test_axi();
+-      "reset_core": test_reset_core();
+-      "reset_axi":  test_reset_axi();
+-      "reset_orx":  test_reset_orx();
+-      "fifo":       test_fifo();
+-      "clip":       test_clip();
+-      "solver":     test_solver();
+-      "coupler":    test_coupler();
+-      "corners":    test_corners();
+-      "capture":    test_capture();
+-      default: begin
+-        fail($sformatf("unknown test %s", test_name));
+-        $display("BENCH FAIL");
+-        $finish;
+-      end
++      "axi":       follow_on.push_back("lock");
++      "reset_axi": follow_on.push_back("lock_rules");
++      default: ;
+     endcase
++    continued = (follow_on.size() > 0);
++    part_failures = 0;
++
++    run_test(test_name);
++    while (follow_on.size() > 0) begin
++      continue_with(follow_on.pop_front());
++      run_test(test_name);
++    end
+   endtask
+ endclass
+ 
