@@ -318,3 +318,25 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 
      - 
      - r11-gates.rst
+   * - s28
+     - d3530c1
+     - sign-off of release 1.3 (metal-only change on a database rebuilt from release 1.2's sources),
+       failed design (13 bench runs) and record
+     - +16.8 (func, SS)
+     - 0
+     - +11.8 (shift, FF)
+     - 0
+     - 0
+     - 9,410
+     - r12-lock.rst
+   * - s29
+     - ee0610c
+     - sign-off of release 1.3's sources, ``--only lock,design,bench``, with the lock checks in two of the
+       twelve runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12-lock.rst
