@@ -248,6 +248,21 @@ check, the scan shift (16 chains, 9,101 flops, no miss) and the four-state reset
 utilization (55.23%). The clock script passed. ``make eco_handoff`` built every view and passed 10 of 10
 read-back checks, and ``make check_pins`` passed with the 282 pins of release 1.1's table.
 
+Mutants
+=======
+
+The configuration's own draw caught 29 of 30 mutants and 19 of 20 in control logic (s28). Its survivors
+are release 1.2's two, invisible at the ports: mutant 2 loads the read-back word into the transfer
+register around its acknowledge as well, and mutant 95 loads the Gram store's read address while its
+read enable is low (``runs/r11-gates.rst``). Under ``--seed 2`` the draw passes with 26 of 30 and 18 of
+20 (s31), as for release 1.2. Under ``--seed 1`` it stays under the bar of 85% with 24 of 30 and 17 of
+20 (s30; release 1.2 had 23 of 30). Its survivors are the changes argued for release 1.2's seed-1 draw
+in ``runs/r11-gates.rst`` and ``runs/s11-seeds.rst``: a Gram register file's read enable stuck at 1 (17),
+a clock mux's select (20), a bit of the coupler filter's compare (21), the FIFO's write enable in its
+flush states (24), the zero writes of the Gram store's diagonal imaginary words removed (28), the load
+of the transfer's write flag moved (32), the divider kept iterating (91), tx_in_ready one edge earlier
+after reset (93) and the solver's range flag (95). None lies in the lock logic.
+
 Planted faults
 ==============
 

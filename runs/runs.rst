@@ -340,3 +340,34 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - r12-lock.rst
+   * - s30
+     - ee0610c
+     - mutants of release 1.3 under ``--seed 1``: 24 of 30 (FAIL, bar 85%), 17 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12-lock.rst
+   * - s31
+     - ee0610c
+     - mutants of release 1.3 under ``--seed 2``: 26 of 30, 18 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12-lock.rst
+   * - s32
+     - ee0610c
+     - make signoff --record from a clean checkout: release 1.2 rebuilt (the same DEF) and signed off
+       again, then release 1.3 built on its database and signed off
+     - +16.8 (func, SS)
+     - 0
+     - +11.8 (shift, FF)
+     - 0
+     - 0
+     - 9,410
+     - r12-lock.rst

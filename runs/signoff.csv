@@ -19,17 +19,17 @@ pimd,wire_length_um,446317
 pimd_eco,bench_injector_latency_cycles,12
 pimd_eco,bench_tx_samples_per_cycle,1
 pimd_eco,bench_update_solve_cycles,6852
-pimd_eco,cell_area_um2,9693.32
+pimd_eco,cell_area_um2,9410.02
 pimd_eco,core_area_um2,39739.7
 pimd_eco,die_area_um2,41505.2
 pimd_eco,excepted_endpoints,158
 pimd_eco,exceptions,11
-pimd_eco,hold_slack_ns,0.021966
+pimd_eco,hold_slack_ns,0.011833
 pimd_eco,injector_latency_spread,0
 pimd_eco,max_delays_ns,1.6276
 pimd_eco,period_ns,0.8138
-pimd_eco,power_mw,86.1978
-pimd_eco,setup_slack_ns,0.02405
-pimd_eco,synth_cells,55355
-pimd_eco,timed_endpoints,39422
-pimd_eco,wire_length_um,456767
+pimd_eco,power_mw,80.5125
+pimd_eco,setup_slack_ns,0.016778
+pimd_eco,synth_cells,54407
+pimd_eco,timed_endpoints,39615
+pimd_eco,wire_length_um,447286
