@@ -248,6 +248,17 @@ check, the scan shift (16 chains, 9,101 flops, no miss) and the four-state reset
 utilization (55.23%). The clock script passed. ``make eco_handoff`` built every view and passed 10 of 10
 read-back checks, and ``make check_pins`` passed with the 282 pins of release 1.1's table.
 
+From a clean checkout of ee0610c, ``make signoff --record`` (run s32, 135 minutes) rebuilt release 1.2
+with the same DEF and signed it off again, built the change to the same DEF as above and gave SIGNOFF
+PASS with 29 checks for ``pimd_eco``. The release run s33 (``--release``) on that database gave:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 720 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Mutants
 =======
 

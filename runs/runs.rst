@@ -371,3 +371,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,410
      - r12-lock.rst
+   * - s33
+     - 077478b
+     - release sign-off (``--release``) of release 1.3 on the database of s32: SIGNOFF PASS, 30 checks
+     - +16.8 (func, SS)
+     - 0
+     - +11.8 (shift, FF)
+     - 0
+     - 0
+     - 9,410
+     - r12-lock.rst
