@@ -51,10 +51,9 @@ clean:
 ci:
 	scripts/ci.sh
 
-# The whole sign-off: release 1.2 through every stage to GDS, its sign-off, the own checks and the clock
-# script on its routed design and the clock gates' activity, then release 1.3 as a metal-only change on
-# that database, with its own sign-off, own checks and clock script. SIGNOFF_FLAGS=--record writes the
-# figures of both to runs/signoff.csv.
+# The whole sign-off: the head release through every stage to GDS, its sign-off, the own checks and the
+# clock script on its routed design and the clock gates' activity. SIGNOFF_FLAGS=--record writes its
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(PIMD_OUT)/final/pimd.gds
@@ -62,5 +61,4 @@ signoff: $(PIMD_OUT)/final/pimd.gds
 	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
 	$(MAKE) clock_report_route; clocks=$$?; \
 	$(MAKE) gate_activity gate_reach; gates=$$?; \
-	$(MAKE) eco_signoff; eco=$$?; \
-	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0 -a $$gates -eq 0 -a $$eco -eq 0
+	test $$status -eq 0 -a $$own -eq 0 -a $$clocks -eq 0 -a $$gates -eq 0

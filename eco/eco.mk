@@ -1,5 +1,7 @@
 # a later change as an ECO on the routed database of the head release: the change as patches under eco/,
-# and its own sign-off configuration, ECO_CONFIG, with a [frozen] section against that database
+# and its own sign-off configuration, ECO_CONFIG, with a [frozen] section against that database. The head
+# holds no change: release 1.3's patches are merged into rtl/ and tests/tb/, and the stage waits for the
+# next one, in either mode below.
 
 ECO_OUT := build/pimd_eco
 ECO_SRC := $(ECO_OUT)/src

@@ -1,6 +1,6 @@
 #!/bin/bash
 # integration run: sign-off of the sources, the flow through placement, equivalence and the early
-# sign-off of the placed design, then release 1.3's patched bench and the sign-off of its sources
+# sign-off of the placed design
 set -u
 out=build/ci
 rm -rf "$out"
@@ -43,8 +43,6 @@ step floorplan_rules make check_floorplan
 step equivalence make equiv_place
 step early signoff_step signoff/pimd.toml --early build/pimd/place/pimd.def --out build/ci/signoff_early
 step own_checks make own_checks
-step eco_bench make -j4 eco_sim
-step eco_sources signoff_step signoff/pimd_eco.toml --only design,bench,coverage --out build/ci/signoff_eco_sources
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
