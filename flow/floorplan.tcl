@@ -153,6 +153,9 @@ set north_share [expr {$north_area / $cell_area}]
 set north_height [expr {$north_share * $free_area / $width}]
 set middle_min [expr {$rf_height + 2 * $band_spacing}]
 set north_max [expr {$height - 2 * $ram_height - $middle_min}]
+if {$north_height < $north_band_min} {
+  set north_height $north_band_min
+}
 if {$north_height > $north_max} {
   set north_height $north_max
 }

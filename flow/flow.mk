@@ -26,7 +26,7 @@ $(PIMD_OUT)/$(1)/pimd.odb: $(call content_stamp,$(STAMP_DIR)/layout_$(1).sha,flo
 	if [ $$$$status -ne 0 ]; then tail -n 20 $(PIMD_OUT)/$(1)/$(1).log; rm -f $$@; exit $$$$status; fi
 endef
 
-$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),signoff/pins_release11.tsv))
+$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),signoff/pins_release14.tsv))
 $(eval $(call layout_stage,pdn,$(PIMD_OUT)/floorplan/pimd.odb))
 $(eval $(call layout_stage,scan_swap,$(PIMD_OUT)/pdn/pimd.odb))
 $(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb))
@@ -94,3 +94,13 @@ $(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(ST
 
 .PHONY: final_picture
 final_picture: $(PIMD_OUT)/final/pimd.png
+
+# cell density and routing demand of a layout before fill, as pictures and tables
+MAPS_DEF ?= $(PIMD_OUT)/eco/pimd.def
+MAPS_OUT ?= $(PIMD_OUT)/maps
+.PHONY: maps
+maps:
+	@mkdir -p $(MAPS_OUT)
+	PIMD_DEF=$(MAPS_DEF) PIMD_MAPS=$(MAPS_OUT)/pimd $(PICTURE) flow/maps.tcl > $(MAPS_OUT)/maps.log 2>&1 || \
+	    { tail -20 $(MAPS_OUT)/maps.log; exit 1; }
+	$(PYTHON) scripts/map_regions.py $(MAPS_OUT)/pimd_density.csv $(MAPS_OUT)/pimd_congestion.csv $(PIMD_OUT)/floorplan/floorplan.rpt | tee $(MAPS_OUT)/regions.txt

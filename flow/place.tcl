@@ -7,45 +7,83 @@ set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density $place_density
 
 # spare cells
-# Groups of gates and flops on a grid over the core, clear of the macros, with every input on a tie
-# cell of the group. The gates and ties are kept from repair; the flops stay free, since the tree
-# builder stops on a fixed flop.
+# Groups of gates and flops where the logic lies: the placed cells, summed in 2 um bins, are split into
+# as many clusters as groups (k-means, seeded at equal shares of the cells along a serpentine of the bins),
+# and each group goes to the cell nearest its cluster's centre. Every input is on a tie cell of the group.
+# The gates and ties are kept from repair; the flops stay free, since the tree builder stops on a fixed flop.
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set blocked {}
+set bin [dbu 2.0]
+set weight [dict create]
+set logic {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [dbu 4.0]
-    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  lappend logic [list $x $y]
+  set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+  dict incr weight $key
+}
+set bins {}
+dict for {key count} $weight {
+  lassign $key column row
+  set order [expr {$row % 2 == 0 ? $column : -$column}]
+  lappend bins [list $row $order [expr {($column + 0.5) * $bin}] [expr {($row + 0.5) * $bin}] $count]
+}
+set bins [lsort -integer -index 1 $bins]
+set bins [lsort -integer -index 0 $bins]
+set total [llength $logic]
+set centres {}
+set running 0
+set next 0
+foreach entry $bins {
+  lassign $entry row order x y count
+  incr running $count
+  while {$next < $spare_groups && $running >= ($next + 0.5) * $total / $spare_groups} {
+    lappend centres [list $x $y]
+    incr next
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set sums [lrepeat $spare_groups {0.0 0.0 0}]
+  foreach entry $bins {
+    lassign $entry row order x y count
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $sums $best] sum_x sum_y sum_count
+    lset sums $best [list [expr {$sum_x + $x * $count}] [expr {$sum_y + $y * $count}] [expr {$sum_count + $count}]]
+  }
+  set centres {}
+  foreach sum $sums {
+    lassign $sum sum_x sum_y sum_count
+    lappend centres [list [expr {$sum_x / max($sum_count, 1)}] [expr {$sum_y / max($sum_count, 1)}]]
   }
 }
 set sites {}
-set columns 12
-set rows 10
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + round(([$core dx] - [dbu 6.0]) * ($column + 0.5) / $columns)}]
-    set y [expr {[$core yMin] + round([$core dy] * ($row + 0.5) / $rows)}]
-    set free 1
-    foreach box $blocked {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set free 0
-      }
-    }
-    if {$free} {
-      lappend sites [list $x $y]
+foreach centre $centres {
+  lassign $centre centre_x centre_y
+  set best {}
+  set best_distance Inf
+  foreach place $logic {
+    set distance [expr {hypot([lindex $place 0] - $centre_x, [lindex $place 1] - $centre_y)}]
+    if {$distance < $best_distance} {
+      set best $place
+      set best_distance $distance
     }
   }
-}
-if {[llength $sites] < $spare_groups} {
-  error "[llength $sites] free places for $spare_groups spare groups"
+  lappend sites $best
 }
 set spares 0
 for {set group 0} {$group < $spare_groups} {incr group} {
-  lassign [lindex $sites [expr {$group * [llength $sites] / $spare_groups}]] x y
+  lassign [lindex $sites $group] x y
   set name [format spare_%02d $group]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster ${spare_tie}_ASAP7_75t_R] ${name}_tie]
   set tie_net [odb::dbNet_create $block ${name}_tie_net]
@@ -73,6 +111,27 @@ for {set group 0} {$group < $spare_groups} {incr group} {
   $tie_net setDoNotTouch 1
 }
 puts "spares: $spares cells in $spare_groups groups"
+
+# the unit of the register nearest each group
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^(u_[a-z_]+)} [$inst getName] -> unit]} {
+    lappend registers [list {*}[$inst getLocation] $unit]
+  }
+}
+for {set group 0} {$group < $spare_groups} {incr group} {
+  lassign [lindex $sites $group] x y
+  set nearest {}
+  set best_distance Inf
+  foreach register $registers {
+    set distance [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}]
+    if {$distance < $best_distance} {
+      set nearest [lindex $register 2]
+      set best_distance $distance
+    }
+  }
+  puts [format "spares: group %02d at %.2f %.2f um, nearest register in %s" $group [um $x] [um $y] $nearest]
+}
 estimate_parasitics -placement
 # scan_en is held by case analysis in the functional constraints but still needs its tree
 repair_design -case_ports

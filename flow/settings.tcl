@@ -9,8 +9,8 @@ set signal_layers {M2 M7}
 set power_layers  {M8 M9}
 
 # floorplan
-# outline for 56% of the routed area of run r03 (doc/plan.rst, Outline)
-set core_size        {235.872 168.480}
+# outline for 56.25% of release 1.3's used area (doc/plan.rst, Outline)
+set core_size        {233.820 166.860}
 set util_target      0.56
 set scan_growth      1.12
 set repair_growth    1.16
@@ -22,12 +22,14 @@ set macro_halo       1.08
 set channel_width    12.0
 set coef_gap_width   20.0
 set band_spacing     4.32
+# the injector's band keeps release 1.2's height
+set north_band_min   27.12
 set north_units      {u_injector u_regs u_seq u_clkrst}
 set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set pin_table        signoff/pins_release11.tsv
+set pin_table        signoff/pins_release14.tsv
 
 # power grid
 set rail_width       0.018
@@ -39,7 +41,9 @@ set m7_width         0.544
 set m7_pitch         21.6
 set mesh_width       1.6
 set mesh_pitch       10.8
-set mesh_offset      1.0
+# each mesh layer's offset from its own core dimension (doc/plan.rst, Power grid)
+set mesh_offset_x    1.0
+set mesh_offset_y    2.43
 set macro_m5_width   0.12
 set macro_m5_pitch   4.32
 set rf_m5_pitch      2.16

@@ -20,6 +20,10 @@ CHANNEL_RANGE = (10.0, 14.0)
 FIRST_STAGE = re.compile(r"(^|[./])stage1([^0-9A-Za-z]|$)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 MAX_PORT_FANOUT = 32
+# first and last M8 and M9 strap of each net from the core edges (centre lines)
+MESH_EDGE = 8.1
+SPARE_RADIUS = 10.0
+SPARE_NEIGHBOURS = 50
 
 
 def read_settings(path):
@@ -62,7 +66,7 @@ def read_lefs(lef_dir):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [],
-              "special_layers": defaultdict(set)}
+              "special_layers": defaultdict(set), "straps": defaultdict(list)}
     with open(path) as handle:
         text = handle.read()
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -116,6 +120,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)", entry)
         if match:
             design["special_layers"][match.group(1)] |= set(re.findall(r"(?:ROUTED|NEW) (M\d+)", entry))
+            for layer, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW) (M[89]) \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", entry):
+                design["straps"][match.group(1)].append((layer, int(x1), int(y1), x2, y2))
     for entry in section("BLOCKAGES").split(";"):
         match = re.search(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry, re.S)
         if match:
@@ -244,6 +251,76 @@ def check_pins(design, report):
         report.expect(off <= 0.1, "core_clk %.0f%% of the die width from the middle of the north edge" % (100 * off))
     else:
         report.fail("core_clk not placed")
+
+
+def core_box(design):
+    scale = design["dbu"]
+    levels = sorted({r[1] for r in design["rows"]})
+    row_height = min(b - a for a, b in zip(levels, levels[1:])) if len(levels) > 1 else 0
+    return (min(r[0] for r in design["rows"]) / scale, levels[0] / scale,
+            max(r[2] for r in design["rows"]) / scale, (levels[-1] + row_height) / scale)
+
+
+def check_pin_halos(design, blocks, settings, report):
+    scale = design["dbu"]
+    x0, y0, x1, y1 = (v / scale for v in design["die"])
+    reach = float(settings["core_margin"][0]) + 2 * float(settings["macro_halo"][0]) + 1.0
+    halos = []
+    for name, component in design["components"].items():
+        if component["master"] not in blocks or not component["halo"]:
+            continue
+        width, height = blocks[component["master"]]
+        left, bottom, right, top = (h / scale for h in component["halo"])
+        mx, my = component["x"] / scale, component["y"] / scale
+        halos.append((name, mx - left, my - bottom, mx + width + right, my + height + top))
+    facing = []
+    for name, pin in design["pins"].items():
+        if pin["special"] or pin["x"] is None:
+            continue
+        px, py = pin["x"] / scale, pin["y"] / scale
+        distances = {"west": px - x0, "east": x1 - px, "south": py - y0, "north": y1 - py}
+        side = min(distances, key=distances.get)
+        ray = {"west": (px, py, px + reach, py), "east": (px - reach, py, px, py),
+               "south": (px, py, px, py + reach), "north": (px, py - reach, px, py)}[side]
+        for macro, hx0, hy0, hx1, hy1 in halos:
+            if ray[0] <= hx1 and ray[2] >= hx0 and ray[1] <= hy1 and ray[3] >= hy0:
+                facing.append("%s faces the halo of %s" % (name, macro))
+    report.expect(halos and not facing, "no signal pin faces a macro halo within %.2f um of its edge%s"
+                  % (reach, ": " + ", ".join(facing[:6]) if facing else ""))
+
+
+def check_mesh(design, report):
+    scale = design["dbu"]
+    left, bottom, right, top = core_box(design)
+    for net in ("VDD", "VSS"):
+        horizontal = sorted(int(y1) / scale for layer, x1, y1, x2, y2 in design["straps"][net] if layer == "M8")
+        vertical = sorted(int(x1) / scale for layer, x1, y1, x2, y2 in design["straps"][net] if layer == "M9")
+        if not horizontal or not vertical:
+            report.fail("%s has no M8 or M9 straps in the DEF" % net)
+            continue
+        gaps = {"south": horizontal[0] - bottom, "north": top - horizontal[-1],
+                "west": vertical[0] - left, "east": right - vertical[-1]}
+        worst = max(gaps, key=gaps.get)
+        report.expect(all(gap <= MESH_EDGE for gap in gaps.values()),
+                      "%s mesh: first and last M8 and M9 straps within %.1f um of the core edges (%s)"
+                      % (net, MESH_EDGE, ", ".join("%s %.2f" % item for item in gaps.items())))
+
+
+def check_spare_places(design, blocks, report):
+    scale = design["dbu"]
+    logic = [(c["x"] / scale, c["y"] / scale) for n, c in design["components"].items()
+             if c["x"] is not None and c["master"] not in blocks and not n.startswith("spare_")
+             and not re.match(r"^(TAPCELL|FILLER|DECAP)", c["master"])]
+    lonely = []
+    groups = sorted(n for n in design["components"] if re.match(r"^spare_\d+_tie$", n))
+    for name in groups:
+        tie = design["components"][name]
+        tx, ty = tie["x"] / scale, tie["y"] / scale
+        near = sum(1 for x, y in logic if abs(x - tx) <= SPARE_RADIUS and abs(y - ty) <= SPARE_RADIUS)
+        if near < SPARE_NEIGHBOURS:
+            lonely.append("%s (%d cells)" % (name[:-4], near))
+    report.expect(groups and not lonely, "every spare group among logic, at least %d cells within %.0f um%s"
+                  % (SPARE_NEIGHBOURS, SPARE_RADIUS, ": not " + ", ".join(lonely[:6]) if lonely else ""))
 
 
 def check_layers(design, settings, report):
@@ -447,7 +524,10 @@ def main():
     check_utilization(design, sizes, settings, report)
     check_macros(design, blocks, pins, report)
     check_pins(design, report)
+    check_pin_halos(design, blocks, settings, report)
     check_layers(design, settings, report)
+    check_mesh(design, report)
+    check_spare_places(design, blocks, report)
     check_scan(design, pins, settings, report)
     print("%s: %d failed" % ("FAIL" if report.failures else "PASS", report.failures))
     return 1 if report.failures else 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the pins of a block LEF against a pin table written by pin_table.py from an earlier release."""
+"""Checks the pins of a block LEF against its pin table, and their sides, order, layers and sizes against an earlier release's."""
 
 import argparse
 import os
@@ -228,6 +228,10 @@ def compare(die, table, size, origin, lef):
                            y2 + origin[1] + die[1])) for layer, (x1, y1, x2, y2) in pin["shapes"]]
         placed[name] = dict(pin, shapes=shapes)
 
+    # a table of signal pins alone leaves the supply straps to the reference
+    if not any(pin["use"] in SUPPLY for pin in table.values()):
+        placed = {name: pin for name, pin in placed.items() if pin["use"] not in SUPPLY}
+
     for name in sorted(set(table) - set(placed)):
         differences.append(f"pin {name}: in the table, not in the LEF")
     for name in sorted(set(placed) - set(table)):
@@ -267,20 +271,78 @@ def compare(die, table, size, origin, lef):
     return differences
 
 
+def straps(pins):
+    found = {}
+    for name, pin in pins.items():
+        if pin["use"] not in SUPPLY:
+            continue
+        for layer, (x1, y1, x2, y2) in distinct(pin["shapes"]):
+            across = "x" if y2 - y1 > x2 - x1 else "y"
+            width = round(min(x2 - x1, y2 - y1), 4)
+            centre = (x1 + x2) / 2 if across == "x" else (y1 + y2) / 2
+            found.setdefault((name, layer), []).append((centre, width))
+    summary = {}
+    for key, items in found.items():
+        centres = sorted({round(centre, 4) for centre, _ in items})
+        pitches = {round(two - one, 3) for one, two in zip(centres, centres[1:])}
+        summary[key] = ({width for _, width in items}, pitches)
+    return summary
+
+
+def compare_reference(reference_die, reference, die, size, origin, lef):
+    """Each signal pin keeps the reference's side, order, layers and shape sizes; the supply straps keep
+    their layers, widths and pitch."""
+    differences = []
+    placed = {}
+    for name, pin in lef.items():
+        shapes = [(layer, (x1 + origin[0], y1 + origin[1], x2 + origin[0], y2 + origin[1]))
+                  for layer, (x1, y1, x2, y2) in pin["shapes"]]
+        placed[name] = dict(pin, shapes=shapes)
+    lef_die = (0.0, 0.0, size[0], size[1])
+    signal = {name for name, pin in reference.items() if pin["use"] not in SUPPLY}
+    for name in sorted(signal - set(placed)):
+        differences.append(f"pin {name}: in release table, not in the LEF")
+    for name in sorted(signal & set(placed)):
+        old = sorted((layer, round(x2 - x1, 4), round(y2 - y1, 4)) for layer, (x1, y1, x2, y2) in distinct(reference[name]["shapes"]))
+        new = sorted((layer, round(x2 - x1, 4), round(y2 - y1, 4)) for layer, (x1, y1, x2, y2) in distinct(placed[name]["shapes"]))
+        if old != new:
+            differences.append(f"pin {name}: layer and size {new} in the LEF, {old} in the earlier release")
+    old_order = edges({name: reference[name] for name in signal}, reference_die)
+    new_order = edges({name: pin for name, pin in placed.items() if name in signal}, lef_die)
+    for edge in ("north", "east", "south", "west"):
+        if old_order[edge] != new_order[edge]:
+            moved = sorted(set(old_order[edge]) ^ set(new_order[edge]))
+            differences.append(f"pins on the {edge} edge differ from the earlier release in side or order"
+                               + (f": {' '.join(moved[:6])}" if moved else ""))
+    old_straps, new_straps = straps(reference), straps(placed)
+    if sorted(old_straps) != sorted(new_straps):
+        differences.append(f"supply straps on {sorted(new_straps)} in the LEF, {sorted(old_straps)} in the earlier release")
+    for key in sorted(set(old_straps) & set(new_straps)):
+        if old_straps[key] != new_straps[key]:
+            differences.append(f"supply {key[0]} on {key[1]}: widths and pitches {new_straps[key]} in the LEF, "
+                               f"{old_straps[key]} in the earlier release")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef")
     parser.add_argument("table")
+    parser.add_argument("--reference", help="pin table of the earlier release whose sides, order, layers and sizes stand")
     parser.add_argument("--macro", default="pimd")
     arguments = parser.parse_args()
     try:
         die, table = read_table(arguments.table)
         size, origin, lef = read_lef(arguments.lef, arguments.macro)
+        if arguments.reference:
+            reference_die, reference = read_table(arguments.reference)
     except Failure as error:
         print(f"error: {error}")
         print("PINS FAIL input not read")
         return 1
     differences = compare(die, table, size, origin, lef)
+    if arguments.reference:
+        differences += compare_reference(reference_die, reference, die, size, origin, lef)
     for line in differences:
         print(line)
     if differences:

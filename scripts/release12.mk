@@ -1,20 +1,25 @@
 PYTHON ?= python3
 HANDOFF_DIR ?= build/pimd/handoff
 RELEASE11_DEF ?=
-PIN_TABLE := signoff/pins_release11.tsv
+PIN_TABLE := signoff/pins_release14.tsv
+PIN_REFERENCE := signoff/pins_release11.tsv
 POWER_SIGNOFF_DIR ?= build/signoff/pimd
 POWER_DIR ?= build/pimd/power
 
-.PHONY: pin_table check_pins power_breakdown
+.PHONY: pin_table pin_move check_pins power_breakdown
 
-# the table is committed, so it is written only on request, from the DEF of release 1.1
+# the tables are committed, so they are written only on request: release 1.1's from its routed DEF, and
+# the head's from release 1.1's for the outline in flow/settings.tcl
 pin_table:
 	@test -n "$(RELEASE11_DEF)" || { echo "pin_table: give the DEF of release 1.1 as RELEASE11_DEF=..."; exit 1; }
-	$(PYTHON) scripts/pin_table.py $(RELEASE11_DEF) -o $(PIN_TABLE) \
+	$(PYTHON) scripts/pin_table.py $(RELEASE11_DEF) -o $(PIN_REFERENCE) \
 	    --source "the routed DEF of release 1.1 (commit c8ca0b5, run s10)"
 
+pin_move:
+	$(PYTHON) scripts/pin_move.py $(PIN_REFERENCE) -o $(PIN_TABLE)
+
 check_pins:
-	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pimd.lef $(PIN_TABLE)
+	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pimd.lef $(PIN_TABLE) --reference $(PIN_REFERENCE)
 
 power_breakdown:
 	@mkdir -p $(POWER_DIR)

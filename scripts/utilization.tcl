@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] check_setup.tcl]
 
 set target_pct 56.0
 set tolerance_pct 0.5
+# release 1.4's outline keeps the routed design in the upper half of the band, so that the die-area goal
+# holds (doc/plan.rst, Outline)
+set outline_band_pct {56.0 56.5}
 
 proc area_um2 {dx dy} {
   return [expr {[um $dx] * [um $dy]}]
@@ -81,6 +84,10 @@ run_check UTILIZATION {
     if {abs($utilization - $target_pct) > $tolerance_pct} {
       lappend failures [format "utilization %.2f%% outside %.1f%% +/- %.1f points" \
         $utilization $target_pct $tolerance_pct]
+    }
+    lassign $outline_band_pct low high
+    if {$utilization < $low || $utilization > $high} {
+      lappend failures [format "utilization %.2f%% outside the outline's band of %.1f%% to %.1f%%" $utilization $low $high]
     }
   } else {
     puts [format "note: %s layout, utilization reported only (target %.1f%% once routed)" $stage $target_pct]

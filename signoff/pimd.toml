@@ -12,6 +12,13 @@ related_clocks = [["core_clk", "aclk"]]
 figure = "power_mw"
 max = 81.9
 
+# release 1.4: the die at 56.0% utilization of release 1.3's used area, 21,948 um2; it holds for any routed
+# used area up to 22,147 um2 at the outline's band of 56.0% to 56.5% (the plan, section "Release 1.4: area
+# recovery at the outline of 56% utilization")
+[[goal]]
+figure = "die_area_um2"
+max = 40950
+
 [files]
 synth = "build/pimd/synth/pimd.v"
 def = "build/pimd/final/pimd.def"

@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set lef $platform_dir/lef
+read_lef $lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef/fakeram_256x64.lef
+read_lef $lef/fakeregfile_128x64.lef
+read_def $::env(PIMD_DEF)
+set prefix $::env(PIMD_MAPS)
+set_thread_count $thread_count
+
+# cell density
+gui::set_heatmap Placement GridX 5
+gui::set_heatmap Placement GridY 5
+save_image -width 900 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {{Heat Maps/Placement Density} true} ${prefix}_density.png
+gui::dump_heatmap Placement ${prefix}_density.csv
+
+# routing demand from a fresh global route over the same layers and adjustment as the flow
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+global_route -allow_congestion -verbose
+save_image -width 900 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+  -display_option {{Heat Maps/Routing Congestion} true} ${prefix}_congestion.png
+gui::dump_heatmap Routing ${prefix}_congestion.csv
