@@ -224,6 +224,14 @@ foreach {west east} $placements {
   lappend channels [list [um [$west_box xMax]] [um [$west_box yMin]] [um [$east_box xMin]] [um [$west_box yMax]]]
 }
 
+# The coefficient bus runs from the Gram store up through the gap west of the transmit capture row. The
+# placer keeps out of it only when told: at the smaller outline it filled the gap with solver logic and
+# moved the injector out of its band (run s34).
+set first_tx [[lindex $placements 0 0] getBBox]
+set coef_gap [odb::dbBlockage_create $block [dbu $core_left] [$first_tx yMin] \
+  [expr {[$first_tx xMin] - [dbu $macro_halo]}] [$first_tx yMax]]
+$coef_gap setSoft
+
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 connect_supplies
