@@ -1,16 +1,32 @@
-# a later change as an ECO on the routed database of the head release: the change as patches under eco/,
+# a later change as an ECO on the routed database of the head release: the change as patches in ECO_DIR,
 # and its own sign-off configuration, ECO_CONFIG, with a [frozen] section against that database. The head
-# holds no change: release 1.3's patches are merged into rtl/ and tests/tb/, and the stage waits for the
-# next one, in either mode below.
+# holds no change in eco/ itself: release 1.3's patches are merged into rtl/ and tests/tb/, and the stage
+# waits for the next one, in either mode below.
 
-ECO_OUT := build/pimd_eco
+ECO_DIR ?= eco
+ECO_OUT ?= build/pimd_eco
 ECO_SRC := $(ECO_OUT)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_SOURCES := $(RTL) $(sort $(wildcard tests/tb/* tests/model/*)) design.json
+ECO_STAMPS := $(ECO_OUT)/stamps
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_NETLIST := $(ECO_OUT)/synth/pimd.v
-ECO_START := $(BUILD)/final/pimd.odb
+ECO_START ?= $(BUILD)/final/pimd.odb
 ECO_CONFIG ?= signoff/pimd_eco.toml
+
+# The patches apply to the sources of the working tree, or with ECO_BASE to those of that revision, which
+# must be the RTL that the database at ECO_START was built from.
+ECO_BASE ?=
+ECO_BASE_COMMIT := $(if $(ECO_BASE),$(shell git rev-parse --verify --quiet $(ECO_BASE)^{commit}))
+ifneq ($(ECO_BASE),)
+ifeq ($(ECO_BASE_COMMIT),)
+$(error ECO_BASE $(ECO_BASE) is no revision of this repository)
+endif
+ECO_BASE_RTL := $(filter %.v,$(shell git ls-tree --name-only $(ECO_BASE_COMMIT) rtl/))
+endif
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(if $(ECO_BASE),$(ECO_BASE_RTL),$(RTL)))
+ECO_SOURCES := $(RTL) $(sort $(wildcard tests/tb/* tests/model/*)) design.json
+
+# threads of the layout and synthesis steps; empty keeps the flow's own count
+ECO_THREADS ?=
 
 # With ECO_METAL_ONLY=1 the new cells of the patch take free spare cells of the same master, released gates
 # left without loads stay in place and no cell is placed, sized or removed
@@ -18,13 +34,17 @@ ECO_METAL_ONLY ?= 1
 ECO_METAL := $(filter 1,$(ECO_METAL_ONLY))
 ECO_SPARE_INVERTER := INVx2_ASAP7_75t_R
 
-# Release 1.3's patch is written against the database's nets (eco/lock_patch.v, with the database pin of
-# each port in eco/lock_patch.tsv) and mapped by synthesis onto the spare masters alone; without it the
-# cones of the changed registers are copied from the new netlist.
-ECO_PATCH_LOGIC := $(wildcard eco/lock_patch.v)
+# A written patch (NAME_patch.v in ECO_DIR, module pimd_NAME_patch) is written against the database's
+# nets, with the database pin of each port in NAME_patch.tsv and the arrival of its inputs in
+# NAME_patch.sdc, and mapped by synthesis onto the spare masters alone. Without one the cones of the
+# changed registers are copied from the new netlist.
+ECO_PATCH_LOGIC := $(wildcard $(ECO_DIR)/*_patch.v)
+ifneq ($(word 2,$(ECO_PATCH_LOGIC)),)
+$(error $(ECO_DIR) holds more than one written patch: $(ECO_PATCH_LOGIC))
+endif
 ECO_PATCH_MAP := $(ECO_PATCH_LOGIC:.v=.tsv)
 ECO_PATCH_SDC := $(wildcard $(ECO_PATCH_LOGIC:.v=.sdc))
-ECO_PATCH_TOP := pimd_lock_patch
+ECO_PATCH_TOP := $(addprefix pimd_,$(basename $(notdir $(ECO_PATCH_LOGIC))))
 ECO_PATCH_NETLIST := $(if $(ECO_PATCH_LOGIC),$(ECO_OUT)/patch/mapped.v)
 ECO_SPARE_MASTERS := $(filter-out SDFH%,$(shell sed -n 's/^set spare_cells *{\(.*\)}/\1/p' flow/settings.tcl))
 
@@ -35,11 +55,15 @@ $(ECO_OUT)/patch/spare.lib: scripts/spare_liberty.py flow/settings.tcl
 .PHONY: eco_sources eco_synth eco_patch eco_layout eco_finish eco_signoff eco_clean
 
 # the released sources, copied and patched; the copy's design file names the copy
-$(ECO_SRC)/design.json: $(call content_stamp,$(STAMP_DIR)/eco_sources.sha,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk)
+$(ECO_SRC)/design.json: $(call content_stamp,$(ECO_STAMPS)/sources.sha,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,$(ECO_BASE_COMMIT))
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
+ifeq ($(ECO_BASE),)
 	cp -r rtl design.json $(ECO_SRC)/
 	cp -r tests/tb tests/model $(ECO_SRC)/tests/
+else
+	git archive $(ECO_BASE_COMMIT) rtl tests/tb tests/model design.json | tar -x -C $(ECO_SRC)
+endif
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) -c 'import json, sys; \
 	    path, prefix = sys.argv[1:3]; design = json.load(open(path)); \
@@ -55,9 +79,9 @@ $(ECO_RTL): $(ECO_SRC)/design.json
 	@:
 
 # the database as released, and its netlist for the comparison
-$(ECO_OUT)/start/pimd.odb: $(ECO_START) $(call content_stamp,$(STAMP_DIR)/eco_start.sha,flow/eco_start.tcl $(LAYOUT_COMMON))
+$(ECO_OUT)/start/pimd.odb: $(ECO_START) $(call content_stamp,$(ECO_STAMPS)/start.sha,flow/eco_start.tcl $(LAYOUT_COMMON),$(abspath $(ECO_START)))
 	@mkdir -p $(ECO_OUT)/start
-	PIMD_OUT=$(ECO_OUT) PIMD_ECO_START=$(ECO_START) $(PNR) flow/eco_start.tcl > $(ECO_OUT)/start/start.log 2>&1 || \
+	PIMD_OUT=$(ECO_OUT) PIMD_THREADS=$(ECO_THREADS) PIMD_ECO_START=$(ECO_START) $(PNR) flow/eco_start.tcl > $(ECO_OUT)/start/start.log 2>&1 || \
 	    { tail -20 $(ECO_OUT)/start/start.log; rm -f $@; exit 1; }
 
 $(ECO_OUT)/start/pimd.v: $(ECO_OUT)/start/pimd.odb
@@ -65,7 +89,7 @@ $(ECO_OUT)/start/pimd.v: $(ECO_OUT)/start/pimd.odb
 
 # the patch: registers whose next state changed, the cones to copy and the gates left without loads
 $(ECO_OUT)/patch/edits.tcl: $(ECO_OUT)/start/pimd.v $(ECO_NETLIST) $(ECO_PATCH_NETLIST) \
-        $(call content_stamp,$(STAMP_DIR)/eco_patch.sha,scripts/eco_patch.py $(ECO_PATCH_MAP),$(if $(ECO_METAL),metal_only))
+        $(call content_stamp,$(ECO_STAMPS)/patch.sha,scripts/eco_patch.py $(ECO_PATCH_MAP),$(if $(ECO_METAL),metal_only))
 	@mkdir -p $(ECO_OUT)/patch
 	$(PYTHON) scripts/eco_patch.py --start $(ECO_OUT)/start/pimd.v --new $(ECO_NETLIST) --liberty $(SLOW_LIBS) \
 	    $(if $(ECO_METAL),--metal-only --inverter $(ECO_SPARE_INVERTER)) \
@@ -82,12 +106,12 @@ eco_patch: $(ECO_OUT)/patch/edits.tcl
 ECO_EDIT_STAGE := $(if $(ECO_METAL),eco_edit,eco)
 
 $(ECO_OUT)/$(ECO_EDIT_STAGE)/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
-        $(call content_stamp,$(STAMP_DIR)/eco_layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)),$(if $(ECO_METAL),metal_only))
+        $(call content_stamp,$(ECO_STAMPS)/layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)),$(if $(ECO_METAL),metal_only))
 	@mkdir -p $(ECO_OUT)/eco
 	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl $(ECO_CONFIG)
 	@echo "layout: eco patch"
 	@start=$$(date +%s); \
-	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_EDITS=$(ECO_OUT)/patch/edits.tcl \
+	PIMD_OUT=$(ECO_OUT) PIMD_THREADS=$(ECO_THREADS) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_EDITS=$(ECO_OUT)/patch/edits.tcl \
 	    PIMD_ECO_METAL_ONLY=$(ECO_METAL) $(PNR) flow/eco_patch.tcl > $(ECO_OUT)/eco/eco.log 2>&1; status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/eco.log; \
 	grep "^eco: " $(ECO_OUT)/eco/eco.log; \
@@ -95,26 +119,26 @@ $(ECO_OUT)/$(ECO_EDIT_STAGE)/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patc
 
 ifneq ($(ECO_METAL),)
 $(ECO_OUT)/eco/pimd.odb: $(ECO_OUT)/eco_edit/pimd.odb \
-        $(call content_stamp,$(STAMP_DIR)/eco_route.sha,flow/eco_route.tcl flow/eco_timing.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC))
+        $(call content_stamp,$(ECO_STAMPS)/route.sha,flow/eco_route.tcl flow/eco_timing.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC))
 	@echo "layout: eco route"
 	@start=$$(date +%s); \
-	PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_DEF=$(ECO_OUT)/eco_edit/pimd.def \
+	PIMD_OUT=$(ECO_OUT) PIMD_THREADS=$(ECO_THREADS) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_DEF=$(ECO_OUT)/eco_edit/pimd.def \
 	    PIMD_ECO_NETS=$(ECO_OUT)/eco/nets.tsv $(PNR) flow/eco_route.tcl > $(ECO_OUT)/eco/route.log 2>&1; status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/route.log; \
 	grep "^eco route: " $(ECO_OUT)/eco/route.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/route.log; rm -f $@; exit $$status; fi
 	@echo "layout: eco timing"
-	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_timing.tcl > $(ECO_OUT)/eco/timing.log 2>&1; status=$$?; \
+	@PIMD_OUT=$(ECO_OUT) PIMD_THREADS=$(ECO_THREADS) PIMD_NETLIST=$(ECO_NETLIST) $(PNR) flow/eco_timing.tcl > $(ECO_OUT)/eco/timing.log 2>&1; status=$$?; \
 	grep "^eco: " $(ECO_OUT)/eco/timing.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/timing.log; rm -f $@; exit $$status; fi
 endif
 
 eco_layout: $(ECO_OUT)/eco/pimd.odb
 
-$(ECO_OUT)/final/pimd.gds: $(ECO_OUT)/eco/pimd.odb $(call content_stamp,$(STAMP_DIR)/eco_finish.sha,flow/finish.tcl $(LAYOUT_COMMON))
+$(ECO_OUT)/final/pimd.gds: $(ECO_OUT)/eco/pimd.odb $(call content_stamp,$(ECO_STAMPS)/finish.sha,flow/finish.tcl $(LAYOUT_COMMON))
 	@mkdir -p $(ECO_OUT)/final
 	@echo "layout: eco finish"
-	@PIMD_OUT=$(ECO_OUT) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_METAL_ONLY=$(ECO_METAL) $(PNR) flow/finish.tcl \
+	@PIMD_OUT=$(ECO_OUT) PIMD_THREADS=$(ECO_THREADS) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_METAL_ONLY=$(ECO_METAL) $(PNR) flow/finish.tcl \
 	    > $(ECO_OUT)/final/finish.log 2>&1; status=$$?; \
 	tail -n 1 $(ECO_OUT)/final/finish.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/final/finish.log; rm -f $@; exit $$status; fi

@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_paths.tcl]
 
+# threads of this run, where the caller limits them
+if {[info exists ::env(PIMD_THREADS)] && $::env(PIMD_THREADS) ne ""} {
+  set_thread_count $::env(PIMD_THREADS)
+}
+
 # timing of the routed change on extracted wires, against the tables of the start database
 set shift_sdc $::env(PIMD_SHIFT_SDC)
 open_timed_stage eco
