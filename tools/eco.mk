@@ -1,10 +1,10 @@
 # synthesis of the patched sources of the ECO, with the release's script and settings
 ECO_SYNTH_INPUTS := tools/synth.tcl tools/tools.mk tools/eco.mk $(SDC_FUNC)
 
-$(ECO_NETLIST): $(ECO_SRC)/design.json $(call content_stamp,$(STAMP_DIR)/eco_synth.sha,$(ECO_SYNTH_INPUTS),TAPS=$(TAPS) $(TOOL_VERSIONS))
+$(ECO_NETLIST): $(ECO_SRC)/design.json $(call content_stamp,$(ECO_STAMPS)/synth.sha,$(ECO_SYNTH_INPUTS),TAPS=$(TAPS) $(TOOL_VERSIONS))
 	rm -rf $(ECO_OUT)/synth/run
 	mkdir -p $(ECO_OUT)/synth/run
-	$(GATESYN) tools/synth.tcl $(ECO_OUT)/synth/run $(TAPS) $(SDC_FUNC) pimd $(ECO_RTL) \
+	SYNTH_THREADS=$(ECO_THREADS) $(GATESYN) tools/synth.tcl $(ECO_OUT)/synth/run $(TAPS) $(SDC_FUNC) pimd $(ECO_RTL) \
 	    > $(ECO_OUT)/synth/run/synth.log 2>&1 || { tail -20 $(ECO_OUT)/synth/run/synth.log; exit 1; }
 	grep -h -e "^cells [0-9]*, flops" $(ECO_OUT)/synth/run/synth.log
 	cp $(ECO_OUT)/synth/run/counts.txt $(ECO_OUT)/synth/

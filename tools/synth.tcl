@@ -9,7 +9,12 @@ set sources [lrange $argv 4 end]
 if {![llength $sources]} { set sources [lsort [glob rtl/*.v]] }
 file mkdir $out_dir
 
-set_thread_count 8
+# SYNTH_THREADS lowers the count where runs share the machine; the netlist is the same at any count
+if {[info exists env(SYNTH_THREADS)] && $env(SYNTH_THREADS) ne ""} {
+    set_thread_count $env(SYNTH_THREADS)
+} else {
+    set_thread_count 8
+}
 
 # slow corner, every Vt, macros last
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
