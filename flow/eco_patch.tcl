@@ -165,6 +165,49 @@ proc eco_port_net {name} {
   }
   return $net
 }
+# A read from a register's buffer tree is moved to a copy below, once the patch is in place. The copies
+# of the same sense, through buffers and pairs of inverters, and the setup slack of their drivers are
+# taken at the first read, because a net loses its extracted wires, and its delay, as soon as the patch
+# adds a pin.
+set tree_roots [dict create]
+proc eco_tree_net {inst_name pin} {
+  global tree_roots
+  set root [eco_pin_net $inst_name $pin]
+  if {[dict exists $tree_roots $root]} {
+    return $root
+  }
+  set copies {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net sense
+    set queue [lrange $queue 1 end]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next $sense
+      } elseif {[regexp {^INV} $master]} {
+        set next [expr {!$sense}]
+      } else {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "SIGNAL"} {
+        lappend queue [list $output $next]
+      }
+    }
+    if {!$sense && $driver ne "NULL"} {
+      lappend copies [list $net $driver [get_property [sta::db_to_sta_pin $driver] slack_max]]
+    }
+  }
+  dict set tree_roots $root [list "$inst_name/$pin" $copies]
+  return $root
+}
 proc eco_new_register {name kind args} {
   global new_registers
   lappend new_registers [list $name $kind {*}$args]
@@ -213,6 +256,67 @@ proc free_spare {inst} {
 source $edits_file
 puts [format "eco: patch of %d cells and %d nets, %d new registers" [dict size $patch_insts] \
   [dict size $patch_nets] [llength $new_registers]]
+
+# The root of a wide tree, such as the core reset, has no setup slack to give to the patch's wire. The
+# patch's loads on a tree root move to the copy whose driver had the slack and lies nearest to the
+# patch's other database pins.
+set critical_slack 60.0
+set tree_reads {}
+if {[dict size $tree_roots]} {
+  set patch_cells [dict create]
+  foreach inst [dict values $patch_insts] {
+    dict set patch_cells $inst 1
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [dict values $patch_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $tree_roots $net]} continue
+      foreach other [$net getITerms] {
+        if {[dict exists $patch_cells [$other getInst]] || [[$other getInst] getPlacementStatus] eq "NONE"} continue
+        lassign [[$other getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "the patch reads no placed pin beside its tree roots"
+  }
+  set patch_x [expr {$sum_x / $count}]
+  set patch_y [expr {$sum_y / $count}]
+  dict for {root entry} $tree_roots {
+    lassign $entry source copies
+    set best ""
+    foreach copy $copies {
+      lassign $copy net driver slack
+      lassign [[$driver getInst] getLocation] x y
+      set gap [expr {abs($x - $patch_x) + abs($y - $patch_y)}]
+      set fits [expr {$slack >= $critical_slack}]
+      if {$best eq "" || $fits > [lindex $best 3] || ($fits == [lindex $best 3] && \
+          ($fits ? $gap < [lindex $best 2] : $slack > [lindex $best 1]))} {
+        set best [list $net $slack $gap $fits $driver]
+      }
+    }
+    lassign $best copy slack gap fits driver
+    if {$copy ne $root} {
+      foreach iterm [$root getITerms] {
+        if {[dict exists $patch_cells [$iterm getInst]]} {
+          $iterm disconnect
+          $iterm connect $copy
+        }
+      }
+    }
+    set line [format "%s read at %s (%s/%s), slack %.1f ps, %.1f um from the patch, %d copies of the same sense" \
+      $source [$copy getName] [[$driver getInst] getName] [[$driver getMTerm] getName] $slack [um $gap] \
+      [llength $copies]]
+    lappend tree_reads $line
+    puts "eco: $line"
+  }
+}
 
 # free spares by master, and the new cells that find none
 if {$metal_only} {
@@ -820,7 +924,6 @@ if {$metal_only} {
 # takes its SLVT twin, which has the same footprint, to win back the delay of the added load. A driver
 # that cannot (a register, a clock cell, or one already on SLVT) gets one buffer beside it that takes the
 # patch's loads, so that the released paths see one small pin and no long branch of wire.
-set critical_slack 60.0
 set isolation_buffer BUFx2_ASAP7_75t_R
 set isolated {}
 set isolation_buffers {}
@@ -1118,6 +1221,9 @@ foreach entry $swapped {
 }
 foreach entry $critical_taps {
   puts $report [format "critical %s slack %s ps, %d patch loads" {*}$entry]
+}
+foreach line $tree_reads {
+  puts $report "tree     $line"
 }
 foreach entry $scan_joins {
   puts $report [format "scan     %d from %s into chain %d before %s, %.1f um" {*}$entry]
