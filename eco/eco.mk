@@ -162,6 +162,20 @@ eco_clock_report: $(ECO_OUT)/eco/pimd.odb scripts/clock_report.tcl
 eco_clean:
 	rm -rf $(ECO_OUT)
 
+# spares taken, nets routed, routing checks and the slack of the patch registers of a metal-only change;
+# runs every time, so a failed check is never taken as done
+.PHONY: eco_report
+eco_report: $(ECO_OUT)/final/pimd.gds scripts/eco_report.py
+	$(PYTHON) scripts/eco_report.py --out $(ECO_OUT) --lef $(ECO_PICTURE_LEF) --output $(ECO_OUT)/report.rpt
+
+# The made-up change of eco/trial/ on the routed database at ECO_START, to show that its spares are
+# reachable and routable. It is never released.
+TRIAL_OUT ?= build/pimd_trial
+
+.PHONY: eco_trial
+eco_trial:
+	$(MAKE) eco_report ECO_DIR=eco/trial ECO_OUT=$(TRIAL_OUT) ECO_CONFIG=eco/trial/trial.toml ECO_METAL_ONLY=1
+
 # hand-off views of the ECO database; the sub-make takes the built layout as it is
 .PHONY: eco_handoff
 eco_handoff: $(ECO_OUT)/final/pimd.gds
