@@ -10,7 +10,9 @@ from the requirements, the plan and the interface specification (U1 to U9). The 
 the requirements, the plan and the interface specification (V1 to V7). The configuration lock of release
 1.3 was reviewed as a plan (L1 to L6), and the change as built, with its RTL and bench patches, layout
 scripts and notes, was then reviewed from the requirements, the plan and the interface specification
-(W1 to W9). Each row gives the failing case, its severity, the fix and the test or run that covers it.
+(W1 to W9). The area recovery of release 1.4, a new layout of release 1.3's function at a smaller
+outline, was planned with the findings A1 to A5. Each row gives the failing case, its severity, the fix
+and the test or run that covers it.
 Runs are the testbench runs named by their ``+test`` argument.
 
 .. list-table::
@@ -482,3 +484,47 @@ Runs are the testbench runs named by their ``+test`` argument.
      - minor
      - The planted faults, and the runs that catch each, are listed in the run record.
      - ``runs/r12-lock.rst``, Planted faults
+   * - A1
+     - On the smaller die the 34 east pins and the 145 north pins of release 1.1's table lie outside it, a
+       table taken from release 1.4's own LEF exists only after the floorplan that needs it, free pin
+       placement cost core_clk 26.6 ps in run s19, and south pins kept in place leave orx_clk in front of
+       u_cap_orx[4], which moves west with the east edge.
+     - high
+     - ``scripts/pin_move.py`` derives release 1.4's table from release 1.1's before the layout, moving
+       whole groups with their edges and the east half of the north and south edges with the east
+       capture pairs. The floorplan places pins from it. The pin check compares the LEF exactly with it
+       and each signal pin's side, order, layer and size with release 1.1's table.
+     - ``make check_pins`` (280 pins); a LEF with orx_clk moved one track, and one with orx_clk moved to
+       the west end of the south edge, fail it; the floorplan check's pin-halo rule, which fails on a DEF
+       with orx_clk in front of u_cap_orx[4] (``runs/r13-area.rst``)
+   * - A2
+     - The die goal breaks if the outline is derived again at 56.0% from a used area a little larger than
+       release 1.3's, while the expected shrink drops a 56.0% outline below the band.
+     - high
+     - The first outline aims at 56.25% (618 rows by 233.82 um, 40,765 um2). It is kept while the routed
+       utilization lies within 56.0% to 56.5%, else derived once more at 56.25% while that die meets the
+       goal.
+     - the utilization check's band of 56.0% to 56.5% (56.19% in s35; s34 read 55.95% and failed it); the
+       die goal of 40,950 um2 in ``signoff/pimd.toml``
+   * - A3
+     - With M8 and M9 sharing one 1.0 um offset, the last VDD M8 strap ends 9.3 um from the north edge of
+       the 166.86 um core, against the rule of 8.1 um.
+     - medium
+     - Each mesh layer's offset comes from its own core dimension: M8 2.43 um, M9 keeps 1.0 um
+       (``doc/plan.rst``, Power grid).
+     - the floorplan check's mesh rule (VSS 2.43 um and VDD 7.83 um from the south and north edges), which
+       fails at the shared offset with 9.26 um; the IR figures of the sign-off
+   * - A4
+     - Releases 1.2 and 1.3 keep release 1.1's outline and pin shapes exactly, and release 1.3 has a frozen
+       check and ECO-size goals, so "every target of 1.2 and 1.3" cannot hold for a new outline.
+     - medium
+     - The README names what release 1.4 replaces: the exact outline and pin shapes by the die goal and the
+       pin rule of A1, and release 1.3's frozen and ECO-size goals retire with its configuration.
+     - the README's target table; ``make check_pins``
+   * - A5
+     - Nothing holds the launch-to-capture gap below 80 ps when a new layout moves it, as release 1.2's two
+       layouts of one RTL moved it from 60.7 to 73.9 ps.
+     - minor
+     - The gap is held to 80 ps by the clock script and reported against release 1.3's 73.3 ps with its
+       cause.
+     - the clock script on release 1.4's database; ``runs/r13-area.rst``

@@ -518,12 +518,15 @@ The block is laid out in four bands from north to south, following the data flow
 1. The injector runs west to east along the north edge, from the transmit input pins to the transmit
    output pins, with the register block, the sequencer and the clock entry at the middle of the north
    edge. The clock dividers and muxes sit beside the core_clk pin. The band above the transmit capture
-   row is as tall as the share of the logic that these units hold (27.1 um), but no placement region
-   holds them there: the pins and their connections do. A region pulled the cells that the injector
+   row is as tall as the share of the logic that these units hold (27.1 um, and 27.66 um from release
+   1.4, see Outline), but no placement region holds them there: the pins and their connections do. A region pulled the cells that the injector
    shares with the capture row up to 120 um at legalisation and cost 170 ps of setup
    (``runs/r08-closure.rst``).
 2. The transmit capture row holds u_cap_tx[0..7]. Its west end leaves a 20 um gap through which the
-   coefficient bus runs north from the solver to the injector's banks.
+   coefficient bus runs north from the solver to the injector's banks. From release 1.4 the gap carries
+   a soft placement blockage. At the smaller outline the placer filled it with solver logic and moved
+   the injector into the corner east of the capture row, which lengthened the solve_clk tree and opened
+   the gap between its arrivals and core_clk's to 89.3 ps (run s34, ``runs/r13-area.rst``).
 3. The middle band holds the training engine between the two capture rows that it reads. The Gram store,
    as two facing pairs side by side, and the solver sit at its west end.
 4. The coupler capture row holds u_cap_orx[0..7] along the south edge as two pairs to the west and two to
@@ -574,7 +577,13 @@ rows beside it, so at 5.4 um a stack carries 9 uA on average and half the former
 
 M8 and M9 carry no signals, so their mesh is dense and wide, and the first and last straps of each net
 lie within 8.1 um of the core edges. An edge cell otherwise hangs on its rails and M5 and M6 straps for
-up to 30 um (s04). Every M9 strap is a block pin along its whole length, and the sign-off feeds each
+up to 30 um (s04). The two nets alternate every 5.4 um, VSS first, so each layer's offset (the first
+VSS strap's centre line from the core edge) is set from the core dimension across it. M9 keeps the
+1.0 um offset of the earlier releases, which on the 233.82 um core width leaves the last VSS strap 6.02 um
+and the last VDD strap 0.62 um from the east edge. On M8 the 1.0 um offset would leave the last VDD strap
+9.3 um from the north edge of the 166.86 um core, so M8 takes (166.86 - 15 x 10.8) / 2 = 2.43 um, which
+puts the VSS straps 2.43 um and the VDD straps 7.83 um from both the south and the north edge. The
+floorplan check measures these distances on the placed design. Every M9 strap is a block pin along its whole length, and the sign-off feeds each
 rail over all of its M9 pin shapes; the chip's grid is expected to do the same.
 
 A register file's whole current enters the grid near the middle of the macro. Each register file
@@ -597,24 +606,101 @@ The core is sized for 56% utilization of the routed design, counting standard ce
 The first outline took the synthesized cell area (7,796 um2) times 1.12 for scan and 1.16 for the clock
 tree and repair, plus 165 um2 of taps and 12,359 um2 of macros, which gave a core of 238.032 by 170.100
 um. The first routed run (``runs/r03-route.rst``) measured 9,694 um2 of cells, a growth of 1.24 rather
-than 1.30, and 181 um2 of taps, so its utilization is 55.0%. The routed design needs:
+than 1.30, and 181 um2 of taps, so its utilization was 55.0%, and releases 1.0 to 1.3 took a core of
+235.872 by 168.480 um (624 rows), a die of 41,505 um2. Releases 1.2 and 1.3 fill only 55.23% of it,
+because clock gates replaced enable multiplexers and hold repair at 12 ps left far fewer buffers.
+
+Release 1.4 is laid out at a smaller outline. The used area of release 1.3 is 21,948 um2 (9,410 um2 of
+cells with spares and hold buffers, about 179 um2 of taps and 12,359 um2 of macros). The die must stay
+at or below 40,950 um2, the die at exactly 56.0% of that area. A die of that size holds any routed used
+area up to 22,147 um2 within the band of 56.0% to 56.5%, so the core is aimed at the middle of the band:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - area to place (cells, taps, macros)
-     - 22,234 um2
-   * - core
-     - 235.872 x 168.480 um (624 rows), 39,740 um2
+   * - core for 56.25% of 21,948 um2
+     - 39,019 um2; at 1.4:1, 166.9 um high
+   * - core, on whole rows (0.27 um) and sites (0.054 um)
+     - 233.820 x 166.860 um (618 rows of 4,330 sites), 39,015 um2
    * - die, with 2.16 um margins
-     - 240.192 x 172.800 um, 41,505 um2
-   * - utilization
-     - 55.9%
+     - 238.140 x 171.180 um, 40,765 um2
+   * - used area of the routed design, run s35
+     - 21,923 um2 (9,389 um2 of cells, 175 um2 of taps, 12,359 um2 of macros)
+   * - utilization, run s35
+     - 56.19%
 
-Every layout from run r08 on takes this outline (``core_size`` in ``flow/settings.tcl``). The routed design
-of r08 fills 55.9% of it, and the die of 41,505 um2 meets the outline goal of the locked limits.
+The outline is kept while the routed utilization lies within 56.0% to 56.5%, as it does. A layout outside
+that band would have the outline derived once more from its own used area, at 56.25% while that die
+meets the goal. The first layout at this outline, without the blockage over the coefficient gap (run
+s34), used 21,831 um2 (55.95%), and with it the layout of s35 uses 21,923 um2; the cells' area moves by
+some tens of um2 with the placement, as it did between release 1.2's layouts s18 and s22 (75 um2).
+
+The core loses 2.05 um of width and 1.62 um of height against release 1.3. The width comes out of the
+span east of the transmit capture row and out of the span between the two coupler capture pairs, since
+the capture rows keep their west anchors and the east pairs move west with the east edge by 2.16 um (five
+steps of the 0.432 um macro grid). The height comes out of the middle band: the transmit capture row
+drops 2.16 um (one step of the macro grid in y) to 99.36 um, and the injector's band above it grows by
+0.54 um to 27.66 um, since it may not be lower than release 1.2's 27.12 um. In release 1.2's routed
+design these are the regions of lowest cell density after the coefficient gap, with no overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region of release 1.2's routed design (run s22's sources, rebuilt)
+     - cell density, mean
+     - routing demand, mean
+   * - east of the transmit capture row
+     - 6%
+     - 37%
+   * - between the two coupler capture pairs
+     - 49%
+     - 59%
+   * - middle band, east third
+     - 52%
+     - 55%
+   * - middle band, west and centre thirds
+     - 53% and 56%
+     - 64% and 63%
+   * - injector's band
+     - 47%
+     - 52%
+
+``make maps`` writes these figures from a layout's database before fill (cell density in 5 um bins, with
+the bins under macros left out, and the demand of a fresh global route over the flow's layers), with the
+pictures that ``runs/r13-area.rst`` shows.
+
+Pins
+----
+
+The 280 signal pins are placed from a fixed table. Releases 1.1 to 1.3 took ``signoff/pins_release11.tsv``,
+written from release 1.1's routed DEF. On the smaller die its east and north pins would lie outside the
+die, so ``scripts/pin_move.py`` derives release 1.4's table, ``signoff/pins_release14.tsv``, from it
+before the layout, for the outline of ``flow/settings.tcl`` (``make pin_move``). It splits the pins of
+each edge into groups wherever two neighbours lie more than 5 um apart, and moves each group whole, so
+names, directions, layers, sizes, sides, order and the places within a group stay release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - move
+   * - east edge (tx_out)
+     - 2.052 um west, with the edge
+   * - north edge
+     - 1.620 um south, with the edge
+   * - groups in the east half of the north and south edges (AXI, core_clk, scan_en, core_rst_n, the
+       north-east scan inputs, the observation port with orx_clk)
+     - also 2.160 um west, with the east coupler capture pairs (45 M5 tracks)
+   * - west edge (tx_in), groups in the west half
+     - none
+
+Moving pins freely, as the pin placer did in release 1.2's run s19, cost core_clk 26.6 ps of setup, and
+keeping the south pins' places would leave orx_clk in front of u_cap_orx[4]'s halo. The pin check
+compares the hand-off LEF exactly with release 1.4's table and each signal pin's side, order, layer and
+size with release 1.1's. VDD and VSS are the M8 and M9 straps, whose layers, widths and pitch it compares
+with release 1.1's. The floorplan check finds no signal pin that faces a macro's halo.
 
 Resets
 ======

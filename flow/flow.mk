@@ -103,4 +103,5 @@ maps:
 	@mkdir -p $(MAPS_OUT)
 	PIMD_DEF=$(MAPS_DEF) PIMD_MAPS=$(MAPS_OUT)/pimd $(PICTURE) flow/maps.tcl > $(MAPS_OUT)/maps.log 2>&1 || \
 	    { tail -20 $(MAPS_OUT)/maps.log; exit 1; }
+	for map in density congestion; do convert $(MAPS_OUT)/pimd_$$map.png -colors 64 $(MAPS_OUT)/pimd_$${map}_64.png || exit 1; done
 	$(PYTHON) scripts/map_regions.py $(MAPS_OUT)/pimd_density.csv $(MAPS_OUT)/pimd_congestion.csv $(PIMD_OUT)/floorplan/floorplan.rpt | tee $(MAPS_OUT)/regions.txt
