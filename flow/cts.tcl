@@ -69,6 +69,7 @@ proc split_loads {net keep cell name} {
     -buffer_name $name -net_name ${name}_net]
   set buffer [sta::sta_to_db_inst $made]
   place_beside $buffer [driver_inst $keep] 0.0 -0.27
+  return $buffer
 }
 
 proc input_loads {net {except {}}} {
@@ -302,6 +303,7 @@ buffer_ports -inputs -outputs
 # divided trees within their insertion delay.
 set hand_made {}
 set dividers {}
+set split_buffers {}
 foreach clock {train solve} {
   set mux [find_inst u_clkrst/u_${clock}_mux/u_mux]
 
@@ -347,12 +349,12 @@ foreach clock {train solve} {
   foreach inverter $chain {
     set_master $inverter $divider_inverter
     place_beside $inverter $mux $offset 0.0
-    split_loads [$next getNet] [$inverter findITerm A] $data_split_buffer ${clock}_div_data
+    lappend split_buffers [split_loads [$next getNet] [$inverter findITerm A] $data_split_buffer ${clock}_div_data]
     set next [$inverter findITerm Y]
     set offset [expr {$offset + 0.54}]
     lappend hand_made $inverter
   }
-  split_loads [$next getNet] [$mux findITerm A1] $data_split_buffer ${clock}_div_phase
+  lappend split_buffers [split_loads [$next getNet] [$mux findITerm A1] $data_split_buffer ${clock}_div_phase]
   lappend dividers $divider
   lappend hand_made $divider
 }
@@ -630,6 +632,14 @@ foreach clock {core_clk train_clk solve_clk aclk orx_clk} {
 close $report
 
 # the clock network stays as it is through the repairs
+# The buffers that keep the data loads off the dividers' outputs are kept too. Setup repair had removed
+# the train_clk one and hung a remapped gate on the net into the mux, which slowed every train_clk
+# register by 15 ps (run s35).
+foreach buffer $split_buffers {
+  if {$buffer ne ""} {
+    lappend hand_made $buffer
+  }
+}
 set roots [list $port_net [[$block findBTerm aclk] getNet] [[$block findBTerm orx_clk] getNet]]
 foreach clock {train solve} {
   lappend roots [[[find_inst u_clkrst/u_${clock}_mux/u_mux] findITerm Y] getNet]
