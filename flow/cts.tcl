@@ -297,6 +297,26 @@ proc clock_buffer {name master input} {
 # The ports leave placement bare, and sign-off asks for a buffer at every port that switches.
 buffer_ports -inputs -outputs
 
+# The nets between the ports and their buffers stay as they are. Setup repair at the route stage had
+# hung a gate straight on tx_out_ready beside its hold buffers (run s41), which the sign-off's rule of a
+# buffer at every port fails.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk aclk orx_clk}} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+puts "$port_nets port nets kept"
+
 # divided clock roots
 # Each divided clock runs from core_clk through its divider flop, an inverter (the flop has QN only) and
 # its mux. The three are made LVT, placed together and freed of their data loads, which keeps the
