@@ -780,7 +780,7 @@ proc scan_source {net} {
       return [list flop $inst]
     } elseif {[regexp {^DLL} $master]} {
       set net [[$inst findITerm D] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return {}
