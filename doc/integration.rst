@@ -59,8 +59,8 @@ Software sequence
 Pins
 ====
 
-Signal pins are on M4 (west and east edges) and M5 (north and south edges), as the data flow runs. The
-die is 240.192 x 172.800 um (run s07).
+Signal pins are on M4 (west and east edges) and M5 (north and south edges), as the data flow runs. From
+release 1.4 the die is 238.140 x 171.180 um (run s47); releases 1.0 to 1.3 had 240.192 x 172.800 um.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,49 @@ the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the
 at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
+
+Release 1.4
+===========
+
+Release 1.4 is a new layout of release 1.3 at a smaller outline. Software sees no change: the register
+map, CTRL.LOCK, PARAMS.REVISION 2, the latency of 12 core_clk cycles and the update time of 6,852
+solve_clk cycles are release 1.3's. For the chip the block is 1.8% smaller, and its abstract changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.3
+     - release 1.4
+   * - die
+     - 240.192 x 172.800 um, 41,505 um2
+     - 238.140 x 171.180 um, 40,765 um2
+   * - core
+     - 235.872 x 168.480 um (624 rows)
+     - 233.820 x 166.860 um (618 rows)
+   * - east pins (tx_out)
+     - on the east edge at x = 240.192 um
+     - on the east edge at x = 238.140 um, the same y
+   * - north pins
+     - at y = 172.800 um
+     - at y = 171.180 um; the groups east of the middle of the edge (core_clk, the AXI4-Lite slave,
+       aclk, irq, scan_mode, scan_en, core_rst_n and the north-east scan inputs) 2.160 um further west
+   * - south pins (observation port)
+     - x = 112.524 to 145.740 um
+     - 2.160 um further west, with the east coupler capture pairs
+   * - west pins (tx_in)
+     - unchanged
+     - unchanged
+   * - VDD and VSS
+     - M9 and M8 straps, 1.6 um wide, every 10.8 um per net
+     - the same layers, widths and pitch: 22 M9 straps of each net, 1.62 um shorter, and M8 straps (16
+       of VSS, 15 of VDD) at the new M8 offset, the first VSS strap 2.43 um above the core's south edge
+       in place of 1.0 um
+
+Pin names, directions, layers, sizes, the side of every pin and the order of the pins along each edge
+are release 1.1's, so the chip's routing to the block keeps its order; only the pin positions move, in
+whole groups, by the amounts above. The chip must take release 1.4's LEF, abstract and timing views, and
+place the block on the new outline. The chip's grid must still land on every M9 strap (Power).
 
 Release 1.3
 ===========
@@ -249,8 +292,10 @@ Hand-off views
 the finish stage's database, and then reads each of them back. Both steps take under a minute. The scripts
 are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``.
 ``make check_pins`` then compares the LEF's outline, pin names, directions, layers, shapes and order
-along each edge with the table of release 1.1's pins (``signoff/pins_release11.tsv``, written by
-``scripts/pin_table.py`` from release 1.1's routed DEF).
+along each edge with release 1.4's pin table (``signoff/pins_release14.tsv``, derived by
+``scripts/pin_move.py`` from release 1.1's table), and each signal pin's side, order, layer and size, and
+the supply straps' layers, widths and pitch, with release 1.1's table (``signoff/pins_release11.tsv``,
+written by ``scripts/pin_table.py`` from release 1.1's routed DEF).
 
 .. list-table::
    :header-rows: 1

@@ -626,16 +626,18 @@ area up to 22,147 um2 within the band of 56.0% to 56.5%, so the core is aimed at
      - 233.820 x 166.860 um (618 rows of 4,330 sites), 39,015 um2
    * - die, with 2.16 um margins
      - 238.140 x 171.180 um, 40,765 um2
-   * - used area of the routed design, run s35
-     - 21,923 um2 (9,389 um2 of cells, 175 um2 of taps, 12,359 um2 of macros)
-   * - utilization, run s35
-     - 56.19%
+   * - used area of the routed design, run s47
+     - 21,983 um2 (9,449 um2 of cells, 175 um2 of taps, 12,359 um2 of macros)
+   * - utilization, run s47
+     - 56.35%
 
 The outline is kept while the routed utilization lies within 56.0% to 56.5%, as it does. A layout outside
 that band would have the outline derived once more from its own used area, at 56.25% while that die
 meets the goal. The first layout at this outline, without the blockage over the coefficient gap (run
-s34), used 21,831 um2 (55.95%), and with it the layout of s35 uses 21,923 um2; the cells' area moves by
-some tens of um2 with the placement, as it did between release 1.2's layouts s18 and s22 (75 um2).
+s34), used 21,831 um2 (55.95%). With it the layout of s35 used 21,923 um2 (56.19%), and the release
+layout, whose clock tree stage also keeps the dividers' split buffers and the port nets (s46 and the
+clean-checkout run s47), 21,983 um2. The cells' area moves by some tens of um2 with the placement and the
+repairs, as it did between release 1.2's layouts s18 and s22 (75 um2).
 
 The core loses 2.05 um of width and 1.62 um of height against release 1.3. The width comes out of the
 span east of the transmit capture row and out of the span between the two coupler capture pairs, since

@@ -381,3 +381,114 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,410
      - r12-lock.rst
+   * - s34
+     - 5259288
+     - GDS, release 1.4's first outline; the placer fills the coefficient gap and moves the injector
+     - +24.9 (core_clk, SS, route stage)
+     - 0
+     - +15.4 (train_clk, FF, route stage)
+     - 0
+     - 0 router
+     - 9,297
+     - r13-area.rst
+   * - s35
+     - 47478c0
+     - GDS, soft blockage over the coefficient gap
+     - +25.3 (core_clk, SS, route stage)
+     - 0
+     - +18.7 (train_clk, FF, route stage)
+     - 0
+     - 0 router
+     - 9,389
+     - r13-area.rst
+   * - s36
+     - 47478c0
+     - whole sign-off of s35: SIGNOFF PASS, 29 checks
+     - +31.1 (func, SS)
+     - 0
+     - +11.6 (shift, FF)
+     -
+     - 0
+     - 9,389
+     - r13-area.rst
+   * - s37
+     - 997290f
+     - sign-off of the merged sources, lock, design, bench: passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13-area.rst
+   * - s38
+     - 997290f
+     - sign-off of the merged sources, mutants and coverage: passed (29 of 30, 19 of 20; 98.6%, 97.4%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13-area.rst
+   * - s41
+     - c3327fa
+     - GDS, the dividers' split buffers kept through the repairs
+     - +21.4 (core_clk, SS, route stage)
+     - 0
+     - +16.7 (train_clk, FF, route stage)
+     - 0
+     - 0 router
+     - 9,370
+     - r13-area.rst
+   * - s42
+     - c3327fa
+     - make signoff --record from a clean checkout: the layout of s41 again; SIGNOFF FAIL on electrical
+       (tx_out_ready meets logic with no buffer), 26 other checks passed, own checks 5 of 5
+     - +31.5 (func, SS)
+     - 0
+     - +11.4 (shift, FF)
+     -
+     - 0
+     - 9,370
+     - r13-area.rst
+   * - s43
+     - c3327fa
+     - make eco_trial on the database of s41: 9 spares, 23 nets, routed clean; report FAIL on setup
+     - -65.1 (core_clk, SS, after the change)
+     -
+     -
+     -
+     - 0
+     -
+     - r13-area.rst
+   * - s45
+     - c3327fa
+     - .ci/run on a fresh clone with an empty HOME: 8 of 8 steps in 1,113 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13-area.rst
+   * - s46
+     - b985965
+     - GDS, the port nets kept through the repairs
+     - +63.8 (core_clk, SS, route stage)
+     - 0
+     - +16.6 (core_clk, FF, route stage)
+     - 0
+     - 0 router
+     - 9,449
+     - r13-area.rst
+   * - s48
+     - d4af6a7
+     - make eco_trial on the database of s46: 9 spares, 23 nets, routed clean; report FAIL on setup
+     - -54.3 (core_clk, SS, after the change)
+     -
+     -
+     -
+     - 0
+     -
+     - r13-area.rst
