@@ -2,20 +2,20 @@ name,figure,value
 pimd,bench_injector_latency_cycles,12
 pimd,bench_tx_samples_per_cycle,1
 pimd,bench_update_solve_cycles,6852
-pimd,cell_area_um2,9410.02
-pimd,core_area_um2,39739.7
-pimd,die_area_um2,41505.2
+pimd,cell_area_um2,9448.86
+pimd,core_area_um2,39015.2
+pimd,die_area_um2,40764.8
 pimd,excepted_endpoints,158
 pimd,exceptions,11
-pimd,hold_slack_ns,0.01196
+pimd,hold_slack_ns,0.010318
 pimd,injector_latency_spread,0
 pimd,max_delays_ns,1.6276
 pimd,period_ns,0.8138
-pimd,power_mw,80.5078
-pimd,setup_slack_ns,0.01923
-pimd,synth_cells,54376
-pimd,timed_endpoints,39611
-pimd,wire_length_um,446317
+pimd,power_mw,81.1294
+pimd,setup_slack_ns,0.068587
+pimd,synth_cells,54407
+pimd,timed_endpoints,39615
+pimd,wire_length_um,445608
 pimd_eco,bench_injector_latency_cycles,12
 pimd_eco,bench_tx_samples_per_cycle,1
 pimd_eco,bench_update_solve_cycles,6852
