@@ -90,9 +90,10 @@ VDD and VSS are pins on every M9 strap of the block's mesh: 1.6 um wide, one str
 8.1 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
 must land on every M9 strap, or the block's drop rises above the figure below.
 
-At the sustained transmit workload, with one model update, the block draws 80.5 mW at TT, and its
-static drop, fed at all of its M9 pins, is 1.11% on VDD (7.7 mV) and 1.15% on VSS (8.0 mV) (release 1.2,
-run s22). Over the update alone (6 to 27 us of the run) it draws 81.7 mW with the same drop (run s24). The limit of 2.5% of the
+At the sustained transmit workload, with one model update, the block draws 81.1 mW at TT, and its
+static drop, fed at all of its M9 pins, is 1.12% on VDD (7.8 mV) and 1.02% on VSS (7.1 mV) (release 1.4,
+run s47). Release 1.2 drew 80.5 mW there (run s22), and 81.7 mW over the update alone (6 to 27 us of the
+run) with the same drop (run s24). The limit of 2.5% of the
 supply on each rail is the block's share of the chip's budget: the chip's own drop from its bumps to the
 block's M9 pins adds to it, so eight copies fed from a chip grid that drops 1% at their pins stay within
 3.5% in all. For IR analysis each 256x64 macro counts 1.5 mW and each 128x64 macro 1.0 mW, all active at
@@ -101,9 +102,9 @@ once, so the power and the drop are estimates where the macros are concerned.
 Clock arrival at the neighbours
 ===============================
 
-The port budgets count from the mean clock arrival at the block's own port registers. In release 1.2
-(run s22) that arrival is 308.2 ps for core_clk and 312.1 ps for aclk at the slow corner (181.8 and
-180.6 ps at the fast corner), from the clock pin. The registers of the neighbours that launch into tx_in and capture
+The port budgets count from the mean clock arrival at the block's own port registers. In release 1.4
+(run s47) that arrival is 310.5 ps for core_clk and 311.3 ps for aclk at the slow corner (180.9 and
+178.9 ps at the fast corner), from the clock pin; release 1.2's were 308.2 and 312.1 ps (run s22). The registers of the neighbours that launch into tx_in and capture
 tx_out, and the AXI master's, must be clocked at those arrivals. A neighbour clocked earlier or later
 moves the port budgets by the difference, which the chip's timing then has to cover.
 
@@ -267,15 +268,14 @@ checks passed).
 Open items
 ==========
 
-Release 1.2 (runs s22 and s23) meets every target of the specification but the utilization of 56%:
-at the outline of release 1.1, kept for the pins, the routed cells fill 55.23% of the core, since the
-clock gates replace enable multiplexers and hold repair adds fewer buffers. ``signoff/pending`` lists
-it. The chip team should know the following limits of what was checked.
+Release 1.4 (runs s47 and s49) meets every target of the specification, and ``signoff/pending`` is
+empty. Releases 1.2 and 1.3 missed the utilization of 56% at the outline of release 1.1, which release
+1.4 gives up. The chip team should know the following limits of what was checked.
 
 - The SRAM and register-file macros have typical-only Liberty views and the specification's power
   figures, so timing through them, the power and the IR drop are estimates.
 - ASAP7 has no LVS deck: the sign-off traces the metal and vias of the GDS to the cells' pins and
-  extracts no device. Its DRC deck ran on 90 of the die's 450 windows.
+  extracts no device. Its DRC deck ran on 87 of release 1.4's 432 windows.
 - The hand-off views were read back by the project's own router and timer only, not by a chip-level
   flow.
 - Until release 1.1 the interface specification did not fix the core_clk cycle at which an AXI write

@@ -288,7 +288,90 @@ later buffers go behind the port buffer. The layout s46 has every signal port on
 route stage of +63.8 ps at SS, the largest gap 61.0 ps, 21,983 um2 of used area (56.35%) and no router
 violation.
 
-@@S47@@
+Release sign-off (s47)
+======================
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of b985965 (s47, 67 minutes) rebuilt the
+layout of s46 to the same DEF and gave **SIGNOFF PASS** with 28 checks, the die goal of 40,950 um2 and the
+power goal of 81.9 mW included. The own checks passed 5 of 5, the clock script passed, and the gate
+activity and reach checks passed; make ended with status 0. ``make handoff`` on the same database (s46)
+passed 10 of 10 read-back checks and ``make check_pins`` 280 pins.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS pimd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: 5 passed, 0 failed
+   CLOCKS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (s32)
+     - release 1.4 (s47)
+   * - setup, func, SS
+     - +16.8 ps
+     - +68.6 ps (u_regs/xfer_addr[5] to xfer_rdata[14])
+   * - setup, func, FF
+     - +256.5 ps
+     - +275.4 ps
+   * - hold, func, FF
+     - +17.3 ps
+     - +15.8 ps
+   * - hold, shift, FF
+     - +11.8 ps
+     - +10.3 ps (u_capture/half_sample[12] to the scan input of pack_word[41])
+   * - power at TT on the workload
+     - 80.51 mW
+     - 81.13 mW
+   * - static IR drop, VDD and VSS
+     - 1.11%, 1.15%
+     - 1.12%, 1.02%
+   * - core_clk and aclk insertion, SS
+     - 318.4 and 314.7 ps
+     - 320.9 and 315.3 ps
+   * - train_clk and solve_clk insertion, SS
+     - 372.6 and 392.1 ps
+     - 385.0 and 374.8 ps
+   * - largest skew in a domain
+     - 20.7 ps (orx_clk)
+     - 34.7 ps (train_clk)
+   * - largest launch-to-capture gap
+     - 73.3 ps (solve_clk to core_clk)
+     - 61.0 ps (solve_clk to core_clk)
+   * - SLVT share
+     - 8.0%
+     - 17.9%
+   * - hold buffers
+     - 3,842
+     - 3,960
+   * - cell area, utilization
+     - 9,410 um2, 55.23%
+     - 9,449 um2, 56.35%
+   * - die
+     - 41,505 um2
+     - 40,765 um2
+
+Three figures fall against release 1.3, each for a cause in the repairs:
+
+- Shift hold falls by 1.5 ps to +10.3 ps, on a scan link of the capture unit. The flow repairs hold to
+  12 ps against its own extraction (``route_hold_margin``), and the sign-off's extraction reads such links
+  up to 1.7 ps shorter, as it read releases 1.2 (+12.0) and 1.3 (+11.8) 0.2 ps short. The margin stays
+  12 ps.
+- Power rises by 0.62 mW, 0.77 mW under the goal. Against s42, whose layout differs only in the port
+  nets, combinational power rises from 5.12 to 5.65 mW and leakage from 2.64 to 2.74 mW. With the port
+  nets kept, hold repair puts its buffers behind each port buffer, on the branches, in place of once on
+  the port's net (3,960 hold buffers against 3,792 in s42), and the route stage's setup repair, which
+  can no longer remove and insert buffers there, sizes 8,699 cells, 6,528 of them to another threshold
+  voltage (6,900 and 5,072 in s42). The SLVT share therefore rises from 6.2% (s42) to 17.9%, under the
+  32% limit, and setup at SS rises to +68.6 ps.
+- train_clk's skew of 34.7 ps (the registers from 350.3 to 385.0 ps) is that of its gated branches behind
+  the capture and training gates, which the tree builder balances within its limit of 40 ps; release
+  1.2's tree came out at 19.8 ps. It stays under the 80 ps target.
+
 
 Spare cells
 ===========

@@ -492,3 +492,14 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      -
      - r13-area.rst
+   * - s47
+     - b985965
+     - make signoff --record from a clean checkout: the layout of s46 again (the same DEF), SIGNOFF PASS
+       with 28 checks, own checks 5 of 5, clock script and gate checks passing
+     - +68.6 (func, SS)
+     - 0
+     - +10.3 (shift, FF)
+     - 0
+     - 0
+     - 9,449
+     - r13-area.rst
