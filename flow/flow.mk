@@ -32,7 +32,7 @@ $(eval $(call layout_stage,scan_swap,$(PIMD_OUT)/pdn/pimd.odb))
 $(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb))
 $(eval $(call layout_stage,place,$(PIMD_OUT)/scan_stitch/pimd.odb,$(PIMD_SDC)))
 
-$(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl)
+$(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
 	PIMD_DEF=$(PIMD_OUT)/place/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/place/picture.log 2>&1
 
 # runs every time, so a failed check is never taken as done
@@ -89,7 +89,7 @@ layout_final_clean:
 	rm -rf $(addprefix $(PIMD_OUT)/,cts route eco final)
 
 # picture of the routed block for the README
-$(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl)
+$(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
 	PIMD_DEF=$(PIMD_OUT)/final/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/final/picture.log 2>&1
 
 .PHONY: final_picture

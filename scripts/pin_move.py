@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from check_floorplan import read_settings
+
 COLUMNS = ["name", "direction", "use", "layer", "x1", "y1", "x2", "y2", "status", "source"]
 SUPPLY = ("POWER", "GROUND")
 GROUP_GAP = 5.0
@@ -21,16 +23,6 @@ class Failure(Exception):
 
 def fail(message):
     raise Failure(message)
-
-
-def read_settings(path):
-    values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2).strip("{}").split()
-    return values
 
 
 def macro_width(lef, name):
