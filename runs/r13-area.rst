@@ -69,7 +69,7 @@ rows), die 238.140 x 171.180 um, 40,765 um2.
 First layout at the new outline (s34)
 =====================================
 
-Commit 5259288 placed the units differently from every earlier layout. The global placer filled the
+Commit 5259288 placed the units differently from release 1.2's layout. The global placer filled the
 coefficient gap with solver logic and moved the injector out of its band into the corner east of the
 transmit capture row. Mean places of the units' registers, in um:
 
@@ -102,11 +102,12 @@ the clock script failed it: the solver's registers, spread over the gap, lengthe
 to 391 to 404 ps, and the arrival gap between solve_clk and core_clk reached 89.3 ps against 80.
 Its utilization, 55.95%, was also just under the band of 56.0% to 56.5%.
 
-Three placement runs in a scratch copy of the flow found the cause. The new netlist at release 1.3's
+Four placement runs in a scratch copy of the flow found the cause. The new netlist at release 1.3's
 outline and pins placed the units in their bands as before (injector at 120.4, 155.9). At the new outline
 with the transmit capture row at release 1.2's height (101.52 um) the injector still moved east (183.9,
 127.8). With a soft placement blockage over the coefficient gap, at the new outline, the units came back
-to their bands (injector 121.0, 155.9). The gap is thus what the placer used at the smaller outline,
+to their bands (injector 121.0, 155.9); a hard blockage there had stopped detailed placement, since
+the row-end and tap cells lie under it. The gap is thus what the placer used at the smaller outline,
 and the blockage keeps it for the coefficient bus, as the plan's Floorplan reserves it.
 
 Layout with the gap blocked (s35) and its sign-off (s36)
@@ -286,7 +287,11 @@ straight on the port's net, ahead of them. Commit b985965 keeps the 268 nets bet
 buffers (clock ports and nets with several loads aside) dont_touch from the clock tree stage on, so that
 later buffers go behind the port buffer. The layout s46 has every signal port on a buffer, setup at the
 route stage of +63.8 ps at SS, the largest gap 61.0 ps, 21,983 um2 of used area (56.35%) and no router
-violation.
+violation. On its routed database, with the flow's extraction at SS, the bank swap's clock-gate enable
+has +425 ps, the paths from the active bank's 96 registers to the products +105 ps, and the capture
+macros' inputs at least +783 ps; the floorplan was judged on these, on the global route's overflow (none
+after its repair passes) and on the setup at the route stage, and no picture of those buses alone was
+made.
 
 Release sign-off (s47)
 ======================
@@ -372,6 +377,14 @@ Three figures fall against release 1.3, each for a cause in the repairs:
   the capture and training gates, which the tree builder balances within its limit of 40 ps; release
   1.2's tree came out at 19.8 ps. It stays under the 80 ps target.
 
+
+Integration runs (s45, s50)
+===========================
+
+``.ci/run`` on a fresh clone with an empty HOME, beside a sign-off run, passed 8 of 8 steps on c3327fa
+(s45, 1,113 s) and on 383e6f2 (s50, 1,051 s): the sign-off of the sources, the gate activity and reach,
+synthesis, the flow through placement, the floorplan and scan rules, equivalence of the placed netlist,
+the early sign-off and the own checks. Release 1.3's patched-bench steps are gone with its patches.
 
 Spare cells
 ===========

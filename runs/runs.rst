@@ -503,3 +503,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,449
      - r13-area.rst
+   * - s50
+     - 383e6f2
+     - .ci/run on a fresh clone with an empty HOME: 8 of 8 steps in 1,051 s, beside the release run
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13-area.rst
