@@ -268,7 +268,7 @@ checks passed).
 Open items
 ==========
 
-Release 1.4 (run s47) meets every target of the specification, and ``signoff/pending`` is
+Release 1.4 (runs s47 and s49) meets every target of the specification, and ``signoff/pending`` is
 empty. Releases 1.2 and 1.3 missed the utilization of 56% at the outline of release 1.1, which release
 1.4 gives up. The chip team should know the following limits of what was checked.
 

@@ -378,6 +378,19 @@ Three figures fall against release 1.3, each for a cause in the repairs:
   1.2's tree came out at 19.8 ps. It stays under the 80 ps target.
 
 
+Release run (s49)
+=================
+
+``signoff run signoff/pimd.toml --release -j 8`` on the database of s47 (s49, 57 minutes) gave
+**SIGNOFF PASS** with 29 checks under the release bars, the record of s47 among them, with the same
+figures (setup +68.6 ps at SS, hold +10.3 ps, 81.13 mW, IR 1.12%, die 40,765 um2). ``signoff/pending``
+holds no row.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Integration runs (s45, s50)
 ===========================
 

@@ -503,6 +503,16 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,449
      - r13-area.rst
+   * - s49
+     - 1f07937
+     - release sign-off (``--release``) of release 1.4 on the database of s47: SIGNOFF PASS, 29 checks
+     - +68.6 (func, SS)
+     - 0
+     - +10.3 (shift, FF)
+     - 0
+     - 0
+     - 9,449
+     - r13-area.rst
    * - s50
      - 383e6f2
      - .ci/run on a fresh clone with an empty HOME: 8 of 8 steps in 1,051 s, beside the release run
