@@ -391,11 +391,11 @@ holds no row.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS pimd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Integration runs (s45, s50)
-===========================
+Integration runs (s45, s50, s51)
+================================
 
 ``.ci/run`` on a fresh clone with an empty HOME, beside a sign-off run, passed 8 of 8 steps on c3327fa
-(s45, 1,113 s) and on 383e6f2 (s50, 1,051 s): the sign-off of the sources, the gate activity and reach,
+(s45, 1,113 s), on 383e6f2 (s50, 1,051 s) and alone on 2fcba39 (s51, 968 s): the sign-off of the sources, the gate activity and reach,
 synthesis, the flow through placement, the floorplan and scan rules, equivalence of the placed netlist,
 the early sign-off and the own checks. Release 1.3's patched-bench steps are gone with its patches.
 

@@ -523,3 +523,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - r13-area.rst
+   * - s51
+     - 2fcba39
+     - .ci/run on a fresh clone with an empty HOME: 8 of 8 steps in 968 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13-area.rst
