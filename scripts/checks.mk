@@ -86,3 +86,20 @@ reset_x: cell_wrappers
 	@timeout $(CHECK_TIMEOUT) $(call check_sim,$(CHECK_DIR)/reset/files.f,reset_x_tb,) \
 	    > $(CHECK_DIR)/reset/reset.log 2>&1; \
 	$(call check_verdict,RESET_X,$(CHECK_DIR)/reset/reset.log)
+
+# the design file's and the functional constraints' clocks against the locked limits
+.PHONY: check_settings check_settings_fails
+check_settings:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_settings.py > $(CHECK_DIR)/settings.log 2>&1; \
+	$(call check_verdict,SETTINGS,$(CHECK_DIR)/settings.log)
+
+# the check must fail on a design file left at release 1.4's periods
+check_settings_fails:
+	@mkdir -p $(CHECK_DIR)
+	@sed -e 's/"period_ns": 0.6782/"period_ns": 0.8138/' -e 's/"target_ns": 0.6782/"target_ns": 0.8138/' \
+	    design.json > $(CHECK_DIR)/design_old_period.json
+	@if $(PYTHON) scripts/check_settings.py --design $(CHECK_DIR)/design_old_period.json \
+	    > $(CHECK_DIR)/settings_fails.log 2>&1; then \
+	  echo "the settings check passed a design file at 0.8138 ns"; exit 1; \
+	else grep '^miss: ' $(CHECK_DIR)/settings_fails.log; echo "SETTINGS FAIL seen on a design file at 0.8138 ns"; fi

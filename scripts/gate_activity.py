@@ -237,7 +237,7 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="clock on which the reset is sampled")
     parser.add_argument("--reset", default="core_rst_n", help="active-low reset, counting starts at its release")
     parser.add_argument("--test", nargs="+", default=["workload"], help="one or more runs of the bench")
-    parser.add_argument("--period-ns", default="0.8138")
+    parser.add_argument("--period-ns", default="0.6782")
     parser.add_argument("--min-closed", type=float, default=1.0,
                         help="least share of clock edges, in percent, at which every gate must be closed")
     parser.add_argument("--jobs", type=int, default=4)

@@ -5,14 +5,15 @@ patience = 3
 # aclk rises on core_clk rising edges, so the bridge between them is timed as one domain
 related_clocks = [["core_clk", "aclk"]]
 
-# release 1.2: power at TT on the workload run, measured as release 1.1 was (no [power] section, so the
-# default mode, corner, run and window), at most 5% below release 1.1's 86.2 mW of run s10; the target of
-# the plan, section "Release 1.2: power recovery at the function of release 1.1"
+# release 2.0: power at TT on the workload run, measured as release 1.1 was (no [power] section, so the
+# default mode, corner, run and window), at most 98.3 mW at 1474.56 Msps: release 1.2's goal of 81.9 mW at
+# the same energy per sample, 66.65 pJ (the plan, section "Release 2.0: a speed grade at 1474.56 MHz")
 [[goal]]
 figure = "power_mw"
-max = 81.9
+max = 98.3
 
-# release 1.4: the die at 56.0% utilization of release 1.3's used area, 21,948 um2; it holds for any routed
+# release 1.4's die goal, kept until the grade's outline is derived from its own used area; the die at 56.0%
+# utilization of release 1.3's used area, 21,948 um2; it holds for any routed
 # used area up to 22,147 um2 at the outline's band of 56.0% to 56.5% (the plan, section "Release 1.4: area
 # recovery at the outline of 56% utilization")
 [[goal]]
@@ -29,12 +30,12 @@ gds = "build/pimd/final/pimd.gds"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.334]
 
 [[mode]]
 name = "func"

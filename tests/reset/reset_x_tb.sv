@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
 module reset_x_tb;
-  localparam real CORE_PERIOD_NS = 0.8138;
-  localparam real ORX_PERIOD_NS = 1.6281;
+  localparam real CORE_PERIOD_NS = 0.6782;
+  localparam real ORX_PERIOD_NS = 1.3568;
   localparam real ORX_PHASE_NS = 0.317;
   localparam int RESET_CYCLES = 64;
   localparam int CHECK_CYCLES = 400;

@@ -25,7 +25,7 @@ interface pimd_gate_if;
   logic        s_axi_arvalid = 1'b0;
   logic        s_axi_rready = 1'b0;
 
-  real period_ns = 0.8138;
+  real period_ns = 0.6782;
   real orx_phase_ns = 0.5;
   longint core_cycle = 0;
   bit clocks_on = 1'b0;
@@ -105,7 +105,7 @@ class pimd_gate_bench;
 
   virtual pimd_gate_if vif;
   virtual pimd_gate_out_if dout;
-  real period_ns = 0.8138;
+  real period_ns = 0.6782;
 
   function new(virtual pimd_gate_if vif, virtual pimd_gate_out_if dout);
     this.vif = vif;
@@ -1251,7 +1251,7 @@ class pimd_gate_bench;
     int seed;
     real watchdog_us = 500.0;
 
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8138;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.6782;
     if (!$value$plusargs("test=%s", test_name)) test_name = "back_to_back";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) << 24);
