@@ -3,7 +3,7 @@
 SIM_DIR := build/tb
 SIM_THREADS ?= 3
 SIM_SEED ?= 1
-SIM_PERIOD_NS := 0.8138
+SIM_PERIOD_NS := 0.6782
 SIM_TESTS := workload stalls axi reset_core reset_axi reset_orx fifo clip solver coupler corners capture
 SIM_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(sort $(wildcard tests/models/*.v))
 SIM_BENCH := tests/model/pimd_model_pkg.sv tests/tb/pimd_tb.sv
