@@ -4,6 +4,10 @@ set out_dir  $::env(PIMD_OUT)
 set netlist  $::env(PIMD_NETLIST)
 set sdc_file $::env(PIMD_SDC)
 set_thread_count $thread_count
+# threads of this run, where the caller limits them
+if {[info exists ::env(PIMD_THREADS)] && $::env(PIMD_THREADS) ne ""} {
+  set_thread_count $::env(PIMD_THREADS)
+}
 
 proc read_kit {} {
   global platform_dir vt_flavors lib_corner
@@ -51,6 +55,71 @@ proc open_stage {stage} {
 proc read_timing {} {
   global sdc_file
   read_sdc $sdc_file
+}
+
+# Ideal clocks before the tree: each synchronous clock at its estimated latency, and each crossing between
+# two of them with the derate of both trees less the common root on top of the capture clock's own setup
+# uncertainty, 3% of its period as in the constraints. These stay in the flow and never reach sign-off.
+proc estimate_clock_latency {} {
+  global estimated_latency estimated_derate estimated_common
+  dict for {name latency} $estimated_latency {
+    set_clock_latency $latency [get_clocks $name]
+  }
+  dict for {launch launch_latency} $estimated_latency {
+    dict for {capture capture_latency} $estimated_latency {
+      if {$launch eq $capture} continue
+      set period [get_property [get_clocks $capture] period]
+      set own [expr {round(0.03 * $period * 10.0) / 10.0}]
+      set derate [expr {max(0.0, $estimated_derate * ($launch_latency + $capture_latency) - $estimated_common)}]
+      set_clock_uncertainty -setup [expr {$own + $derate}] -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
+# worst setup slack of each ordered pair of the synchronous clocks, and within each
+proc report_clock_pairs {file} {
+  global estimated_latency
+  set handle [open $file w]
+  puts $handle [format "%-10s %-10s %10s  %s" launch capture slack_ps endpoint]
+  foreach launch [dict keys $estimated_latency] {
+    foreach capture [dict keys $estimated_latency] {
+      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+        -group_path_count 1]
+      if {![llength $paths]} {
+        puts $handle [format "%-10s %-10s %10s" $launch $capture none]
+        continue
+      }
+      set path [lindex $paths 0]
+      puts $handle [format "%-10s %-10s %10.1f  %s" $launch $capture [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  close $handle
+}
+
+# worst setup slack and failing endpoints of each unit, by the endpoint's unit and capture clock
+proc report_unit_slack {file} {
+  set worst [dict create]
+  set failing [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 300] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(u_[a-z_]+)/} $endpoint -> unit]} { set unit port }
+    set clock [get_name [get_property $path endpoint_clock]]
+    set slack [get_property $path slack]
+    set key [list $unit $clock]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list $slack $endpoint [get_full_name [get_property $path startpoint]]]
+    }
+    if {$slack < 0} { dict incr failing $key }
+  }
+  set handle [open $file w]
+  puts $handle [format "%-14s %-10s %9s %7s  %s" unit clock slack_ps failing "worst path"]
+  foreach key [lsort [dict keys $worst]] {
+    lassign [dict get $worst $key] slack endpoint startpoint
+    set count [expr {[dict exists $failing $key] ? [dict get $failing $key] : 0}]
+    puts $handle [format "%-14s %-10s %9.1f %7d  %s -> %s" {*}$key $slack $count $startpoint $endpoint]
+  }
+  close $handle
 }
 
 proc save_stage {stage} {

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage scan_stitch
 read_timing
+estimate_clock_latency
 set_routing_layers -signal [join $signal_layers -]
 
 global_placement -timing_driven -density $place_density
@@ -138,6 +139,8 @@ repair_design -case_ports
 
 # setup repair before legalisation, judged on placement wires
 estimate_parasitics -placement
+file mkdir $out_dir/place
+report_unit_slack $out_dir/place/unit_slack_before_repair.rpt
 repair_timing -setup
 
 connect_supplies
@@ -154,6 +157,8 @@ report_checks -path_delay max -format slack_only > $out_dir/place/setup_groups.r
 report_tns >> $out_dir/place/setup_groups.rpt
 report_wns >> $out_dir/place/setup_groups.rpt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $out_dir/place/setup_paths.rpt
+report_clock_pairs $out_dir/place/clock_pairs.rpt
+report_unit_slack $out_dir/place/unit_slack.rpt
 
 save_stage place
 write_verilog $out_dir/place/pimd.v

@@ -61,6 +61,12 @@ set lockup_cell      DLLx1
 
 # placement
 set place_density    0.70
+# pre-tree clock latencies at SS from release 1.4's trees, in ps, so that placement and its repair see what
+# a crossing among the synchronous clocks pays once the trees are built: the trees' difference, and the
+# derate on both trees less their common root (the plan, section "Release 2.0: a speed grade at 1474.56 MHz")
+set estimated_latency {core_clk 320 aclk 315 train_clk 385 solve_clk 375}
+set estimated_derate 0.05
+set estimated_common 6.0
 
 # spare cells for a metal-only change, about 0.5% of the cells, in groups spread over the core
 set spare_groups     30
