@@ -369,6 +369,7 @@ class pimd_gate_bench;
   real beta1_re = 0.0;
   real beta1_im = 0.0;
   int clip_every = 0;
+  int path_delay = PATH_DELAY;
   bit link_on = 1'b0;
   bit orx_hold_reset = 1'b1;
   longint orx_words = 0;
@@ -388,8 +389,8 @@ class pimd_gate_bench;
   function cint_t path_sample(longint n);
     real a_re, a_im, p_re, p_im, m2, y_re, y_im;
     cint_t y;
-    air_at(n - PATH_DELAY, a_re, a_im);
-    air_at(n - PATH_DELAY - 1, p_re, p_im);
+    air_at(n - path_delay, a_re, a_im);
+    air_at(n - path_delay - 1, p_re, p_im);
     m2 = (a_re * a_re + a_im * a_im) / (32768.0 * 32768.0);
     y_re = a_re + (beta0_re * a_re - beta0_im * a_im) * m2;
     y_im = a_im + (beta0_re * a_im + beta0_im * a_re) * m2;
@@ -780,6 +781,21 @@ class pimd_gate_bench;
     end
   endtask
 
+  // consecutive samples of one stream of the located capture, then INDEX, which wraps within the stream
+  task read_block(string what, bit coupler, int first, int count);
+    logic [31:0] v;
+    cint_t want;
+    reg_write(A_CAP_ADDR, {19'h0, coupler, 12'(first)});
+    for (int i = first; i < first + count; i++) begin
+      reg_read(A_CAP_DATA, v);
+      want = unpack_sample(coupler ? y_rec[cap_n0 + i] : out_u[cap_m0 + i]);
+      if (unpack_sample(v) != want)
+        fail($sformatf("%s: sample %0d is %s, %s %s", what, i, cstr(unpack_sample(v)),
+                       coupler ? "the link sent" : "tx_out gave", cstr(want)));
+    end
+    read_expect(A_CAP_ADDR, {19'h0, coupler, 12'(first + count)}, {what, ", CAP_ADDR after the reads"});
+  endtask
+
   task run_capture(string what, output longint at_edge);
     logic [31:0] st;
     issue_command(CMD_CAPTURE, 1'b1, at_edge);
@@ -798,7 +814,7 @@ class pimd_gate_bench;
     locate_capture(at_edge, "alignment capture", ok);
     if (!ok) return;
     check_alignment("alignment capture");
-    delay = int'(PATH_DELAY - k_fifo);
+    delay = int'(path_delay - k_fifo);
     if (delay < 0 || delay > 1023) begin
       fail($sformatf("needed DELAY %0d out of range", delay));
       return;
@@ -1247,6 +1263,77 @@ class pimd_gate_bench;
     finish_test();
   endtask
 
+  // The link is delayed by DELAY plus the offset found at DELAY 0, so that at 1023 and at 1022 coupler
+  // sample i is transmit sample i through the path. The packer takes odd and even DELAY by different paths.
+  // Only the coupler capture is read whole, because a full read of both streams at both delays overruns
+  // the transmit record. The updates use every sample of both.
+  task test_max_delay();
+    logic [31:0] st, result;
+    longint at_edge;
+    bit ok;
+    int delays [2] = '{1023, 1022};
+    string what;
+
+    start_up();
+    set_tones(6, 0.9, 0.2);
+    set_path(0.95, 0.1);
+    reg_write(A_GAIN, pack_pair(inverse_gain()));
+    set_ctrl(1'b1);
+    reg_write(A_IRQ_EN, IRQ_UPDATE_DONE | IRQ_UPDATE_FAIL);
+    src_on = 1'b1;
+    link_on = 1'b1;
+    wait_cycles(600);
+    reg_read(A_STATUS, st);
+    if (st[ST_FIFO_RUN] !== 1'b1 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1)
+      fail($sformatf("STATUS 0x%02h after the FIFO start", st[7:0]));
+
+    // no capture since the FIFO start, so DELAY is written and ALIGN_STALE stays set
+    reg_write(A_ALIGN, 32'hFFFF_FFFF);
+    read_expect(A_ALIGN, 32'h3FF, "ALIGN written with every bit set");
+    expect_status(ST_ALIGN_STALE, 1'b1, "DELAY 1023 before any capture");
+    reg_read(A_RESULT, result);
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    issue_command(CMD_UPDATE, 1'b1, at_edge);
+    read_expect(A_RESULT, {result[31:4], 4'(RESULT_STALE)}, "UPDATE at DELAY 1023 before any capture");
+    read_expect(A_IRQ_STATUS, IRQ_UPDATE_FAIL, "UPDATE at DELAY 1023 before any capture");
+    expect_status(ST_BUSY, 1'b0, "UPDATE at DELAY 1023 before any capture");
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+
+    // latency of the packer and the FIFO
+    reg_write(A_ALIGN, 0);
+    run_capture("capture at DELAY 0", at_edge);
+    locate_capture(at_edge, "capture at DELAY 0", ok);
+    if (!ok) finish_test();
+    check_alignment("capture at DELAY 0");
+    reg_read(A_STATUS, st);
+    if (st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b0)
+      fail($sformatf("STATUS 0x%02h after the first capture, ALIGN_STALE should hold until ALIGN is written", st[7:0]));
+    $display("max delay: coupler capture %0d samples after the transmit capture at DELAY 0", k_fifo);
+
+    foreach (delays[d]) begin
+      what = $sformatf("DELAY %0d", delays[d]);
+      path_delay = delays[d] + int'(k_fifo);
+      reg_write(A_ALIGN, delays[d]);
+      read_expect(A_ALIGN, delays[d], what);
+      expect_status(ST_ALIGN_STALE, 1'b0, {what, " written after a capture"});
+
+      run_capture({what, ", capture"}, at_edge);
+      locate_capture(at_edge, {what, ", capture"}, ok);
+      if (ok) begin
+        check_alignment({what, ", capture"});
+        $display("%s: coupler capture %0d samples after the transmit capture, path delay %0d", what,
+                 cap_n0 - out_edge[cap_m0], path_delay);
+        read_block({what, ", transmit capture"}, 1'b0, 0, 256);
+        read_block({what, ", transmit capture"}, 1'b0, CAP_SAMPLES - 256, 256);
+        read_block({what, ", coupler capture"}, 1'b1, 0, CAP_SAMPLES);
+      end
+
+      run_update({what, ", update"}, RESULT_OK);
+      expect_status(ST_ALIGN_STALE, 1'b0, {what, ", after the update"});
+    end
+    finish_test();
+  endtask
+
   task run();
     int seed;
     real watchdog_us = 500.0;
@@ -1291,6 +1378,7 @@ class pimd_gate_bench;
       "after_segments": test_after_segments();
       "idle_reload":    test_idle_reload();
       "idle_fifo":      test_idle_fifo();
+      "max_delay":      test_max_delay();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
