@@ -673,7 +673,11 @@ read_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 slack_table $out_dir/cts/slack_tree.rpt
-repair_timing -setup -setup_margin $cts_setup_margin
+report_clock_pairs $out_dir/cts/clock_pairs_tree.rpt
+report_unit_slack $out_dir/cts/unit_slack_tree.rpt
+# Setup repair changes only the cells of failing paths: sized all together before routing, most of the
+# cells that it swapped to another threshold voltage or upsized lay on paths that met.
+repair_timing -setup -setup_margin $cts_setup_margin -few_cells
 # The functional constraints hold scan_en low, so scan shift is timed as a mode of its own for hold.
 add_shift_mode
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -692,6 +696,7 @@ check_placement
 estimate_parasitics -placement
 
 slack_table $out_dir/cts/slack.rpt
+report_clock_pairs $out_dir/cts/clock_pairs.rpt
 report_design_area
 report_design_area > $out_dir/cts/area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts/limits.rpt

@@ -17,7 +17,8 @@ slack_table $out_dir/route/slack_global.rpt
 
 # repair on global route wires
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+# only the cells of failing paths, as at the tree
+repair_timing -setup -setup_margin $route_setup_margin -few_cells
 # The functional constraints hold scan_en low, so scan shift is timed as a mode of its own for hold.
 add_shift_mode
 repair_timing -hold -hold_margin $route_hold_margin
@@ -53,5 +54,6 @@ save_stage route
 # timing on extracted wires, after the database is written
 read_extraction $out_dir/route/pimd.spef
 slack_table $out_dir/route/slack.rpt
+report_clock_pairs $out_dir/route/clock_pairs.rpt
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route/limits.rpt

@@ -103,3 +103,8 @@ check_settings_fails:
 	    > $(CHECK_DIR)/settings_fails.log 2>&1; then \
 	  echo "the settings check passed a design file at 0.8138 ns"; exit 1; \
 	else grep '^miss: ' $(CHECK_DIR)/settings_fails.log; echo "SETTINGS FAIL seen on a design file at 0.8138 ns"; fi
+
+# threshold-voltage share of each stage and the cells that each stage's repair swapped or sized
+.PHONY: vt_stages
+vt_stages:
+	@$(PYTHON) scripts/vt_stages.py --build $(PIMD_OUT) | tee $(PIMD_OUT)/vt_stages.rpt
