@@ -141,7 +141,8 @@ repair_design -case_ports
 estimate_parasitics -placement
 file mkdir $out_dir/place
 report_unit_slack $out_dir/place/unit_slack_before_repair.rpt
-repair_timing -setup
+# only the cells of failing paths, as at the tree and on global routes
+repair_timing -setup -few_cells
 
 connect_supplies
 detailed_placement
