@@ -23,7 +23,7 @@ Ports
      - 1
      - 
      - north
-     - 1228.8 MHz core clock; in scan shift the shift clock
+     - 1474.56 MHz core clock; in scan shift the shift clock
    * - core_rst_n
      - in
      - 1
@@ -370,13 +370,18 @@ Capture
 
 The transmit capture holds 4,096 consecutive samples that left on tx_out, and the coupler capture
 4,096 consecutive coupler samples from the FIFO. Coupler sample i is the one that the FIFO delivered
-DELAY sample periods (of 813.8 ps) after transmit sample i left, plus a fixed latency of the packer and
+DELAY sample periods (of 678.2 ps) after transmit sample i left, plus a fixed latency of the packer and
 of the FIFO's read side. Between two captures with no FIFO start or slip in between, the coupler capture
 therefore moves against the transmit capture by exactly the change in DELAY. An odd DELAY delays the
 transmit stream by one sample ahead of the packer, and the coupler capture starts (DELAY + 1)/2 words
 after the transmit capture. A capture is invalid when one of its transmit samples did not leave in the
 cycle after the one before it (a gap, or tx_out_valid high with tx_out_ready low), or when the FIFO
 slips or is not running during it.
+
+The analog loop that DELAY compensates (DAC transport to observation link) is fixed in time, so its value
+in samples follows the sample rate. At 1474.56 Msps the largest DELAY, 1,023, covers 694 ns of loop, against
+833 ns at release 1.4's 1228.8 Msps, and a loop of 100 ns takes a DELAY of about 147 rather than 123.
+ALIGN is measured again at this rate, as after any change to the loop.
 
 Alignment
 ---------

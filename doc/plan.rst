@@ -9,7 +9,7 @@ stream itself. The block also captures the transmit output and the coupler signa
 receiver, trains a model of the path from those captures and installs the new coefficients without
 interrupting the stream.
 
-The block is implemented flat on ASAP7 at 1228.8 MHz. The register interface is in ``interface.rst``,
+The block is implemented flat on ASAP7 at 1474.56 MHz (release 2.0; releases 1.0 to 1.4 at 1228.8 MHz). The register interface is in ``interface.rst``,
 which also gives everything that is visible at the ports.
 
 Data flow
@@ -280,23 +280,23 @@ Clocks and modes
      - sinks
    * - core_clk
      - pin, north edge
-     - 813.8 ps
+     - 678.2 ps
      - injector, capture packer, configuration registers, sequencer, core half of the bridge, dividers
    * - train_clk
      - core_clk divided by 2
-     - 1627.6 ps
+     - 1356.4 ps
      - capture macros, FIFO read side, training engine, Gram store writes
    * - solve_clk
      - core_clk divided by 4
-     - 3255.2 ps
+     - 2712.8 ps
      - solver, Gram store reads
    * - aclk
      - pin, north edge, 2:1 with core_clk
-     - 1627.6 ps
+     - 1356.4 ps
      - AXI4-Lite slave, aclk half of the bridge
    * - orx_clk
      - pin, south edge, asynchronous
-     - 1627.6 ps
+     - 1356.4 ps
      - FIFO write side
 
 Both divider flops are clocked by core_clk and held while the registered core reset is asserted. On the
@@ -478,7 +478,7 @@ Crossings
      - single cycle of the faster clock
    * - orx_clk to train_clk
      - 16-word FIFO in flops, 5-bit Gray pointers through two-flop synchronizers
-     - set_max_delay of 1627.6 ps on pointers and data words, false path for hold
+     - set_max_delay of 1356.4 ps on pointers and data words, false path for hold
    * - core reset to orx_clk
      - reset synchronizer
      - holds the FIFO write side in flush
