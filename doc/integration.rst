@@ -11,7 +11,7 @@ Clocks
 core_clk and aclk come from the same generator, with every aclk rising edge on a core_clk rising edge.
 The block times every path between them as a single core_clk cycle, so the two pins must arrive with the
 same insertion delay at the block's boundary. orx_clk may have any phase and a frequency offset of up to
-100 ppm from the core_clk generator's 614.4 MHz.
+100 ppm from the core_clk generator's 737.28 MHz.
 
 The port budgets count from the mean clock arrival at the block's own port registers, not from the clock
 pin. The neighbours' registers that launch into tx_in and capture tx_out (and the AXI master's) must be

@@ -71,7 +71,7 @@ Ports
      - 1
      - 
      - south
-     - 614.4 MHz observation clock, asynchronous
+     - 737.28 MHz observation clock, asynchronous
    * - orx_rst_n
      - in
      - 1
@@ -95,7 +95,7 @@ Ports
      - 1
      - 
      - north
-     - 614.4 MHz register clock, rising edges on core_clk rising edges
+     - 737.28 MHz register clock, rising edges on core_clk rising edges
    * - s_axi_aresetn
      - in
      - 1

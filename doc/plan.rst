@@ -172,7 +172,7 @@ signed, value h/1024) and scaled by a programmable complex gain g (12-bit signed
 
 The filter is causal, so its group delay adds to the alignment that software programs. After reset
 h_0 = 1024, the other taps are 0 and g = 1024 + 0j, which gives y'(n) = y(n). A two-point linear
-interpolator was rejected because its gain at a half-sample offset falls to cos(pi f / 1228.8 MHz), which
+interpolator was rejected because its gain at a half-sample offset falls to cos(pi f / fs) at the sample rate fs, which
 the single complex gain can't correct across a wide carrier spacing. Software designs the taps for the
 occupied band and the measured fractional delay. Over the occupied band, the filter's gain and delay error
 must stay below the intermodulation level that is being corrected.
@@ -496,7 +496,7 @@ Observation FIFO
 Each Gray pointer reaches the other side one to three periods late: its register, up to one period of
 wire (the set_max_delay bound), and two synchronizer stages. The write side therefore sees a read up to
 three orx_clk periods after it happens, and the read side sees a write up to three train_clk periods
-later. Both clocks run at 614.4 MHz, so a full round trip takes up to six periods plus one period of
+later. Both clocks run at 737.28 MHz, so a full round trip takes up to six periods plus one period of
 phase, about eight in all.
 
 The read side starts when it sees a fill of six words. By then up to three more words have been written,

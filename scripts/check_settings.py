@@ -4,15 +4,39 @@
 The bench takes its period from the design file's first clock, and that period sets the activity for
 power, so each clock of the design file must have the limits' period. The functional constraints must
 give each limited clock its period (a generated clock by its edge list), its setup and hold
-uncertainty, and the crossing bound as every set_max_delay. Prints SETTINGS PASS or SETTINGS FAIL."""
+uncertainty, the crossing bound as every set_max_delay, and each port its budget; they may hold no command
+beyond those of release 1.4's constraints, and a false path only for hold. Prints SETTINGS PASS or
+SETTINGS FAIL."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
 import tomllib
 
 TOLERANCE_PS = 0.05
+# commands of release 1.4's functional constraints; anything else is an added exception or setting
+ALLOWED = {"create_clock", "create_generated_clock", "set_clock_uncertainty", "set_case_analysis",
+           "set_disable_timing", "set_timing_derate", "set_driving_cell", "set_load", "source", "set",
+           "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path"}
+# port lists that the constraints keep in variables
+PORT_VARIABLES = {"$axi_inputs": ("input", ["s_axi_*"]), "$axi_outputs": ("output", ["s_axi_*"])}
+
+
+def read_ports(paths):
+    # functional port budgets, in ps, by name pattern and direction; later files add to earlier ones
+    budgets = []
+    for path in paths:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+        for port in config.get("timing", {}).get("port", []):
+            if "func" not in port.get("modes", []):
+                continue
+            for key, direction in (("input_ns", "input"), ("output_ns", "output")):
+                if key in port:
+                    budgets.append((port["name"], direction, port[key][1] * 1000.0))
+    return budgets
 
 
 def read_limits(path):
@@ -27,13 +51,22 @@ def read_limits(path):
 
 
 def sdc_lines(path):
-    # joins continued lines and drops comments
+    # whole commands: continued lines and open braces or brackets joined, comments dropped
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
+    command, start = "", 0
     for number, line in enumerate(text.split("\n"), 1):
         line = line.strip()
-        if line and not line.startswith("#"):
-            yield number, line
+        if not command and (not line or line.startswith("#")):
+            continue
+        if not command:
+            start = number
+        command = f"{command} {line}".strip()
+        if command.count("{") == command.count("}") and command.count("[") == command.count("]"):
+            yield start, command
+            command = ""
+    if command:
+        yield start, command
 
 
 def clock_names(text):
@@ -44,12 +77,38 @@ def clock_names(text):
     return match.group(1).strip("{}").split()
 
 
+def port_names(line):
+    # the port patterns and their direction of a set_input_delay or set_output_delay line
+    direction = "input" if line.startswith("set_input_delay") else "output"
+    names = []
+    for group in re.findall(r"\[get_ports\s+(\{[^}]*\}|\S+?)\]", line):
+        names += [(name, direction) for name in group.strip("{}").split()]
+    for variable, (kind, patterns) in PORT_VARIABLES.items():
+        if variable in line:
+            names += [(name, kind) for name in patterns]
+    return names
+
+
 def read_sdc(path, misses):
-    periods, setup, hold, bounds = {}, {}, {}, []
+    periods, setup, hold, bounds, delays = {}, {}, {}, [], []
     all_clocks = []
     for number, line in sdc_lines(path):
         where = f"{path}:{number}"
         words = line.split()
+        if words[0] not in ALLOWED:
+            misses.append(f"{where}: {words[0]} is not among the commands of release 1.4's constraints")
+            continue
+        if words[0] == "set_false_path" and "-hold" not in words:
+            misses.append(f"{where}: a false path for setup")
+            continue
+        if words[0] in ("set_input_delay", "set_output_delay") and "-max" in words:
+            value = re.search(r"-max\s+(-?\d+(?:\.\d+)?)", line)
+            names = port_names(line)
+            if value is None or not names:
+                misses.append(f"{where}: unparsed {words[0]}")
+                continue
+            delays += [(where, name, direction, float(value.group(1))) for name, direction in names]
+            continue
         if words[0] == "create_clock":
             name = re.search(r"-name\s+(\S+)", line)
             period = re.search(r"-period\s+(\S+)", line)
@@ -91,7 +150,7 @@ def read_sdc(path, misses):
                 misses.append(f"{where}: unparsed set_max_delay")
                 continue
             bounds.append((where, float(value.group(1))))
-    return periods, setup, hold, bounds
+    return periods, setup, hold, bounds, delays
 
 
 def close(a, b):
@@ -103,6 +162,7 @@ def main():
     parser.add_argument("--limits", default="signoff/pimd.limits.toml")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--sdc", default="constraints/pimd.func.sdc")
+    parser.add_argument("--config", default="signoff/pimd.toml", help="sign-off configuration with its own port budgets")
     args = parser.parse_args()
 
     misses = []
@@ -124,7 +184,7 @@ def main():
             else:
                 print(f"FIGURE design {name} {key} {value}")
 
-    periods, setup, hold, bounds = read_sdc(args.sdc, misses)
+    periods, setup, hold, bounds, delays = read_sdc(args.sdc, misses)
     for name, (period, (hold_limit, setup_limit)) in sorted(clocks.items()):
         if name not in periods:
             misses.append(f"{args.sdc}: no clock {name}")
@@ -143,6 +203,17 @@ def main():
             misses.append(f"{where}: set_max_delay {value:g} ps, the limits' crossing bound is {bound:g} ps")
     if bounds and all(close(value, bound) for _, value in bounds):
         print(f"FIGURE sdc crossing bound {bound:g} ps on {len(bounds)} paths")
+
+    budgets = read_ports([args.limits, args.config])
+    for where, name, direction, value in delays:
+        found = [budget for pattern, kind, budget in budgets
+                 if kind == direction and (fnmatch.fnmatchcase(name, pattern) or
+                                           fnmatch.fnmatchcase(pattern, name))]
+        if not found:
+            misses.append(f"{where}: {direction} {name} has no budget in the limits")
+        elif not close(value, found[-1]):
+            misses.append(f"{where}: {direction} {name} {value:g} ps, the limits give {found[-1]:g} ps")
+    print(f"FIGURE sdc port budgets, {len(delays)} port patterns checked")
 
     for miss in misses:
         print(f"miss: {miss}")

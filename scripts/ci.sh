@@ -36,6 +36,7 @@ signoff_step() {
 
 sources_checks=${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}
 step sources signoff_step signoff/pimd.toml --only "$sources_checks" --out build/ci/signoff_sources
+step settings make check_settings check_settings_fails
 step gate_activity make gate_activity gate_reach
 step synthesis make synth
 step layout make place
