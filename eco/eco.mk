@@ -105,14 +105,19 @@ eco_patch: $(ECO_OUT)/patch/edits.tcl
 # change stops before routing, and the routing stage routes its nets alone, with every other wire held
 ECO_EDIT_STAGE := $(if $(ECO_METAL),eco_edit,eco)
 
+# the reach of a spare in um and the setup margin of its check in ps, where they differ from the settings
+ECO_SPARE_REACH ?=
+ECO_SETUP_MARGIN ?=
+
 $(ECO_OUT)/$(ECO_EDIT_STAGE)/pimd.odb: $(ECO_OUT)/start/pimd.odb $(ECO_OUT)/patch/edits.tcl \
-        $(call content_stamp,$(ECO_STAMPS)/layout.sha,flow/eco_patch.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)),$(if $(ECO_METAL),metal_only))
+        $(call content_stamp,$(ECO_STAMPS)/layout.sha,flow/eco_patch.tcl flow/eco_paths.tcl $(LAYOUT_COMMON) $(PIMD_SDC) $(PIMD_SHIFT_SDC) $(wildcard $(ECO_CONFIG)),$(if $(ECO_METAL),metal_only) $(ECO_SPARE_REACH) $(ECO_SETUP_MARGIN))
 	@mkdir -p $(ECO_OUT)/eco
 	$(PYTHON) scripts/eco_except.py $(ECO_OUT)/patch/edits.tcl $(ECO_CONFIG)
 	@echo "layout: eco patch"
 	@start=$$(date +%s); \
 	PIMD_OUT=$(ECO_OUT) PIMD_THREADS=$(ECO_THREADS) PIMD_NETLIST=$(ECO_NETLIST) PIMD_ECO_EDITS=$(ECO_OUT)/patch/edits.tcl \
-	    PIMD_ECO_METAL_ONLY=$(ECO_METAL) $(PNR) flow/eco_patch.tcl > $(ECO_OUT)/eco/eco.log 2>&1; status=$$?; \
+	    PIMD_ECO_METAL_ONLY=$(ECO_METAL) PIMD_ECO_SPARE_REACH=$(ECO_SPARE_REACH) PIMD_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    $(PNR) flow/eco_patch.tcl > $(ECO_OUT)/eco/eco.log 2>&1; status=$$?; \
 	echo "wall $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/eco/eco.log; \
 	grep "^eco: " $(ECO_OUT)/eco/eco.log; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(ECO_OUT)/eco/eco.log; rm -f $@; exit $$status; fi

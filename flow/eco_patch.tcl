@@ -177,6 +177,14 @@ proc eco_tree_net {inst_name pin} {
     return $root
   }
   set copies {}
+  foreach {net driver} [same_sense_copies $root] {
+    lappend copies [list $net $driver [get_property [sta::db_to_sta_pin $driver] slack_max]]
+  }
+  dict set tree_roots $root [list "$inst_name/$pin" $copies]
+  return $root
+}
+proc same_sense_copies {root} {
+  set copies {}
   set queue [list [list $root 0]]
   while {[llength $queue]} {
     lassign [lindex $queue 0] net sense
@@ -202,11 +210,10 @@ proc eco_tree_net {inst_name pin} {
       }
     }
     if {!$sense && $driver ne "NULL"} {
-      lappend copies [list $net $driver [get_property [sta::db_to_sta_pin $driver] slack_max]]
+      lappend copies $net $driver
     }
   }
-  dict set tree_roots $root [list "$inst_name/$pin" $copies]
-  return $root
+  return $copies
 }
 proc eco_new_register {name kind args} {
   global new_registers
@@ -251,6 +258,39 @@ proc free_spare {inst} {
     }
   }
   return 1
+}
+
+# Standing of the nets and pins that the patch will join, timed before it joins them: setup at the slow
+# corner and hold at the fast one, over the paths through a driver or into a register's input. A net loses
+# its extracted wires as soon as it gains a pin, so these are taken from the edits' text ahead of them.
+set standing [dict create]
+proc note_standing {key iterm how} {
+  global standing
+  if {[dict exists $standing $key]} return
+  set pin [sta::db_to_sta_pin $iterm]
+  dict set standing $key [list [pin_slack $pin max slow $how] [pin_slack $pin min fast $how]]
+}
+if {$metal_only} {
+  set handle [open $edits_file]
+  set edits_text [read $handle]
+  close $handle
+  foreach {-> kind inst_name pin} [regexp -all -inline {eco_(pin|tree|keep)_net (?:\S+ )?\{([^\}]*)\} \{([^\}]*)\}} \
+      $edits_text] {
+    set iterm [find_pin $inst_name $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    note_standing net:[$net getName] $iterm -through
+    if {$kind eq "tree"} {
+      foreach {copy driver} [same_sense_copies $net] {
+        note_standing net:[$copy getName] $driver -through
+      }
+    }
+  }
+  foreach {-> inst_name pin} [regexp -all -inline {eco_reconnect \{([^\}]*)\} (\S+)} $edits_text] {
+    set iterm [find_pin $inst_name $pin]
+    note_standing pin:[[$iterm getInst] getName]/$pin $iterm -to
+  }
+  puts "eco: standing of [dict size $standing] nets and pins before the patch"
 }
 
 source $edits_file
@@ -441,19 +481,24 @@ if {$metal_only} {
   # A new register counts, beside its logic, the way from the spare to the nearest register on a leaf
   # of its clock, which its clock stub must cover.
   set leaf_sinks [dict create]
+  set leaf_places [dict create]
   foreach entry $new_registers {
     lassign $entry name kind source pin
     set root [expr {$kind eq "port" ? [[$block findBTerm $source] getNet] : [eco_pin_net $source $pin]}]
     set sinks {}
+    set places {}
     foreach leaf [clock_leaves $root] {
       foreach iterm [$leaf getITerms] {
         if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
           lappend sinks [[$iterm getInst] getLocation]
+          lappend places [list $leaf {*}[[$iterm getInst] getLocation]]
         }
       }
     }
     dict set leaf_sinks [dict get $patch_insts $name] $sinks
+    dict set leaf_places [dict get $patch_insts $name] $places
   }
+
   set leaf_gap [dict create]
   set pairs {}
   foreach inst $new_insts {
@@ -594,6 +639,441 @@ if {$metal_only} {
   set length_after [cell_cost $new_insts]
   puts [format "eco: spare wires %.1f um by nearest spare, %.1f um after %d rounds of moves" \
     [um $length_before] [um $length_after] [expr {$round + 1}]]
+
+  # Each choice is timed before it is kept. A spare farther than the reach from the middle of the pins
+  # that it joins is refused without timing. Every net of the patch gets wires from the places of its pins:
+  # a tapped net keeps its extracted section and gains a stub from its nearest old pin to each new one,
+  # and a new net is a star from its driver. A new register joins the clock leaf nearest to its spare for
+  # the while. A spare is refused where any net that it joins would fall below the route stage's margins,
+  # or, where the net missed them before the patch, would lose more than the tolerance; the cell then
+  # tries its next spare within the reach.
+  set spare_reach $eco_spare_reach
+  if {[info exists ::env(PIMD_ECO_SPARE_REACH)] && $::env(PIMD_ECO_SPARE_REACH) ne ""} {
+    set spare_reach $::env(PIMD_ECO_SPARE_REACH)
+  }
+  set reach_dbu [dbu $spare_reach]
+  set setup_margin $route_setup_margin
+  if {[info exists ::env(PIMD_ECO_SETUP_MARGIN)] && $::env(PIMD_ECO_SETUP_MARGIN) ne ""} {
+    set setup_margin $::env(PIMD_ECO_SETUP_MARGIN)
+  }
+  set hold_margin $route_hold_margin
+  set wire_resistance [expr {[rsz::wire_signal_resistance [sta::cmd_scene]] * 1e-6}]
+  set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6}]
+  spef_load $eco_dir/pimd_before.spef
+  set model_file $eco_dir/spare_model.spef
+  set shared_pins {CLK SE SI}
+
+  proc pin_place {iterm} {
+    global spare_of
+    set inst [$iterm getInst]
+    if {[dict exists $spare_of $inst]} {
+      set iterm [[lindex [dict get $spare_of $inst] 0] findITerm [[$iterm getMTerm] getName]]
+    }
+    return [lrange [$iterm getAvgXY] 1 2]
+  }
+  proc pin_node {iterm} {
+    return "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]"
+  }
+  proc cell_place {inst} {
+    global spare_of
+    if {[dict exists $spare_of $inst]} {
+      set inst [lindex [dict get $spare_of $inst] 0]
+    }
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # data nets of a cell, and the leaf that a new register joins
+  proc model_nets {inst} {
+    global shared_pins trial_leaf
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $shared_pins} continue
+      lappend nets $net
+    }
+    if {[dict exists $trial_leaf $inst]} {
+      lappend nets [dict get $trial_leaf $inst]
+    }
+    return [lsort -unique $nets]
+  }
+
+  # distance of a cell's spare from the middle of the cells on its data nets
+  proc middle_gap {inst} {
+    global shared_pins
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $shared_pins} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend points [cell_place [$other getInst]]
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      return 0
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    lassign [cell_place $inst] x y
+    return [expr {abs($sum_x / [llength $points] - $x) + abs($sum_y / [llength $points] - $y)}]
+  }
+
+  proc join_leaf {inst} {
+    global leaf_places trial_leaf spare_of
+    if {![dict exists $leaf_places $inst]} return
+    lassign [[lindex [dict get $spare_of $inst] 0] getLocation] x y
+    set best ""
+    foreach place [dict get $leaf_places $inst] {
+      lassign $place leaf sink_x sink_y
+      set way [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $way < [lindex $best 1]} {
+        set best [list $leaf $way]
+      }
+    }
+    set leaf [lindex $best 0]
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne $leaf} {
+      if {[$clock getNet] ne "NULL"} {
+        $clock disconnect
+      }
+      $clock connect $leaf
+    }
+    dict set trial_leaf $inst $leaf
+  }
+
+  # A net's section in the model is its extracted one where it has one: a pin that the net lost becomes a
+  # node of its old wire, and a new pin gets a stub from the nearest old pin that it kept. A new net, or
+  # one that kept no old pin, is a star from its driver.
+  proc net_model {net} {
+    global wire_resistance wire_capacitance
+    set pins {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+      dict set pins [pin_node $iterm] $iterm
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      return {}
+    }
+    set section [spef_section [$net getName]]
+    set kept {}
+    if {[llength $section]} {
+      lassign $section ref lines
+      set keys [dict create]
+      foreach line $lines {
+        if {[regexp {^\*I ((\S+):(\S+)) } $line -> raw owner pin]} {
+          dict set keys $raw "[spef_mapped $owner]:$pin"
+        }
+      }
+      dict for {raw key} $keys {
+        if {[dict exists $pins $key]} {
+          lappend kept $key
+        }
+      }
+    }
+    if {[llength $kept]} {
+      set renamed [dict create]
+      set index 900000
+      dict for {raw key} $keys {
+        if {$key ni $kept} {
+          dict set renamed $raw $ref:[incr index]
+        }
+      }
+      set total [lindex [lindex $lines 0] 2]
+      set conn {}
+      set caps {}
+      set resistors {}
+      set part head
+      foreach line [lrange $lines 1 end] {
+        switch -- $line {
+          *CONN { set part conn; continue }
+          *CAP { set part cap; continue }
+          *RES { set part res; continue }
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0} continue
+        if {$part eq "conn"} {
+          if {[dict get $keys [lindex $fields 1]] in $kept} {
+            lappend conn $line
+          }
+          continue
+        }
+        set fields [lmap field $fields {expr {[dict exists $renamed $field] ? [dict get $renamed $field] : $field}}]
+        switch -- $part {
+          cap {
+            # a coupling goes to ground on this net's own node
+            if {[llength $fields] == 4} {
+              lassign $fields -> first second value
+              set own [expr {[string first $ref: $first] == 0 || [dict exists $keys $first]}]
+              lappend caps [list [expr {$own ? $first : $second}] $value]
+            } else {
+              lappend caps [lrange $fields 1 2]
+            }
+          }
+          res { lappend resistors [lrange $fields 1 3] }
+        }
+      }
+      dict for {node iterm} $pins {
+        if {$node in $kept} continue
+        lassign [pin_place $iterm] x y
+        set nearest ""
+        foreach old $kept {
+          lassign [pin_place [dict get $pins $old]] old_x old_y
+          set way [expr {abs($old_x - $x) + abs($old_y - $y)}]
+          if {$nearest eq "" || $way < [lindex $nearest 1]} {
+            set nearest [list $old $way]
+          }
+        }
+        lassign $nearest old way
+        set length [expr {max([um $way], 0.1)}]
+        set direction [expr {[$iterm isOutputSignal] ? "O" : "I"}]
+        lappend conn "*I $node $direction *D [[[$iterm getInst] getMaster] getName]"
+        lappend caps {*}[wire_tee $old $node $ref:[incr index] $length resistors]
+        set total [expr {$total + $length * $wire_capacitance}]
+      }
+      return [list $ref $total $conn $caps $resistors]
+    }
+    lassign [pin_place $driver] x y
+    set name [spef_name [$net getName]]
+    set total 0
+    set conn [list "*I [pin_node $driver] O *D [[[$driver getInst] getMaster] getName]"]
+    set caps {}
+    set resistors {}
+    set index 0
+    dict for {node iterm} $pins {
+      if {$iterm eq $driver} continue
+      lassign [pin_place $iterm] load_x load_y
+      set length [expr {max([um [expr {abs($load_x - $x) + abs($load_y - $y)}]], 0.1)}]
+      lappend conn "*I $node I *D [[[$iterm getInst] getMaster] getName]"
+      lappend caps {*}[wire_tee [pin_node $driver] $node $name:[incr index] $length resistors]
+      set total [expr {$total + $length * $wire_capacitance}]
+    }
+    return [list $name $total $conn $caps $resistors]
+  }
+
+  # a wire as a tee, its capacitance in the middle, which gives the Elmore delay of the distributed wire
+  proc wire_tee {from to middle length resistors_name} {
+    global wire_resistance wire_capacitance
+    upvar 1 $resistors_name resistors
+    set half [expr {$length * $wire_resistance / 2}]
+    lappend resistors [list $from $middle $half] [list $middle $to $half]
+    return [list [list $middle [expr {$length * $wire_capacitance}]]]
+  }
+
+  proc read_model {nets} {
+    global model_file spef_header corner_libs
+    set sections {}
+    set refs {}
+    foreach net $nets {
+      set model [net_model $net]
+      if {[llength $model]} {
+        lappend sections $model
+        lappend refs {*}[regexp -all -inline {\*[0-9]+} [join $model]]
+      }
+    }
+    set handle [open $model_file w]
+    puts -nonewline $handle $spef_header
+    puts $handle "*NAME_MAP"
+    foreach ref [lsort -unique $refs] {
+      puts $handle "$ref [spef_mapped $ref]"
+    }
+    foreach section $sections {
+      lassign $section name total conn caps resistors
+      puts $handle "\n*D_NET $name $total"
+      puts $handle "*CONN"
+      puts $handle [join $conn "\n"]
+      puts $handle "*CAP"
+      set index 0
+      foreach cap $caps {
+        puts $handle "[incr index] [join $cap]"
+      }
+      puts $handle "*RES"
+      set index 0
+      foreach resistor $resistors {
+        puts $handle "[incr index] [join $resistor]"
+      }
+      puts $handle "*END"
+    }
+    close $handle
+    foreach scene [concat [dict keys $corner_libs] shift_fast] {
+      read_spef -corner $scene $model_file
+    }
+  }
+
+  # standing of a net before the patch: its own, or for a new net that of the old pins that it reaches
+  # through the patch's gates
+  proc net_standing {net} {
+    global standing is_new
+    if {[dict exists $standing net:[$net getName]]} {
+      return [dict get $standing net:[$net getName]]
+    }
+    set setup ""
+    set hold ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set figures {}
+      if {[dict exists $standing pin:[$inst getName]/[[$iterm getMTerm] getName]]} {
+        lappend figures [dict get $standing pin:[$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[dict exists $is_new $inst] && ![regexp {^SDF} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend figures [net_standing [$output getNet]]
+          }
+        }
+      }
+      foreach pair $figures {
+        lassign $pair new_setup new_hold
+        if {$new_setup ne "" && ($setup eq "" || $new_setup < $setup)} {
+          set setup $new_setup
+        }
+        if {$new_hold ne "" && ($hold eq "" || $new_hold < $hold)} {
+          set hold $new_hold
+        }
+      }
+    }
+    return [list $setup $hold]
+  }
+
+  # the nets of a cell against their floors; the notes of the nets that missed before and of every miss
+  proc spare_verdict {inst} {
+    global setup_margin hold_margin eco_spare_tolerance
+    set misses {}
+    set notes {}
+    set lines {}
+    foreach net [model_nets $inst] {
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [sta::db_to_sta_pin $iterm]
+        }
+      }
+      if {$driver eq ""} continue
+      lassign [net_standing $net] base_setup base_hold
+      set after [list [pin_slack $driver max slow] [pin_slack $driver min fast]]
+      foreach kind {setup hold} slack $after base [list $base_setup $base_hold] margin [list $setup_margin $hold_margin] {
+        if {$slack eq ""} continue
+        set floor $margin
+        if {$base ne "" && $base < $margin} {
+          set floor [expr {$base - $eco_spare_tolerance}]
+        }
+        set shown [expr {$base eq "" ? "new" : [format %.1f $base]}]
+        set line [format "%s %s %.1f ps, %s before, floor %.1f" [$net getName] $kind $slack $shown $floor]
+        lappend lines $line
+        if {$slack < $floor} {
+          lappend misses [list $line [expr {$slack - $floor}]]
+        } elseif {$floor < $margin} {
+          lappend notes $line
+        }
+      }
+    }
+    return [list $misses $notes $lines]
+  }
+
+  set trial_leaf [dict create]
+  foreach inst $new_insts {
+    join_leaf $inst
+  }
+  set all_nets {}
+  foreach inst $new_insts {
+    lappend all_nets {*}[model_nets $inst]
+  }
+  foreach key [dict keys $standing net:*] {
+    set net [$block findNet [string range $key 4 end]]
+    if {$net ne "NULL"} {
+      lappend all_nets $net
+    }
+  }
+  read_model [lsort -unique $all_nets]
+
+  # the cells whose nets stand worst first, so that they choose first
+  set order {}
+  foreach inst $new_insts {
+    set worst ""
+    foreach net [model_nets $inst] {
+      set base [lindex [net_standing $net] 0]
+      if {$base ne "" && ($worst eq "" || $base < $worst)} {
+        set worst $base
+      }
+    }
+    lappend order [list $inst [expr {$worst eq "" ? 1e9 : $worst}]]
+  }
+  set checks [open $eco_dir/spare_check.rpt w]
+  set refusals 0
+  foreach entry [lsort -real -index 1 $order] {
+    set inst [lindex $entry 0]
+    set planned [lindex [dict get $spare_of $inst] 0]
+    set others {}
+    foreach spare [dict get $free_spares [[$inst getMaster] getName]] {
+      if {$spare eq $planned || [dict exists $taken $spare]} continue
+      dict set spare_of $inst [list $spare 0]
+      lappend others [list $spare [cell_cost [list $inst]]]
+    }
+    set candidates [concat [list $planned] [lmap pair [lsort -integer -index 1 $others] {lindex $pair 0}]]
+    set chosen ""
+    set refused {}
+    set beyond 0
+    foreach spare $candidates {
+      dict set spare_of $inst [list $spare 0]
+      join_leaf $inst
+      set gap [middle_gap $inst]
+      if {$gap > $reach_dbu} {
+        puts $checks [format "%-40s %-14s %.1f um from the middle of its pins, beyond the reach" \
+          [$inst getName] [$spare getName] [um $gap]]
+        incr beyond
+        continue
+      }
+      read_model [model_nets $inst]
+      lassign [spare_verdict $inst] misses notes lines
+      foreach line $lines {
+        puts $checks [format "%-40s %-14s %s" [$inst getName] [$spare getName] $line]
+      }
+      if {[llength $misses] == 0} {
+        set chosen $spare
+        foreach note $notes {
+          puts "eco: [$inst getName] on [$spare getName] keeps a net that missed before the patch: $note"
+        }
+        break
+      }
+      set worst [lindex [lsort -real -index 1 $misses] 0]
+      set line [format "%s refuses %s (%.1f um): %s%s" [$inst getName] [$spare getName] [um $gap] [lindex $worst 0] \
+        [expr {[llength $misses] > 1 ? ", [expr {[llength $misses] - 1}] more below their floors" : ""}]]
+      lappend refused $line
+      puts "eco: $line"
+      puts $checks $line
+      incr refusals
+    }
+    if {$chosen eq ""} {
+      close $checks
+      error "no spare for [$inst getName] ([[$inst getMaster] getName]) within $spare_reach um keeps the\
+        margins (setup $setup_margin ps, hold $hold_margin ps) on its nets: of [llength $candidates] free\
+        spares of its master $beyond lie beyond the reach[expr {[llength $refused] ? ", and [join $refused {; }]" : ""}]"
+    }
+    dict unset taken $planned
+    dict set taken $chosen 1
+    puts [format "eco: %s keeps %s, %.1f um from the middle of its pins" [$inst getName] [$chosen getName] \
+      [um [middle_gap $inst]]]
+  }
+  close $checks
+  puts "eco: spares timed before they are kept, $refusals refused"
+
+  # the trial leaves go, and the leaves get their extracted wires back
+  set leaves [lsort -unique [dict values $trial_leaf]]
+  foreach inst [dict keys $trial_leaf] {
+    [$inst findITerm CLK] disconnect
+  }
+  set trial_leaf [dict create]
+  read_model $leaves
 
   # distance of each cell from its first place, for the report
   foreach inst $new_insts {

@@ -110,6 +110,13 @@ set antenna_margin       10
 set pin_edge_layer       M5
 set pin_edge_keepout     0.3
 
+# eco
+# farthest that a spare may stand from the middle of the pins that it joins, in um; a wire of 48 um
+# costs the weakest spare output 15% of the core_clk cycle at the slow corner (eco/README.rst)
+set eco_spare_reach      48.0
+# a path that misses the route stage's margins before the change may lose this many ps to a spare
+set eco_spare_tolerance  2.0
+
 # fill and GDS
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty      {fake.*}
