@@ -751,7 +751,7 @@ if {$metal_only} {
   # node of its old wire, and a new pin gets a stub from the nearest old pin that it kept. A new net, or
   # one that kept no old pin, is a star from its driver.
   proc net_model {net} {
-    global wire_resistance wire_capacitance
+    global wire_resistance wire_capacitance ideal_inst
     set pins {}
     set driver ""
     foreach iterm [$net getITerms] {
@@ -834,6 +834,9 @@ if {$metal_only} {
           }
         }
         lassign $nearest old way
+        if {[$iterm getInst] eq $ideal_inst} {
+          set way 0
+        }
         set length [expr {max([um $way], 0.1)}]
         set direction [expr {[$iterm isOutputSignal] ? "O" : "I"}]
         lappend conn "*I $node $direction *D [[[$iterm getInst] getMaster] getName]"
@@ -852,7 +855,11 @@ if {$metal_only} {
     dict for {node iterm} $pins {
       if {$iterm eq $driver} continue
       lassign [pin_place $iterm] load_x load_y
-      set length [expr {max([um [expr {abs($load_x - $x) + abs($load_y - $y)}]], 0.1)}]
+      set way [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$ideal_inst in [list [$iterm getInst] [$driver getInst]]} {
+        set way 0
+      }
+      set length [expr {max([um $way], 0.1)}]
       lappend conn "*I $node I *D [[[$iterm getInst] getMaster] getName]"
       lappend caps {*}[wire_tee [pin_node $driver] $node $name:[incr index] $length resistors]
       set total [expr {$total + $length * $wire_capacitance}]
@@ -946,7 +953,7 @@ if {$metal_only} {
 
   # the nets of a cell against their floors; the notes of the nets that missed before and of every miss
   proc spare_verdict {inst} {
-    global setup_margin hold_margin eco_spare_tolerance
+    global setup_margin hold_margin eco_spare_tolerance ideal
     set misses {}
     set notes {}
     set lines {}
@@ -961,14 +968,17 @@ if {$metal_only} {
       if {$driver eq ""} continue
       lassign [net_standing $net] base_setup base_hold
       set after [list [pin_slack $driver max slow] [pin_slack $driver min fast]]
-      foreach kind {setup hold} slack $after base [list $base_setup $base_hold] margin [list $setup_margin $hold_margin] {
+      lassign [dict get $ideal $net] ideal_setup ideal_hold
+      foreach kind {setup hold} slack $after base [list $base_setup $base_hold] margin [list $setup_margin $hold_margin] \
+          without [list $ideal_setup $ideal_hold] {
         if {$slack eq ""} continue
         set floor $margin
         if {$base ne "" && $base < $margin} {
-          set floor [expr {$base - $eco_spare_tolerance}]
+          set floor [expr {($without eq "" ? $base : min($base, $without)) - $eco_spare_tolerance}]
         }
         set shown [expr {$base eq "" ? "new" : [format %.1f $base]}]
-        set line [format "%s %s %.1f ps, %s before, floor %.1f" [$net getName] $kind $slack $shown $floor]
+        set line [format "%s %s %.1f ps, %s before, %s without its wires, floor %.1f" [$net getName] $kind $slack \
+          $shown [expr {$without eq "" ? "none" : [format %.1f $without]}] $floor]
         lappend lines $line
         if {$slack < $floor} {
           lappend misses [list $line [expr {$slack - $floor}]]
@@ -980,6 +990,7 @@ if {$metal_only} {
     return [list $misses $notes $lines]
   }
 
+  set ideal_inst ""
   set trial_leaf [dict create]
   foreach inst $new_insts {
     join_leaf $inst
@@ -1020,6 +1031,23 @@ if {$metal_only} {
       lappend others [list $spare [cell_cost [list $inst]]]
     }
     set candidates [concat [list $planned] [lmap pair [lsort -integer -index 1 $others] {lindex $pair 0}]]
+
+    # the slacks that the cell's nets would have if its own wires cost nothing
+    dict set spare_of $inst [list $planned 0]
+    join_leaf $inst
+    set ideal_inst $inst
+    read_model [model_nets $inst]
+    set ideal [dict create]
+    foreach net [model_nets $inst] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [sta::db_to_sta_pin $iterm]
+        }
+      }
+      dict set ideal $net [expr {$driver eq "" ? {{} {}} : [list [pin_slack $driver max slow] [pin_slack $driver min fast]]}]
+    }
+    set ideal_inst ""
     set chosen ""
     set refused {}
     set beyond 0
@@ -1055,9 +1083,10 @@ if {$metal_only} {
     }
     if {$chosen eq ""} {
       close $checks
-      error "no spare for [$inst getName] ([[$inst getMaster] getName]) within $spare_reach um keeps the\
-        margins (setup $setup_margin ps, hold $hold_margin ps) on its nets: of [llength $candidates] free\
-        spares of its master $beyond lie beyond the reach[expr {[llength $refused] ? ", and [join $refused {; }]" : ""}]"
+      error "no spare for [$inst getName] ([[$inst getMaster] getName]) lies within $spare_reach um of the\
+        middle of its pins and keeps its nets above the margins (setup $setup_margin ps, hold $hold_margin ps):\
+        of [llength $candidates] free spares of its master, $beyond lie beyond the reach\
+        [expr {[llength $refused] ? "and [llength $refused] miss the margins ([join $refused {; }])" : "and none is left to time"}]"
     }
     dict unset taken $planned
     dict set taken $chosen 1
