@@ -26,7 +26,7 @@ $(PIMD_OUT)/$(1)/pimd.odb: $(call content_stamp,$(STAMP_DIR)/layout_$(1).sha,flo
 	if [ $$$$status -ne 0 ]; then tail -n 20 $(PIMD_OUT)/$(1)/$(1).log; rm -f $$@; exit $$$$status; fi
 endef
 
-$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),signoff/pins_release14.tsv))
+$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),signoff/pins_release20.tsv))
 $(eval $(call layout_stage,pdn,$(PIMD_OUT)/floorplan/pimd.odb))
 $(eval $(call layout_stage,scan_swap,$(PIMD_OUT)/pdn/pimd.odb))
 $(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb))

@@ -9,8 +9,8 @@ set signal_layers {M2 M7}
 set power_layers  {M8 M9}
 
 # floorplan
-# outline for 56.25% of release 1.3's used area (doc/plan.rst, Outline)
-set core_size        {233.820 166.860}
+# outline for 56.25% of the grade's routed used area (doc/plan.rst, Outline)
+set core_size        {233.388 166.590}
 set util_target      0.56
 set scan_growth      1.12
 set repair_growth    1.16
@@ -29,7 +29,7 @@ set tap_cell         TAPCELL_ASAP7_75t_R
 set tap_distance     25
 set pin_hor_layer    M4
 set pin_ver_layer    M5
-set pin_table        signoff/pins_release14.tsv
+set pin_table        signoff/pins_release20.tsv
 
 # power grid
 set rail_width       0.018
@@ -43,7 +43,7 @@ set mesh_width       1.6
 set mesh_pitch       10.8
 # each mesh layer's offset from its own core dimension (doc/plan.rst, Power grid)
 set mesh_offset_x    1.0
-set mesh_offset_y    2.43
+set mesh_offset_y    2.295
 set macro_m5_width   0.12
 set macro_m5_pitch   4.32
 set rf_m5_pitch      2.16

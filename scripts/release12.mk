@@ -1,7 +1,7 @@
 PYTHON ?= python3
 HANDOFF_DIR ?= build/pimd/handoff
 RELEASE11_DEF ?=
-PIN_TABLE := signoff/pins_release14.tsv
+PIN_TABLE := signoff/pins_release20.tsv
 PIN_REFERENCE := signoff/pins_release11.tsv
 POWER_SIGNOFF_DIR ?= build/signoff/pimd
 POWER_DIR ?= build/pimd/power

@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] check_setup.tcl]
 
 set target_pct 56.0
 set tolerance_pct 0.5
-# release 1.4's outline keeps the routed design in the upper half of the band, so that the die-area goal
-# holds (doc/plan.rst, Outline)
+# the outline is derived for the middle of the band, and the die-area goal holds for any routed design
+# inside it (doc/plan.rst, Outline)
 set outline_band_pct {56.0 56.5}
 
 proc area_um2 {dx dy} {

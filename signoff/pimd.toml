@@ -12,13 +12,12 @@ related_clocks = [["core_clk", "aclk"]]
 figure = "power_mw"
 max = 98.3
 
-# release 1.4's die goal, kept until the grade's outline is derived from its own used area; the die at 56.0%
-# utilization of release 1.3's used area, 21,948 um2; it holds for any routed
-# used area up to 22,147 um2 at the outline's band of 56.0% to 56.5% (the plan, section "Release 1.4: area
-# recovery at the outline of 56% utilization")
+# release 2.0: the die at 56.0% utilization of the grade's routed used area, 21,870 um2 (run l55), at 1.4:1
+# with 2.16 um margins; the outline for 56.25% lies below it (the plan, section "Release 2.0: a speed grade
+# at 1474.56 MHz", and doc/plan.rst, Outline)
 [[goal]]
 figure = "die_area_um2"
-max = 40950
+max = 40810
 
 [files]
 synth = "build/pimd/synth/pimd.v"
