@@ -59,11 +59,11 @@ set before [cell_state]
 set eco_slew_margin 10
 # A few ps of setup are kept in hand for the nets that are routed again.
 set eco_setup_margin 5.0
-# Hold is repaired to the route stage's margin and 2 ps more. Detailed routing takes ends that the route
-# stage padded to 12 ps on global routes below it, and at 10 ps this stage left them there: release 1.4's
-# sign-off read 10.3 ps on a scan link. On extracted wires this timer reads up to 0.4 ps more hold than
-# the sign-off at the same ends.
-set eco_hold_margin [expr {$route_hold_margin + 2.0}]
+# Hold is repaired to the route stage's margin, and the 0.4 ps by which this timer read more hold than the
+# sign-off at the same end on extracted wires (run s53). Detailed routing takes ends that the route stage
+# padded to 12 ps on global routes below it, and with 10 ps here they stayed there: release 1.4's sign-off
+# read 10.3 ps on a scan link. At 2 ps more than the route stage the repair padded 1,745 ends (run l56).
+set eco_hold_margin [expr {$route_hold_margin + 0.5}]
 
 # pins that the sign-off found over their slew limit
 # PIMD_ECO_TARGETS may name a file of lines from the sign-off's electrical report, each with entries such
