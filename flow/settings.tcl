@@ -10,7 +10,7 @@ set power_layers  {M8 M9}
 
 # floorplan
 # outline for 56.25% of the grade's routed used area (doc/plan.rst, Outline)
-set core_size        {233.388 166.590}
+set core_size        {234.738 167.400}
 set util_target      0.56
 set scan_growth      1.12
 set repair_growth    1.16
@@ -43,7 +43,7 @@ set mesh_width       1.6
 set mesh_pitch       10.8
 # each mesh layer's offset from its own core dimension (doc/plan.rst, Power grid)
 set mesh_offset_x    1.0
-set mesh_offset_y    2.295
+set mesh_offset_y    2.7
 set macro_m5_width   0.12
 set macro_m5_pitch   4.32
 set rf_m5_pitch      2.16

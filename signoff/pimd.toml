@@ -12,12 +12,12 @@ related_clocks = [["core_clk", "aclk"]]
 figure = "power_mw"
 max = 98.3
 
-# release 2.0: the die at 56.0% utilization of the grade's routed used area, 21,870 um2 (run l55), at 1.4:1
+# release 2.0: the die at 56.0% utilization of the grade's routed used area, 22,104 um2 (run l57), at 1.4:1
 # with 2.16 um margins; the outline for 56.25% lies below it (the plan, section "Release 2.0: a speed grade
 # at 1474.56 MHz", and doc/plan.rst, Outline)
 [[goal]]
 figure = "die_area_um2"
-max = 40810
+max = 41230
 
 [files]
 synth = "build/pimd/synth/pimd.v"
