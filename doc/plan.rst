@@ -820,6 +820,57 @@ around the macros, ``pimd_clock_mux`` (an AO22 and an inverter), ``pimd_clock_ga
 ``pimd_sync`` (two flops). The basis terms of the injector and of the training engine come from one
 module, ``pimd_basis``, a six-stage pipeline with an advance enable.
 
+Timing at 1474.56 MHz
+---------------------
+
+Release 2.0 closes the same units at core_clk 678.2 ps. Synthesis aims every path at the period, so a path
+that has slack in the RTL is built with slower, smaller logic until it has none, and the units are judged at
+placement, with scan flops, clock gates, the derate, the setup uncertainty and the pre-tree latencies of
+the flow in. The table gives each unit's worst setup slack there before the placement's own repair, in ps.
+Between two placements of the same RTL the injector moved by up to 65 ps, and the other units by 20 to
+40 ps, so a single figure is good to some tens of ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, clock
+     - release 1.4's RTL
+     - release 2.0's RTL
+     - change
+   * - u_regs, core_clk
+     - -56.2 (xfer_addr to xfer_rdata)
+     - +35.4 to +53.9
+     - read decode registered in XF_DECODE, bank selects in two copies, capture index stepped from a
+       registered flag, counters with a registered low-byte carry
+   * - u_seq, core_clk
+     - +44.3
+     - +52.5 to +76.6
+     - copy index returns to 0 after the last word instead of through the solver's result compare, shadow
+       bus selected on busy
+   * - u_injector, core_clk
+     - -16.7
+     - -16.7 to -81.0
+     - none adopted
+   * - u_train, train_clk
+     - +15.4
+     - +8.1 to +26.1
+     - none adopted
+   * - u_solver, solve_clk
+     - +23.8
+     - +14.3 to +118.9
+     - none adopted
+
+The register block's address is held from its aclk edge at least five core_clk cycles before the access
+edge, so its decode is registered in XF_DECODE and only the read multiplexer remains in XF_PERFORM. The
+access timing of ``interface.rst`` is unchanged, as are the latency of 12 cycles and the update of 6,852
+solve_clk cycles. The injector's sum of products (product_9 to corr_10) is its worst stage. Keeping the
+products in carry-save form into the sum, storing Booth-recoded coefficients in the bank and a narrower
+square each moved the worst path into another stage or lengthened the wires between the four product
+trees (runs in ``runs/r14-grade.rst``), so the injector keeps release 1.4's stages and its paths are closed
+by the repairs of the layout. Training engine and solver re-timed with 16- and 32-bit carry chains gained
+100 to 250 ps but cost 1,214 flops and about 3,000 cells, against a power goal with 1% of margin, and
+were not adopted.
+
 Internal interfaces
 -------------------
 
