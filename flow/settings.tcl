@@ -91,9 +91,11 @@ set clock_max_skew       40
 set clock_max_slew       50
 set clock_pad_buffer     BUFx4_ASAP7_75t_L
 set pad_cells            {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-# core_clk: latest register after the root buffers, and the floor for each leaf (slow corner, placement wires)
-set core_arrival_max     327.0
-set core_arrival_floor   323.0
+# core_clk: latest register after the root buffers, and the floor for each leaf (slow corner, placement wires).
+# At the grade the divided trees came out 95 to 105 ps later than core_clk's at 327 ps (run l58, gap 90.3 ps
+# against 80), so core_clk is held 20 ps later, within its 350 ps of insertion.
+set core_arrival_max     347.0
+set core_arrival_floor   343.0
 set sram_clock_buffer    BUFx12_ASAP7_75t_L
 set cts_setup_margin     0.0
 set cts_hold_margin      10.0
