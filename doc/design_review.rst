@@ -11,8 +11,10 @@ the requirements, the plan and the interface specification (V1 to V7). The confi
 1.3 was reviewed as a plan (L1 to L6), and the change as built, with its RTL and bench patches, layout
 scripts and notes, was then reviewed from the requirements, the plan and the interface specification
 (W1 to W9). The area recovery of release 1.4, a new layout of release 1.3's function at a smaller
-outline, was planned with the findings A1 to A5. Each row gives the failing case, its severity, the fix
-and the test or run that covers it.
+outline, was planned with the findings A1 to A5. The speed grade of release 2.0 was planned with the
+findings G1 to G5, and its re-timed RTL and constraints were then read by a reader who had no part in them,
+against release 1.4's RTL, the interface specification and the limits (X1 to X4). Each row gives the
+failing case, its severity, the fix and the test or run that covers it.
 Runs are the testbench runs named by their ``+test`` argument.
 
 .. list-table::
@@ -528,3 +530,60 @@ Runs are the testbench runs named by their ``+test`` argument.
      - The gap is held to 80 ps by the clock script and reported against release 1.3's 73.3 ps with its
        cause.
      - the clock script on release 1.4's database; ``runs/r13-area.rst``
+   * - G1
+     - A crossing from train_clk or solve_clk into core_clk pays the difference of the two trees with the
+       derate on both, about 89 ps, which ideal clocks at placement hide.
+     - high
+     - Placement times ideal clocks at release 1.4's insertion delays, with each crossing's derate as an
+       inter-clock uncertainty, in the flow's settings only. The crossings are read again after the tree,
+       and core_clk is held 20 ps later (347 ps) against the divided trees.
+     - the clock pairs' slack at placement, after the tree and after routing, and the clock script's gap
+       per pair of clocks, in ``runs/r14-grade.rst``
+   * - G2
+     - The locked list of open items with one row ``*`` reads as letting a miss stand unnamed.
+     - medium
+     - The project's own ``signoff/pending`` names each open item with its check, reason and figure, and
+       is empty at release.
+     - ``signoff/pending`` of the release commit; the release run
+   * - G3
+     - Unlocked constraints could close a path with an exception, and a design file left at 0.8138 ns would
+       run the bench and the power activity at the old rate.
+     - medium
+     - The constraints are release 1.4's with only the derived numbers changed. The settings check compares
+       the design file's and the constraints' clocks, uncertainties, crossing bounds and port budgets with
+       the limits and allows only release 1.4's commands.
+     - the constraints' difference in ``runs/r14-grade.rst``; ``make check_settings`` and
+       ``make check_settings_fails``; the own crossing check
+   * - G4
+     - A latency fixed in cycles does not keep ALIGN's value, since the analog loop is fixed in time.
+     - minor
+     - ALIGN is measured again at the grade; the 10-bit DELAY covers 694 ns of loop at 1474.56 Msps.
+     - ``doc/interface.rst``, Capture; ``doc/integration.rst``, Release 2.0; the further bench's max_delay
+       run (DELAY 1023 and 1022)
+   * - G5
+     - The transmit-out and observation-in budgets were rounded 0.4 ps in the block's favour.
+     - minor
+     - 334 and 584 ps. The power goal of 98.3 mW stands in the sign-off configuration.
+     - the locked limits; the settings check; the power goal in the sign-off run
+   * - X1
+     - The settings check passed constraints with an added clock latency, multicycle path, clock group or
+       changed AXI output delay.
+     - low
+     - The check allows only release 1.4's commands, false paths for hold alone, and compares every port's
+       maximum delay with its budget.
+     - ``runs/r14-grade.rst``, Checks seen to fail
+   * - X2
+     - The interface and integration documents still gave aclk and orx_clk at 614.4 MHz.
+     - low
+     - 737.28 MHz.
+     - ``doc/interface.rst``, ``doc/integration.rst``
+   * - X3
+     - The crossing report was release 1.4's, from run s46.
+     - low
+     - Regenerated from the release database.
+     - ``doc/crossings.rst``
+   * - X4
+     - The hand-off views in the build folder were release 1.4's.
+     - low
+     - Written again from the release database.
+     - ``make handoff`` on the release database
