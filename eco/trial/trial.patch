@@ -8,15 +8,16 @@
  
    wire [9:0]  word        = xfer_addr[11:2];
    wire        word_align  = xfer_addr[1:0] == 2'b00;
-@@ -579,7 +580,9 @@
+@@ -607,8 +608,10 @@
            end
  
          XF_PERFORM: begin
--          xfer_rdata       <= access_error ? 32'd0 : read_data;
+-          xfer_rdata       <= read_error ? 32'd0 : read_data;
 +          // UPDATE_FAILED is merged past the access check, which never refuses a STATUS read, so that
 +          // the spare gates need no access term
-+          xfer_rdata       <= (access_error ? 32'd0 : read_data) | {24'd0, dec_status && update_failed, 7'd0};
-           xfer_rdata_extra <= answer_error ? 17'd0 : read_data_extra;
++          xfer_rdata       <= (read_error ? 32'd0 : read_data) | {24'd0, dec_status && update_failed, 7'd0};
+           xfer_rdata_bank  <= ready ? bank_data : 24'd0;
+           xfer_rdata_extra <= read_error && !out_sat_ok ? 17'd0 : read_data_extra;
          end
  
 @@ -719,6 +722,15 @@
