@@ -1334,6 +1334,87 @@ class pimd_gate_bench;
     finish_test();
   endtask
 
+  // The link keeps sending through each orx reset, so the write side sees orx_valid in every cycle of
+  // the flush. Each capture starts one word later against the restart than the one before. A valid
+  // capture must begin with link samples in order, and the sweep must run from invalid captures, whose
+  // coupler window opens before the read side, into valid ones.
+  task test_restart_capture();
+    localparam int TRIES = 16;
+    localparam int HEAD_SAMPLES = 24;
+    logic [31:0] st, v;
+    longint at_edge;
+    int valid_tries = 0;
+    int invalid_before = 0;
+    cint_t c [HEAD_SAMPLES];
+
+    start_up();
+    set_tones(6, 0.9, 0.2);
+    set_path(0.95, 0.1);
+    src_on = 1'b1;
+    link_on = 1'b1;
+    wait_cycles(600);
+    expect_status(ST_FIFO_RUN, 1'b1, "link running");
+
+    for (int t = 0; t < TRIES; t++) begin
+      string what = $sformatf("restart %0d, DELAY %0d", t, 2 * t);
+      longint n0 = -1;
+      longint last = 2 * orx_words - HEAD_SAMPLES;
+
+      reg_write(A_ALIGN, 2 * t);
+      orx_hold_reset = 1'b1;
+      wait_cycles(40);
+      orx_hold_reset = 1'b0;
+      issue_command(CMD_CAPTURE, 1'b1, at_edge);
+      wait_idle(20000);
+      reg_read(A_STATUS, st);
+      if (st[ST_CAPTURED] !== 1'b1) fail($sformatf("%s: STATUS 0x%02h after the capture", what, st[7:0]));
+      if (st[ST_CAPTURE_VALID] !== 1'b1) begin
+        if (valid_tries == 0) invalid_before++;
+        continue;
+      end
+      valid_tries++;
+
+      reg_write(A_CAP_ADDR, 13'h1000);
+      for (int i = 0; i < HEAD_SAMPLES; i++) begin
+        reg_read(A_CAP_DATA, v);
+        c[i] = unpack_sample(v);
+      end
+      last = 2 * orx_words - HEAD_SAMPLES;
+      for (longint n = last; n >= 0 && n > last - 40000 && n0 < 0; n--) begin
+        bit same = 1'b1;
+        for (int i = 0; i < HEAD_SAMPLES && same; i++) same = unpack_sample(y_rec[n + i]) == c[i];
+        if (same) n0 = n;
+      end
+      if (n0 < 0)
+        fail($sformatf("%s: coupler capture %s %s %s %s ... is not a run of link samples", what, cstr(c[0]),
+                       cstr(c[1]), cstr(c[2]), cstr(c[3])));
+      else
+        $display("%s: coupler capture from link sample %0d, %0d samples after the command", what, n0,
+                 n0 - 2 * (at_edge / 2));
+    end
+
+    $display("restart capture: %0d invalid captures before the first valid one, %0d valid of %0d", invalid_before,
+             valid_tries, TRIES);
+    if (invalid_before == 0 || valid_tries < 4)
+      fail($sformatf("the sweep did not cross the restart: %0d invalid before the first valid capture, %0d valid",
+                     invalid_before, valid_tries));
+    finish_test();
+  endtask
+
+  // Two tones of 0.95 peak put the largest diagonal above 2^30, so the solve scales by a shift of
+  // one or more, which the other tests never reach. The second update follows a finished solve.
+  task test_high_level();
+    start_up();
+    prepare_link();
+    set_tones(2, 0.95, 0.2);
+    wait_cycles(200);
+    run_update("high level", RESULT_OK);
+    set_tones(2, 0.95, 0.2);
+    wait_cycles(200);
+    run_update("high level again", RESULT_OK);
+    finish_test();
+  endtask
+
   task run();
     int seed;
     real watchdog_us = 500.0;
@@ -1379,6 +1460,8 @@ class pimd_gate_bench;
       "idle_reload":    test_idle_reload();
       "idle_fifo":      test_idle_fifo();
       "max_delay":      test_max_delay();
+      "restart_capture": test_restart_capture();
+      "high_level":     test_high_level();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
