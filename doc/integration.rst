@@ -90,21 +90,24 @@ VDD and VSS are pins on every M9 strap of the block's mesh: 1.6 um wide, one str
 8.1 um of the core edges. The M8 straps below them run east to west at the same pitch. The chip's grid
 must land on every M9 strap, or the block's drop rises above the figure below.
 
-At the sustained transmit workload, with one model update, the block draws 81.1 mW at TT, and its
-static drop, fed at all of its M9 pins, is 1.12% on VDD (7.8 mV) and 1.02% on VSS (7.1 mV) (release 1.4,
-run s47). Release 1.2 drew 80.5 mW there (run s22), and 81.7 mW over the update alone (6 to 27 us of the
+At the sustained transmit workload, with one model update, the block draws 96.3 mW at TT at 1474.56
+Msps, and its static drop, fed at all of its M9 pins, is 1.24% on VDD (8.7 mV) and 1.22% on VSS (8.5 mV)
+(release 2.0, run s61). Release 1.4 drew 81.1 mW at 1228.8 Msps with 1.12% and 1.02% (run s47). Release 1.2 drew 80.5 mW there (run s22), and 81.7 mW over the update alone (6 to 27 us of the
 run) with the same drop (run s24). The limit of 2.5% of the
 supply on each rail is the block's share of the chip's budget: the chip's own drop from its bumps to the
 block's M9 pins adds to it, so eight copies fed from a chip grid that drops 1% at their pins stay within
-3.5% in all. For IR analysis each 256x64 macro counts 1.5 mW and each 128x64 macro 1.0 mW, all active at
-once, so the power and the drop are estimates where the macros are concerned.
+3.5% in all. For IR analysis each 256x64 macro counts 1.8 mW and each 128x64 macro 1.2 mW at the grade
+(1.5 and 1.0 mW up to release 1.4), all active at once, so the power and the drop are estimates where the
+macros are concerned.
 
 Clock arrival at the neighbours
 ===============================
 
-The port budgets count from the mean clock arrival at the block's own port registers. In release 1.4
-(run s47) that arrival is 310.5 ps for core_clk and 311.3 ps for aclk at the slow corner (180.9 and
-178.9 ps at the fast corner), from the clock pin; release 1.2's were 308.2 and 312.1 ps (run s22). The registers of the neighbours that launch into tx_in and capture
+The port budgets count from the mean clock arrival at the block's own port registers. In release 2.0
+(run s61) the mean arrival at the registers is 331.2 ps for core_clk and 334.5 ps for aclk at the slow
+corner (192.2 and 192.9 ps at the fast corner), from the clock pin, since core_clk is held 20 ps later
+against the divided trees at the grade. Release 1.4's port-register arrivals were 310.5 and 311.3 ps (run
+s47) and release 1.2's 308.2 and 312.1 ps (run s22). The registers of the neighbours that launch into tx_in and capture
 tx_out, and the AXI master's, must be clocked at those arrivals. A neighbour clocked earlier or later
 moves the port budgets by the difference, which the chip's timing then has to cover.
 
@@ -133,6 +136,79 @@ the core_clk pin, so every register shifts on one clock; scan_en = 1 selects the
 at 100 MHz (the shift constraints). scan_mode may change only with core_clk stopped and all three resets
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.4's function at a speed grade of 1474.56 MHz (48 x 30.72 MHz), for the radio
+unit's wider-band variant. It is a new layout of re-timed RTL. Software sees the same block: the register
+map, CTRL.LOCK, PARAMS.REVISION 2, the access timing and the latency of 12 core_clk cycles are release
+1.4's, and the update still takes 6,852 solve_clk cycles. Twelve cycles are now 8.14 ns. The analog loop
+that ALIGN compensates is fixed in time, so software must measure ALIGN again at the grade: a loop of
+100 ns takes a DELAY of about 147 rather than 123, and the largest DELAY, 1,023, covers 694 ns of loop in
+place of 833 ns.
+
+For the chip every clock, every port budget and the outline change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 2.0
+   * - core_clk
+     - 1228.8 MHz, 813.8 ps
+     - 1474.56 MHz, 678.2 ps
+   * - aclk and orx_clk
+     - 614.4 MHz, 1627.6 ps
+     - 737.28 MHz, 1356.4 ps
+   * - train_clk and solve_clk (inside)
+     - 1627.6 and 3255.2 ps
+     - 1356.4 and 2712.8 ps
+   * - transmit in, transmit out
+     - 300 ps, 400 ps
+     - 250 ps, 334 ps
+   * - observation in (orx_clk)
+     - 700 ps
+     - 584 ps
+   * - AXI4-Lite in, out and irq (aclk)
+     - 720 ps, 800 ps
+     - 600 ps, 667 ps
+   * - die
+     - 238.140 x 171.180 um, 40,765 um2
+     - 239.058 x 171.720 um, 41,051 um2
+   * - core
+     - 233.820 x 166.860 um (618 rows)
+     - 234.738 x 167.400 um (620 rows)
+   * - east pins (tx_out)
+     - on the east edge at x = 238.140 um
+     - on the east edge at x = 239.058 um, the same y
+   * - north pins
+     - at y = 171.180 um
+     - at y = 171.720 um; the groups east of the middle of the edge 1.296 um further east than in
+       release 1.4 (0.864 um west of release 1.1's)
+   * - south pins (observation port)
+     - 2.160 um west of release 1.1's
+     - 0.864 um west of release 1.1's, with the east coupler capture pairs
+   * - west pins (tx_in)
+     - unchanged
+     - unchanged
+   * - VDD and VSS
+     - 22 M9 straps of each net, M8 offset 2.43 um
+     - the same layers, widths and pitch, M8 offset 2.7 um
+   * - power at TT on the workload
+     - 81.1 mW (66.0 pJ a sample)
+     - 96.3 mW (65.3 pJ a sample), run s61
+   * - static drop at the M9 pins
+     - 1.12% on VDD, 1.02% on VSS
+     - 1.24% on VDD, 1.22% on VSS, run s61
+
+Each budget keeps release 1.4's share of its period, in whole ps, and still counts from the mean clock
+arrival at the block's own port registers (Clock arrival at the neighbours gives the arrivals). Pin
+names, directions, layers, sizes, sides and the order along each edge are release 1.1's. The chip must
+take release 2.0's LEF, abstract and timing views, which are written at the grade's periods, and place
+the block on the new outline. The power and drop count the macros at 1.8 and 1.2 mW, the specification's
+1.5 and 1.0 mW scaled with the clocks.
 
 Release 1.4
 ===========
@@ -268,14 +344,14 @@ checks passed).
 Open items
 ==========
 
-Release 1.4 (runs s47 and s49) meets every target of the specification, and ``signoff/pending`` is
-empty. Releases 1.2 and 1.3 missed the utilization of 56% at the outline of release 1.1, which release
-1.4 gives up. The chip team should know the following limits of what was checked.
+Release 2.0 (runs s61 and s62) meets every target of the specification at the grade, and
+``signoff/pending`` is empty, as release 1.4 did at 1228.8 MHz (runs s47 and s49). Releases 1.2 and 1.3
+missed the utilization of 56% at the outline of release 1.1, which release 1.4 gives up. The chip team should know the following limits of what was checked.
 
 - The SRAM and register-file macros have typical-only Liberty views and the specification's power
   figures, so timing through them, the power and the IR drop are estimates.
 - ASAP7 has no LVS deck: the sign-off traces the metal and vias of the GDS to the cells' pins and
-  extracts no device. Its DRC deck ran on 87 of release 1.4's 432 windows.
+  extracts no device. Its DRC deck ran on 87 of release 2.0's 432 windows (and of release 1.4's 432).
 - The hand-off views were read back by the project's own router and timer only, not by a chip-level
   flow.
 - Until release 1.1 the interface specification did not fix the core_clk cycle at which an AXI write
@@ -292,7 +368,7 @@ Hand-off views
 the finish stage's database, and then reads each of them back. Both steps take under a minute. The scripts
 are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``.
 ``make check_pins`` then compares the LEF's outline, pin names, directions, layers, shapes and order
-along each edge with release 1.4's pin table (``signoff/pins_release14.tsv``, derived by
+along each edge with release 2.0's pin table (``signoff/pins_release20.tsv``, derived by
 ``scripts/pin_move.py`` from release 1.1's table), and each signal pin's side, order, layer and size, and
 the supply straps' layers, widths and pitch, with release 1.1's table (``signoff/pins_release11.tsv``,
 written by ``scripts/pin_table.py`` from release 1.1's routed DEF).
@@ -364,7 +440,7 @@ written by ``scripts/pin_table.py`` from release 1.1's routed DEF).
 Abstract
 --------
 
-The abstract is 240.192 um by 172.800 um, the die of the routed block. Signal pins lie on M4 at the west and
+The abstract is 239.058 um by 171.720 um, the die of the routed block. Signal pins lie on M4 at the west and
 east edges and on M5 at the south and north edges. Obstructions cover the whole die on M1 to M7, the edge
 pins included, as in the kit's own macro abstracts, so the chip routes no signal across the block. VDD and
 VSS carry the grid's 1.6 um straps as pins, 22 of each on M9 and 16 of each on M8. The
@@ -374,8 +450,8 @@ router's abstract writer gives the supplies their M9 pins only and lists the M8 
 Netlists
 --------
 
-``pimd.pg.v`` holds all 627,865 instances of the layout. ``pimd.v`` leaves out the 557,838 fill, decap and
-tap cells, which have no timing view, and holds 70,027 instances. Both are written from the same database as
+``pimd.pg.v`` holds all 612,552 instances of the layout. ``pimd.v`` leaves out the 545,253 fill, decap and
+tap cells, which have no timing view, and holds 67,299 instances (release 2.0, run l59). Both are written from the same database as
 the GDS.
 
 Parasitics and constraints
