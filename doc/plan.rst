@@ -579,10 +579,10 @@ M8 and M9 carry no signals, so their mesh is dense and wide, and the first and l
 lie within 8.1 um of the core edges. An edge cell otherwise hangs on its rails and M5 and M6 straps for
 up to 30 um (s04). The two nets alternate every 5.4 um, VSS first, so each layer's offset (the first
 VSS strap's centre line from the core edge) is set from the core dimension across it. M9 keeps the
-1.0 um offset of the earlier releases, which on the 233.82 um core width leaves the last VSS strap 6.02 um
-and the last VDD strap 0.62 um from the east edge. On M8 the 1.0 um offset would leave the last VDD strap
-9.3 um from the north edge of the 166.86 um core, so M8 takes (166.86 - 15 x 10.8) / 2 = 2.43 um, which
-puts the VSS straps 2.43 um and the VDD straps 7.83 um from both the south and the north edge. The
+1.0 um offset of the earlier releases. On M8 the 1.0 um offset would leave the last VDD strap more than
+8.1 um from the north edge, so M8 takes (core height - 15 x 10.8) / 2: 2.43 um on release 1.4's 166.86 um
+core, and 2.7 um on release 2.0's 167.40 um core, which puts the VSS straps 2.7 um and the VDD straps
+8.1 um from the south and the north edge. The
 floorplan check measures these distances on the placed design. Every M9 strap is a block pin along its whole length, and the sign-off feeds each
 rail over all of its M9 pin shapes; the chip's grid is expected to do the same.
 
@@ -669,6 +669,33 @@ design these are the regions of lowest cell density after the coefficient gap, w
      - 47%
      - 52%
 
+Release 2.0 derives the outline again by the same method from its own routed used area. With release
+1.4's outline, the grade's routed design used 21,870 um2 before the routed-database hold repair (run
+l55), and the outline derived from it (233.388 x 166.590 um) held 22,104 um2 once that repair had padded
+the ends that detailed routing took below the hold margin (run l57), 56.85% and outside the band. The
+outline derived from 22,104 um2 at 56.25% is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core for 56.25% of 22,104 um2
+     - 39,296 um2; at 1.4:1, 167.5 um high
+   * - core, on whole rows and sites
+     - 234.738 x 167.400 um (620 rows of 4,347 sites), 39,295 um2
+   * - die, with 2.16 um margins
+     - 239.058 x 171.720 um, 41,051 um2
+   * - die goal, at 56.0% of 22,104 um2
+     - 41,230 um2
+   * - used area of the routed design, run s61
+     - 22,093 um2 (9,554 um2 of cells, 180 um2 of taps, 12,359 um2 of macros)
+   * - utilization, run s61
+     - 56.22%
+
+The bands, the macro order, the channels and the blockage over the coefficient gap are release 1.4's,
+and the injector's band keeps its 27.12 um, of which its cells fill 37%.
+
 ``make maps`` writes these figures from a layout's database before fill (cell density in 5 um bins, with
 the bins under macros left out, and the demand of a fresh global route over the flow's layers), with the
 pictures that ``runs/r13-area.rst`` shows.
@@ -678,8 +705,9 @@ Pins
 
 The 280 signal pins are placed from a fixed table. Releases 1.1 to 1.3 took ``signoff/pins_release11.tsv``,
 written from release 1.1's routed DEF. On the smaller die its east and north pins would lie outside the
-die, so ``scripts/pin_move.py`` derives release 1.4's table, ``signoff/pins_release14.tsv``, from it
-before the layout, for the outline of ``flow/settings.tcl`` (``make pin_move``). It splits the pins of
+die, so ``scripts/pin_move.py`` derives the table of the head's outline from it before the layout, for the
+outline of ``flow/settings.tcl`` (``make pin_move``): ``signoff/pins_release14.tsv`` for release 1.4 and
+``signoff/pins_release20.tsv`` for release 2.0. It splits the pins of
 each edge into groups wherever two neighbours lie more than 5 um apart, and moves each group whole, so
 names, directions, layers, sizes, sides, order and the places within a group stay release 1.1's:
 
@@ -687,20 +715,25 @@ names, directions, layers, sizes, sides, order and the places within a group sta
    :header-rows: 1
 
    * - pins
-     - move
+     - move, release 1.4
+     - move, release 2.0
    * - east edge (tx_out)
      - 2.052 um west, with the edge
+     - 1.134 um west, with the edge
    * - north edge
      - 1.620 um south, with the edge
+     - 1.080 um south, with the edge
    * - groups in the east half of the north and south edges (AXI, core_clk, scan_en, core_rst_n, the
        north-east scan inputs, the observation port with orx_clk)
      - also 2.160 um west, with the east coupler capture pairs (45 M5 tracks)
+     - also 0.864 um west, with the east coupler capture pairs (18 M5 tracks)
    * - west edge (tx_in), groups in the west half
+     - none
      - none
 
 Moving pins freely, as the pin placer did in release 1.2's run s19, cost core_clk 26.6 ps of setup, and
 keeping the south pins' places would leave orx_clk in front of u_cap_orx[4]'s halo. The pin check
-compares the hand-off LEF exactly with release 1.4's table and each signal pin's side, order, layer and
+compares the hand-off LEF exactly with the head's table and each signal pin's side, order, layer and
 size with release 1.1's. VDD and VSS are the M8 and M9 straps, whose layers, widths and pitch it compares
 with release 1.1's. The floorplan check finds no signal pin that faces a macro's halo.
 
