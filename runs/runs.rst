@@ -24,8 +24,8 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - -148.0 (core_clk)
      - -7,283.7
      - not reported
-     - 
-     - 
+     -
+     -
      - 8,833
      - r01-placement.rst
    * - r02
@@ -34,8 +34,8 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +29.4 (core_clk)
      - 0
      - not reported
-     - 
-     - 
+     -
+     -
      - 9,037
      - r01-placement.rst
    * - r03
@@ -54,7 +54,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +34.4 (func, SS)
      - 0
      - +23.5 (shift, FF)
-     - 
+     -
      - 0
      - 9,694
      - s03-signoff.rst
@@ -66,33 +66,33 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +29.8 (train_clk, FF)
      - 0 edges short of tracks
      - 0 router
-     - 
+     -
      - r04-mesh.rst
    * - r05
      - f031ff4
      - GDS
      - -84.8 (core_clk, SS)
-     - 
+     -
      - +25.8 (train_clk, FF)
      - 0 edges short of tracks
      - 0 router
-     - 
+     -
      - r04-mesh.rst
    * - r06
      - f031ff4
      - detailed routing, stopped
      - -349.2 at global route
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 32 router
-     - 
+     -
      - r04-mesh.rst
    * - r07
      - c077c76
      - GDS
      - -3.8 (core_clk, SS)
-     - 
+     -
      - +25.8 (FF)
      - 0 edges short of tracks
      - 0 router
@@ -104,7 +104,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +5.7 (func, SS)
      - 0
      - +12.0 (shift, FF)
-     - 
+     -
      - 0
      - 9,576
      - s04-signoff.rst
@@ -124,7 +124,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +16.7 (func, SS)
      - 0
      - +28.8 (shift, FF)
-     - 
+     -
      - 0
      - 9,665
      - s05-signoff.rst
@@ -144,7 +144,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +16.7 (func, SS)
      - 0
      - +28.8 (shift, FF)
-     - 
+     -
      - 0
      - 9,665
      - s06-release.rst
@@ -154,7 +154,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +17.9 (core_clk, SS)
      - 0
      - +22.9 (shift, FF)
-     - 
+     -
      - 0 router
      - 9,693
      - r09-eco.rst
@@ -164,7 +164,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +23.9 (func, SS)
      - 0
      - +18.8 (shift, FF)
-     - 
+     -
      - 0
      - 9,694
      - r09-eco.rst
@@ -174,8 +174,8 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +24.1 (func, SS)
      - 0
      - +22.0 (shift, FF)
-     - 
-     - 
+     -
+     -
      - 9,693
      - r09-eco.rst
    * - s10
@@ -191,32 +191,32 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
    * - s11
      - cfd6a3c
      - sign-off of the ECO, drc and mutants, seed 1
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
-     - 
+     -
      - s11-seeds.rst
    * - s12
      - cfd6a3c
      - sign-off of the ECO, drc and mutants, seed 2
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
-     - 
+     -
      - s11-seeds.rst
    * - s13 to s15
      - c8ca0b5
      - sign-off of the ECO's sources with the new checks, three seeds
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - s11-seeds.rst
    * - s16
      - 9e66b33
@@ -224,7 +224,7 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - +24.1 (func, SS)
      - 0
      - +22.0 (shift, FF)
-     - 
+     -
      - 0
      - 9,693
      - s10-release11.rst
@@ -261,22 +261,22 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
    * - s20
      - baabed7
      - power and ir over the update alone (6 to 27 us), on the layout of s19
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - r11-gates.rst
    * - s21
      - d64a1a0
      - release sign-off on the layout of s19, stopped when the pin check failed
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - r11-gates.rst
    * - s22
      - f96d76c
@@ -301,22 +301,22 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
    * - s24
      - f96d76c
      - power and ir over the update alone (6 to 27 us), on the database of s22
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - r11-gates.rst
    * - s25, s26, s27
      - 5109b8d (s25), 4649e00 (s26, s27)
      - mutants under ``--seed 1`` (s25, and s26 with the alias check) and ``--seed 2`` (s27)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - r11-gates.rst
    * - s28
      - d3530c1
@@ -533,3 +533,183 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - r13-area.rst
+   * - s52
+     - 9ed8061
+     - lock, design and bench on release 1.4's RTL at the grade's limits: 3, 14 and 17 of 17 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14-grade.rst
+   * - l52
+     - d1f2302
+     - GDS, release 1.4's RTL at 678.2 ps with the pre-tree estimates
+     - +23.5 (core_clk, SS, flow)
+     - 0
+     - +12.0 (shift, flow)
+     - 0
+     - 0
+     - 9,569
+     - r14-grade.rst
+   * - s53
+     - d1f2302
+     - sign-off of slack, electrical and clocks on l52: passed
+     - +29.7
+     - 0
+     - +11.6 (shift, FF)
+     -
+     -
+     -
+     - r14-grade.rst
+   * - l53
+     - d2f9e1b
+     - tree and route of l52's placement with setup repair on failing paths alone (6 threads)
+     - +5.9 (core_clk, SS, flow)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - r14-grade.rst
+   * - l54
+     - e71e481
+     - GDS, register block and sequencer re-timed
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - r14-grade.rst
+   * - s54
+     - e71e481
+     - sign-off of power, IR, slack, electrical and clocks on l54: passed, 96.36 mW
+     - +17.6
+     - 0
+     - +14.9
+     -
+     -
+     -
+     - r14-grade.rst
+   * - s55
+     - e71e481
+     - mutants under --seed 1: 24 of 30 (FAIL, bar 85%), 17 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14-grade.rst
+   * - l55
+     - f6515cd
+     - route, placement repair on failing paths alone; used area 21,870 um2
+     - +5.9 (core_clk, SS, flow)
+     - 0
+     -
+     - 0
+     -
+     -
+     - r14-grade.rst
+   * - l56
+     - ff396a1
+     - GDS at the outline of 233.388 x 166.590 um; routed-database hold repair at 14 ps added 1,745 buffers
+     - +5.3 (core_clk, SS, flow)
+     - 0
+     - +14.6 (shift, flow)
+     - 0
+     - 0
+     -
+     - r14-grade.rst
+   * - l57
+     - d4079ce
+     - GDS, hold repair at 12.5 ps (1,426 buffers); utilization 56.85%, outside the band
+     - +5.6 (core_clk, SS, flow)
+     - 0
+     - +14.6 (shift, flow)
+     - 0
+     - 0
+     - 9,569
+     - r14-grade.rst
+   * - l58
+     - 361d5ec
+     - GDS at the outline of 234.738 x 167.400 um: utilization 56.13%; clock script FAIL, gap 90.3 ps
+     - +9.5 (core_clk, SS, flow)
+     - 0
+     - +13.5 (shift, flow)
+     - 0
+     - 0
+     - 9,516
+     - r14-grade.rst
+   * - s58
+     - 361d5ec
+     - mutants under --seed 2: 27 of 30, 18 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14-grade.rst
+   * - l59
+     - b08cc5d
+     - GDS, core_clk held at 347 ps: clock script PASS (gap 67.8 ps), utilization 56.22%
+     - +5.5 (core_clk, SS, flow)
+     - 0
+     - +16.3 (shift, flow)
+     - 0
+     - 0
+     -
+     - r14-grade.rst
+   * - s59
+     - b08cc5d
+     - mutants of the configuration's own draw: 29 of 30, 18 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14-grade.rst
+   * - s60
+     - f19c4e2
+     - trial change on l59's database (make eco_trial): 9 spares within 32.2 um, 22 nets routed, report PASS
+     - +5.5 (core_clk, SS, trial)
+     - 0
+     - +5.1 (spare's scan input)
+     - 0
+     - 0
+     -
+     - r14-grade.rst
+   * - s61
+     - 4b02fa0
+     - make signoff --record from a clean checkout: SIGNOFF PASS, 28 checks; own 5 of 5, clock script, gate activity and reach passed; 78 minutes
+     - +7.9 (func, SS)
+     - 0
+     - +16.3 (shift, FF)
+     - 0
+     - 0
+     - 9,554
+     - r14-grade.rst
+   * - s62
+     - 4b02fa0
+     - release sign-off (--release) on the database of s61: SIGNOFF PASS, 29 checks
+     - +7.9 (func, SS)
+     - 0
+     - +16.3 (shift, FF)
+     - 0
+     - 0
+     - 9,554
+     - r14-grade.rst
+   * - s63
+     - 98bf632
+     - .ci/run on a fresh clone with an empty HOME, beside s62: 9 of 9 steps in 1,407 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14-grade.rst
