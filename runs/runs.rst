@@ -713,3 +713,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - r14-grade.rst
+   * - s64
+     - 647dde0
+     - .ci/run on a fresh clone with an empty HOME, alone: 9 of 9 steps in 865 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14-grade.rst
