@@ -426,7 +426,8 @@ What was not run or stays open
 - The plan's gate for placement (every clock within 5% of its period before the placement's repair) is
   missed by the injector, at -154.0 ps in the release placement and -16.7 ps at best (run l52). Three
   RTL trials and a synthesis aimed at the derate did not improve it. The route stage's repair closes it,
-  and sign-off reads +7.9 ps.
+  and sign-off reads +7.9 ps. It stands as the row placed-timing of ``signoff/pending``, added after the
+  release commit 4b02fa0, which was signed off with an empty list.
 - The review draws of the mutants: seed 1 (s55) 24 of 30 and 17 of 20, 25 of 30 with the further
   bench's new restart_capture test, under the bar of 85%, with five survivors that cannot be seen at the
   ports; seed 2 (s58) 27 of 30 and 18 of 20, 28 of 30 and 19 of 20 with the new tests
