@@ -1,12 +1,17 @@
-TAPS ?= 2
+# the configuration: pimd_t3, the three-tap derivative (release 3.0), or pimd, the grade (release 2.0)
+CONFIG ?= pimd_t3
+include configs/$(CONFIG).mk
 
-BUILD := build/pimd
+# taps per order, from the design file's define
+TAPS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['defines']['PIMD_TAPS'])")
+CORE_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
+
+BUILD := build/$(CONFIG)
 SYNTH_DIR := $(BUILD)/synth
 EQUIV_DIR := $(BUILD)/equiv
 STAMP_DIR := $(BUILD)/stamps
 
 RTL := $(sort $(wildcard rtl/*.v))
-SDC_FUNC := constraints/pimd.func.sdc
 SDC_SHIFT := constraints/pimd.shift.sdc
 
 .DEFAULT_GOAL := all
@@ -57,7 +62,7 @@ ci:
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(PIMD_OUT)/final/pimd.gds
-	signoff run signoff/pimd.toml -j 8 $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own_checks CHECK_LAYOUT=$(BUILD)/final/pimd.odb CHECK_STAGE=routed; own=$$?; \
 	$(MAKE) clock_report_route; clocks=$$?; \
 	$(MAKE) gate_activity gate_reach; gates=$$?; \

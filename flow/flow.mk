@@ -1,17 +1,21 @@
 # layout stages, each from the previous stage's checkpoint
 
 PNR ?= openroad -exit
-STAMP_DIR ?= build/pimd/stamps
+BUILD ?= build/pimd
+STAMP_DIR ?= $(BUILD)/stamps
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit
 PYTHON ?= python3
 
-PIMD_OUT ?= build/pimd
-PIMD_NETLIST ?= build/pimd/synth/pimd.v
-PIMD_SDC ?= constraints/pimd.func.sdc
-export PIMD_OUT PIMD_NETLIST PIMD_SDC
+PIMD_OUT ?= $(BUILD)
+PIMD_NETLIST ?= $(BUILD)/synth/pimd.v
+PIMD_SDC ?= $(SDC_FUNC)
+# the configuration's own settings, read after flow/settings.tcl, and its pin table
+PIMD_SETTINGS ?=
+PIMD_PINS ?= $(PIN_TABLE)
+export PIMD_OUT PIMD_NETLIST PIMD_SDC PIMD_SETTINGS PIMD_PINS
 
 LAYOUT_STAGES := floorplan pdn scan_swap scan_stitch place
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/corners.tcl
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/corners.tcl $(PIMD_SETTINGS)
 
 # One stage from its script, settings and inputs. Committed inputs count by content through a stamp,
 # because the checkout is laid anew each session; the previous checkpoint counts by date.
@@ -26,7 +30,7 @@ $(PIMD_OUT)/$(1)/pimd.odb: $(call content_stamp,$(STAMP_DIR)/layout_$(1).sha,flo
 	if [ $$$$status -ne 0 ]; then tail -n 20 $(PIMD_OUT)/$(1)/$(1).log; rm -f $$@; exit $$$$status; fi
 endef
 
-$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),signoff/pins_release20.tsv))
+$(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),$(PIMD_PINS)))
 $(eval $(call layout_stage,pdn,$(PIMD_OUT)/floorplan/pimd.odb))
 $(eval $(call layout_stage,scan_swap,$(PIMD_OUT)/pdn/pimd.odb))
 $(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb))

@@ -122,3 +122,11 @@ set eco_spare_tolerance  2.0
 # fill and GDS
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty      {fake.*}
+
+# the configuration's own settings (configs/*.mk), which replace the grade's above
+if {[info exists ::env(PIMD_SETTINGS)] && $::env(PIMD_SETTINGS) ne ""} {
+  source $::env(PIMD_SETTINGS)
+}
+if {[info exists ::env(PIMD_PINS)] && $::env(PIMD_PINS) ne ""} {
+  set pin_table $::env(PIMD_PINS)
+}

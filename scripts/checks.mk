@@ -1,9 +1,9 @@
 CHECKS_TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
-CHECK_DIR ?= build/checks
-CHECK_LAYOUT ?= build/pimd/place/pimd.odb
-CHECK_SDC ?= constraints/pimd.func.sdc
-CHECK_CHAIN_REPORT ?= build/pimd/scan_stitch/chains.rpt
-CHECK_NETLIST ?= build/pimd/synth/pimd.v
+CHECK_DIR ?= build/checks/$(CONFIG)
+CHECK_LAYOUT ?= $(BUILD)/place/pimd.odb
+CHECK_SDC ?= $(SDC_FUNC)
+CHECK_CHAIN_REPORT ?= $(BUILD)/scan_stitch/chains.rpt
+CHECK_NETLIST ?= $(BUILD)/synth/pimd.v
 CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 1800
 CHECK_PNR ?= $(PNR_TOOL) -threads $(CHECK_THREADS) -exit
@@ -87,22 +87,37 @@ reset_x: cell_wrappers
 	    > $(CHECK_DIR)/reset/reset.log 2>&1; \
 	$(call check_verdict,RESET_X,$(CHECK_DIR)/reset/reset.log)
 
-# the design file's and the functional constraints' clocks against the locked limits
+# the design file's and the functional constraints' clocks against the locked limits, for each
+# configuration: the grade's and the derivative's
+SETTINGS_GRADE := --limits signoff/pimd.limits.toml --design design.json --sdc constraints/pimd.func.sdc \
+    --config signoff/pimd.toml
+SETTINGS_T3 := --limits signoff/pimd_t3.limits.toml --design design_t3.json --sdc constraints/pimd_t3.func.sdc \
+    --config signoff/pimd_t3.toml
 .PHONY: check_settings check_settings_fails
 check_settings:
 	@mkdir -p $(CHECK_DIR)
-	@$(PYTHON) scripts/check_settings.py > $(CHECK_DIR)/settings.log 2>&1; \
-	$(call check_verdict,SETTINGS,$(CHECK_DIR)/settings.log)
+	@$(PYTHON) scripts/check_settings.py $(SETTINGS_GRADE) > $(CHECK_DIR)/settings_pimd.log 2>&1; \
+	$(call check_verdict,SETTINGS,$(CHECK_DIR)/settings_pimd.log); grade=$$?; \
+	$(PYTHON) scripts/check_settings.py $(SETTINGS_T3) > $(CHECK_DIR)/settings_pimd_t3.log 2>&1; \
+	$(call check_verdict,SETTINGS,$(CHECK_DIR)/settings_pimd_t3.log); t3=$$?; \
+	test $$grade -eq 0 -a $$t3 -eq 0
 
-# the check must fail on a design file left at release 1.4's periods
+# the check must fail on the grade's design file left at release 1.4's periods, and on the derivative's
+# design file at the grade's
 check_settings_fails:
 	@mkdir -p $(CHECK_DIR)
 	@sed -e 's/"period_ns": 0.6782/"period_ns": 0.8138/' -e 's/"target_ns": 0.6782/"target_ns": 0.8138/' \
 	    design.json > $(CHECK_DIR)/design_old_period.json
-	@if $(PYTHON) scripts/check_settings.py --design $(CHECK_DIR)/design_old_period.json \
+	@sed -e 's/"period_ns": 0.8138/"period_ns": 0.6782/' -e 's/"target_ns": 0.8138/"target_ns": 0.6782/' \
+	    design_t3.json > $(CHECK_DIR)/design_t3_grade_period.json
+	@if $(PYTHON) scripts/check_settings.py $(SETTINGS_GRADE) --design $(CHECK_DIR)/design_old_period.json \
 	    > $(CHECK_DIR)/settings_fails.log 2>&1; then \
-	  echo "the settings check passed a design file at 0.8138 ns"; exit 1; \
-	else grep '^miss: ' $(CHECK_DIR)/settings_fails.log; echo "SETTINGS FAIL seen on a design file at 0.8138 ns"; fi
+	  echo "the settings check passed a grade's design file at 0.8138 ns"; exit 1; \
+	else grep '^miss: ' $(CHECK_DIR)/settings_fails.log; echo "SETTINGS FAIL seen on the grade's design file at 0.8138 ns"; fi
+	@if $(PYTHON) scripts/check_settings.py $(SETTINGS_T3) --design $(CHECK_DIR)/design_t3_grade_period.json \
+	    > $(CHECK_DIR)/settings_t3_fails.log 2>&1; then \
+	  echo "the settings check passed the derivative's design file at 0.6782 ns"; exit 1; \
+	else grep '^miss: ' $(CHECK_DIR)/settings_t3_fails.log; echo "SETTINGS FAIL seen on the derivative's design file at 0.6782 ns"; fi
 
 # threshold-voltage share of each stage and the cells that each stage's repair swapped or sized
 .PHONY: vt_stages

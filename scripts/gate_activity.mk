@@ -29,7 +29,7 @@ GATE_REACH_BENCH := tests/model/pimd_model_pkg.sv tests/tb/pimd_gate_tb.sv
 define gate_check
 	@mkdir -p $(1)
 	@$(PYTHON) scripts/gate_activity.py --design $(GATE_ACTIVITY_DESIGN) --bench $(2) --bench-top $(3) \
-	    --test $(4) $(5) --jobs $(GATE_ACTIVITY_THREADS) --timeout $(GATE_ACTIVITY_TIMEOUT) $(GATE_ACTIVITY_OPEN) \
+	    --test $(4) $(5) --period-ns $(CORE_PERIOD_NS) --define PIMD_TAPS=$(TAPS) --jobs $(GATE_ACTIVITY_THREADS) --timeout $(GATE_ACTIVITY_TIMEOUT) $(GATE_ACTIVITY_OPEN) \
 	    --out $(1) > $(1)/gate_activity.log 2>&1; \
 	status=$$?; cat $(1)/gate_activity.log; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/gate_activity.log)" = "GATE_ACTIVITY PASS" ]; then \

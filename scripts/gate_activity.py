@@ -40,6 +40,7 @@ def elaborate(args):
     log_path = os.path.join(args.out, "elab.log")
     os.makedirs(os.path.dirname(tree_path), exist_ok=True)
     command = ["verilator", "--json-only", "--top-module", args.top, *VERILATOR_QUIET,
+               *(f"-D{define}" for define in args.define),
                "-Mdir", os.path.dirname(tree_path), "--json-only-output", tree_path, *args.design]
     if run(command, log_path, args.timeout) != 0 or not os.path.isfile(tree_path):
         raise Failure("elaboration failed:\n  " + "\n  ".join(tail(log_path, 15)))
@@ -181,6 +182,7 @@ def build_and_run(args, probe):
     build_log = os.path.join(args.out, "build.log")
     command = ["verilator", "--binary", "--timing", *VERILATOR_QUIET, "--timescale", "1ns/1ps",
                "--top-module", args.bench_top, "-Mdir", build_dir, "-j", str(args.jobs),
+               *(f"-D{define}" for define in args.define),
                *args.bench, probe, *args.design]
     if run(command, build_log, args.timeout) != 0:
         raise Failure("bench build failed:\n  " + "\n  ".join(tail(build_log, 15)))
@@ -237,7 +239,9 @@ def main():
     parser.add_argument("--clock", default="core_clk", help="clock on which the reset is sampled")
     parser.add_argument("--reset", default="core_rst_n", help="active-low reset, counting starts at its release")
     parser.add_argument("--test", nargs="+", default=["workload"], help="one or more runs of the bench")
-    parser.add_argument("--period-ns", default="0.6782")
+    parser.add_argument("--period-ns", required=True, help="the design file's core_clk period")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the design file, for the design and the bench")
     parser.add_argument("--min-closed", type=float, default=1.0,
                         help="least share of clock edges, in percent, at which every gate must be closed")
     parser.add_argument("--jobs", type=int, default=4)

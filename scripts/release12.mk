@@ -1,10 +1,10 @@
 PYTHON ?= python3
-HANDOFF_DIR ?= build/pimd/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 RELEASE11_DEF ?=
-PIN_TABLE := signoff/pins_release20.tsv
+# PIN_TABLE comes from the configuration (configs/*.mk)
 PIN_REFERENCE := signoff/pins_release11.tsv
-POWER_SIGNOFF_DIR ?= build/signoff/pimd
-POWER_DIR ?= build/pimd/power
+POWER_SIGNOFF_DIR ?= build/signoff/$(CONFIG)
+POWER_DIR ?= $(BUILD)/power
 
 .PHONY: pin_table pin_move check_pins power_breakdown
 
