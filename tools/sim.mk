@@ -1,9 +1,9 @@
 # testbench runs: Verilator as the sign-off builds it, and the Poppy simulator
 
-SIM_DIR := build/tb
+SIM_DIR := $(BUILD)/tb
 SIM_THREADS ?= 3
 SIM_SEED ?= 1
-SIM_PERIOD_NS := 0.6782
+SIM_PERIOD_NS := $(CORE_PERIOD_NS)
 SIM_TESTS := workload stalls axi reset_core reset_axi reset_orx fifo clip solver coupler corners capture
 SIM_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(sort $(wildcard tests/models/*.v))
 SIM_BENCH := tests/model/pimd_model_pkg.sv tests/tb/pimd_tb.sv
@@ -24,7 +24,7 @@ sim-build: $(SIM_BIN)
 $(SIM_BIN): $(SIM_DESIGN) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module pimd_tb -Mdir $(SIM_DIR)/verilator -j $(SIM_THREADS) \
+	  -DPIMD_TAPS=$(TAPS) --top-module pimd_tb -Mdir $(SIM_DIR)/verilator -j $(SIM_THREADS) \
 	  $(SIM_BENCH) $(SIM_DESIGN) > $(SIM_DIR)/verilator_build.log 2>&1 || \
 	  { tail -30 $(SIM_DIR)/verilator_build.log; exit 1; }
 
@@ -47,7 +47,7 @@ $(SIM_DIR)/files.f: $(SIM_DESIGN) $(SIM_BENCH)
 sim-poppy: $(addprefix sim-poppy-,$(SIM_TESTS))
 
 $(addprefix sim-poppy-,$(SIM_TESTS)): sim-poppy-%: $(SIM_DIR)/files.f
-	@poppy sim -f $(SIM_DIR)/files.f --top pimd_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
+	@poppy sim -f $(SIM_DIR)/files.f -DPIMD_TAPS=$(TAPS) --top pimd_tb --seed $(SIM_SEED) --timescale 1ns/1ps \
 	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/poppy_$*.log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ] && ! grep -q "BENCH FAIL" $(SIM_DIR)/poppy_$*.log && \
 	   grep -q "^BENCH PASS" $(SIM_DIR)/poppy_$*.log; then echo "poppy: $* pass"; \
