@@ -94,3 +94,32 @@ $(EQUIV_PLACE_DIR)/pass: $(PLACE_DIR)/pimd.odb $(call content_stamp,$(STAMP_DIR)
 	touch $@
 
 equiv_place: $(EQUIV_PLACE_DIR)/pass
+
+# equivalence of the head's RTL at TAPS 2 with release 2.0's RTL. Release 2.0's sources are taken from
+# git into the check's folder and written as the reference; the head's are written as generic gates.
+# RELEASE20_HEAD_RTL names other sources in place of the head's, as for a planted fault.
+RELEASE20_COMMIT := 4b02fa0
+EQUIV_RELEASE20_DIR := build/equiv_release20
+RELEASE20_HEAD_RTL ?= $(RTL)
+EQUIV_RELEASE20_INPUTS := $(RELEASE20_HEAD_RTL) tools/rtl_gates.tcl tools/eqcheck_release20.job.in tools/tools.mk
+
+$(EQUIV_RELEASE20_DIR)/pass: $(call content_stamp,build/stamps/equiv_release20.sha,$(EQUIV_RELEASE20_INPUTS),$(RELEASE20_COMMIT) $(TOOL_VERSIONS))
+	rm -rf $(EQUIV_RELEASE20_DIR)
+	mkdir -p $(EQUIV_RELEASE20_DIR)/release20 $(EQUIV_RELEASE20_DIR)/in
+	git archive -o $(EQUIV_RELEASE20_DIR)/release20.tar $(RELEASE20_COMMIT) rtl
+	tar -xf $(EQUIV_RELEASE20_DIR)/release20.tar -C $(EQUIV_RELEASE20_DIR)/release20
+	$(GATESYN) ref --top pimd $(addprefix --lib ,$(SLOW_LIBS)) -G TAPS=2 \
+	    -o $(EQUIV_RELEASE20_DIR)/in/release20.v --findings $(EQUIV_RELEASE20_DIR)/in/release20.findings \
+	    $(EQUIV_RELEASE20_DIR)/release20/rtl/*.v \
+	    > $(EQUIV_RELEASE20_DIR)/release20.log 2>&1 || { tail -20 $(EQUIV_RELEASE20_DIR)/release20.log; exit 1; }
+	$(GATESYN) tools/rtl_gates.tcl $(EQUIV_RELEASE20_DIR)/in/head.gates.v 2 $(RELEASE20_HEAD_RTL) \
+	    > $(EQUIV_RELEASE20_DIR)/head.log 2>&1 || { tail -20 $(EQUIV_RELEASE20_DIR)/head.log; exit 1; }
+	sed "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" tools/eqcheck_release20.job.in \
+	    > $(EQUIV_RELEASE20_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_RELEASE20_DIR))" && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; \
+	    echo "eqcheck exit $$status"; test $$status -eq 0; }
+	touch $@
+
+.PHONY: equiv_release20
+equiv_release20: $(EQUIV_RELEASE20_DIR)/pass
