@@ -20,9 +20,11 @@ SDC_SHIFT := constraints/pimd.shift.sdc
 comma := ,
 
 # Stages are keyed to content, not to file dates: the checkout is laid anew each session while build/
-# survives. A stamp is rewritten only when the sha256 of its files or its words change.
-content_stamp = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1; echo '$(3)'; } > $(1).new && \
-    { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); })$(1)
+# survives. A stamp is rewritten only when the sha256 of its files or its words change. Every make call
+# writes every stamp as it reads the rules, and the integration run starts several calls at once, so each
+# call drafts into a file of its own.
+content_stamp = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1; echo '$(3)'; } > $(1).new.$$$$ && \
+    { cmp -s $(1).new.$$$$ $(1) && rm -f $(1).new.$$$$ || mv -f $(1).new.$$$$ $(1); })$(1)
 
 # A result is replaced only when its content changes, so later stages keep their dates.
 replace_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
