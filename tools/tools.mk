@@ -123,3 +123,10 @@ $(EQUIV_RELEASE20_DIR)/pass: $(call content_stamp,build/stamps/equiv_release20.s
 
 .PHONY: equiv_release20
 equiv_release20: $(EQUIV_RELEASE20_DIR)/pass
+
+# the synthesis, layout, simulation and equivalence tools come with the machine, not from a package
+.PHONY: tools_present
+tools_present:
+	@for tool in $(GATESYN) $(EQCHECK) $(LAYPNR) $(POPPY); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
