@@ -61,11 +61,11 @@ mutants_lane() {
 # 2 threads, but 4 for the gate checks, which come last, after synthesis and layout
 sources_lane() {
   step release20_equivalence make equiv_release20
-  step settings make check_settings check_settings_fails
+  step settings make -k check_settings check_settings_fails
   step grade_sources signoff run signoff/pimd.toml --only lock,design,bench -j 2 --out "$out/signoff_pimd_sources"
   step derivative_sources signoff run signoff/pimd_t3.toml --only lock,design,bench -j 2 \
     --out "$out/signoff_pimd_t3_sources"
-  step gate_activity make CONFIG=$config gate_activity gate_reach
+  step gate_activity make -k CONFIG=$config gate_activity gate_reach
 }
 
 flow_lane &
