@@ -723,3 +723,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - r14-grade.rst
+   * - s65
+     - b9e1af6
+     - .ci/run on a fresh clone with an empty HOME, three lanes: 4 passed, 8 failed in 307 s (the derivative's bench and pin table are not ready)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.rst, Build and test
