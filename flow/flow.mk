@@ -41,7 +41,7 @@ $(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(ST
 
 # runs every time, so a failed check is never taken as done
 check_floorplan: $(PIMD_OUT)/place/pimd.odb
-	$(PYTHON) scripts/check_floorplan.py $(PIMD_OUT)/place/pimd.def > $(PIMD_OUT)/place/check_floorplan.rpt; \
+	$(PYTHON) scripts/check_floorplan.py $(PIMD_OUT)/place/pimd.def --settings flow/settings.tcl $(PIMD_SETTINGS) > $(PIMD_OUT)/place/check_floorplan.rpt; \
 	status=$$?; tail -n 1 $(PIMD_OUT)/place/check_floorplan.rpt; exit $$status
 
 .PHONY: layout $(LAYOUT_STAGES) layout_picture check_floorplan layout_clean

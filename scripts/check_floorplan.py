@@ -26,13 +26,28 @@ SPARE_RADIUS = 10.0
 SPARE_NEIGHBOURS = 50
 
 
-def read_settings(path):
+SETTINGS = os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl")
+
+
+def settings_files():
+    """flow/settings.tcl, then the configuration's own settings named by PIMD_SETTINGS, as the flow reads them."""
+    files = [SETTINGS]
+    overlay = os.environ.get("PIMD_SETTINGS", "")
+    if overlay:
+        files.append(overlay)
+    return files
+
+
+def read_settings(paths):
+    if isinstance(paths, str):
+        paths = [paths]
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2).strip("{}").split()
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    values[match.group(1)] = match.group(2).strip("{}").split()
     return values
 
 
@@ -509,7 +524,8 @@ def check_scan(design, pins, settings, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    parser.add_argument("--settings", nargs="+", default=settings_files(),
+                        help="settings files in the order the flow reads them, the later ones replacing values")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     args = parser.parse_args()
 

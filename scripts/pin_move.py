@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derives a pin table for a smaller outline from an earlier release's table, moving whole groups of pins."""
+"""Derives a pin table for another outline from an earlier release's table, moving whole groups of pins."""
 
 import argparse
 import hashlib
@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from check_floorplan import read_settings
+from check_floorplan import read_settings, settings_files
 
 COLUMNS = ["name", "direction", "use", "layer", "x1", "y1", "x2", "y2", "status", "source"]
 SUPPLY = ("POWER", "GROUND")
@@ -90,7 +90,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="pin table of the earlier release")
     parser.add_argument("-o", "--output", required=True)
-    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
+    parser.add_argument("--settings", nargs="+", default=settings_files(),
+                        help="settings files in the order the flow reads them, the later ones replacing values")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7", "lef", "fakeram_256x64.lef"))
     arguments = parser.parse_args()

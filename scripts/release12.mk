@@ -9,14 +9,14 @@ POWER_DIR ?= $(BUILD)/power
 .PHONY: pin_table pin_move check_pins power_breakdown
 
 # the tables are committed, so they are written only on request: release 1.1's from its routed DEF, and
-# the head's from release 1.1's for the outline in flow/settings.tcl
+# the head's from release 1.1's for the configuration's outline (flow/settings.tcl and its overlay)
 pin_table:
 	@test -n "$(RELEASE11_DEF)" || { echo "pin_table: give the DEF of release 1.1 as RELEASE11_DEF=..."; exit 1; }
 	$(PYTHON) scripts/pin_table.py $(RELEASE11_DEF) -o $(PIN_REFERENCE) \
 	    --source "the routed DEF of release 1.1 (commit c8ca0b5, run s10)"
 
 pin_move:
-	$(PYTHON) scripts/pin_move.py $(PIN_REFERENCE) -o $(PIN_TABLE)
+	$(PYTHON) scripts/pin_move.py $(PIN_REFERENCE) -o $(PIN_TABLE) --settings flow/settings.tcl $(PIMD_SETTINGS)
 
 check_pins:
 	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pimd.lef $(PIN_TABLE) --reference $(PIN_REFERENCE)
