@@ -122,6 +122,36 @@ proc report_unit_slack {file} {
   close $handle
 }
 
+# worst setup slack into each register group of a unit (a register's name without its bit and cell
+# suffix), and over the stage that the settings name, from its registers to its registers
+proc report_register_groups {file unit stage} {
+  set worst [dict create]
+  foreach path [find_timing_paths -to [get_cells $unit/*] -path_delay max -group_path_count 20000 \
+    -endpoint_path_count 1 -slack_max 300] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    regsub {(\[\d+\])?(\$[^/]*)?/[A-Z]+$} $endpoint {} group
+    set slack [get_property $path slack]
+    if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
+      dict set worst $group [list $slack [get_full_name [get_property $path startpoint]] $endpoint]
+    }
+  }
+  set handle [open $file w]
+  lassign $stage name from to
+  set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max -group_path_count 1]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    puts $handle [format "stage %-30s %9.1f  %s -> %s" $name [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  } else {
+    puts $handle [format "stage %-30s %9s" $name none]
+  }
+  foreach entry [lsort -real -index 1 [lmap {group value} $worst {list $group [lindex $value 0]}]] {
+    lassign [dict get $worst [lindex $entry 0]] slack startpoint endpoint
+    puts $handle [format "group %-30s %9.1f  %s -> %s" [lindex $entry 0] $slack $startpoint $endpoint]
+  }
+  close $handle
+}
+
 proc save_stage {stage} {
   global out_dir
   file mkdir $out_dir/$stage

@@ -9,10 +9,15 @@ PYTHON ?= python3
 PIMD_OUT ?= $(BUILD)
 PIMD_NETLIST ?= $(BUILD)/synth/pimd.v
 PIMD_SDC ?= $(SDC_FUNC)
-# the configuration's own settings, read after flow/settings.tcl, and its pin table
+# the configuration's own settings, read after flow/settings.tcl, and its pin table; a trial may add
+# files of its own to the list
 PIMD_SETTINGS ?=
 PIMD_PINS ?= $(PIN_TABLE)
 export PIMD_OUT PIMD_NETLIST PIMD_SDC PIMD_SETTINGS PIMD_PINS
+
+# each output folder keeps the stamps of its own layout, so that a trial in a folder of its own leaves
+# the configuration's build as it is
+LAYOUT_STAMP_DIR := $(PIMD_OUT)/stamps
 
 LAYOUT_STAGES := floorplan pdn scan_swap scan_stitch place
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/corners.tcl $(PIMD_SETTINGS)
@@ -20,7 +25,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl flow/corners.tcl $(PIMD_SETTI
 # One stage from its script, settings and inputs. Committed inputs count by content through a stamp,
 # because the checkout is laid anew each session; the previous checkpoint counts by date.
 define layout_stage
-$(PIMD_OUT)/$(1)/pimd.odb: $(call content_stamp,$(STAMP_DIR)/layout_$(1).sha,flow/$(1).tcl $(LAYOUT_COMMON) $(3)) $(2)
+$(PIMD_OUT)/$(1)/pimd.odb: $(call content_stamp,$(LAYOUT_STAMP_DIR)/layout_$(1).sha,flow/$(1).tcl $(LAYOUT_COMMON) $(3)) $(2)
 	@mkdir -p $(PIMD_OUT)/$(1)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
@@ -33,10 +38,10 @@ endef
 $(eval $(call layout_stage,floorplan,$(PIMD_NETLIST),$(PIMD_PINS)))
 $(eval $(call layout_stage,pdn,$(PIMD_OUT)/floorplan/pimd.odb))
 $(eval $(call layout_stage,scan_swap,$(PIMD_OUT)/pdn/pimd.odb))
-$(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb))
+$(eval $(call layout_stage,scan_stitch,$(PIMD_OUT)/scan_swap/pimd.odb,flow/injector_region.tcl))
 $(eval $(call layout_stage,place,$(PIMD_OUT)/scan_stitch/pimd.odb,$(PIMD_SDC)))
 
-$(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
+$(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(LAYOUT_STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
 	PIMD_DEF=$(PIMD_OUT)/place/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/place/picture.log 2>&1
 
 # runs every time, so a failed check is never taken as done
@@ -66,7 +71,7 @@ export PIMD_ECO_TARGETS
 $(eval $(call layout_stage,eco,$(PIMD_OUT)/route/pimd.odb,$(PIMD_SDC) $(PIMD_SHIFT_SDC) $(PIMD_ECO_TARGETS)))
 
 # the last stage writes final/, the folder that the sign-off configuration names
-$(PIMD_OUT)/final/pimd.gds: $(call content_stamp,$(STAMP_DIR)/layout_finish.sha,flow/finish.tcl $(LAYOUT_COMMON)) $(PIMD_OUT)/eco/pimd.odb
+$(PIMD_OUT)/final/pimd.gds: $(call content_stamp,$(LAYOUT_STAMP_DIR)/layout_finish.sha,flow/finish.tcl $(LAYOUT_COMMON)) $(PIMD_OUT)/eco/pimd.odb
 	@mkdir -p $(PIMD_OUT)/final
 	@echo "layout: finish"
 	@start=$$(date +%s); \
@@ -93,7 +98,7 @@ layout_final_clean:
 	rm -rf $(addprefix $(PIMD_OUT)/,cts route eco final)
 
 # picture of the routed block for the README
-$(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
+$(PIMD_OUT)/final/pimd.png: $(PIMD_OUT)/final/pimd.gds $(call content_stamp,$(LAYOUT_STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
 	PIMD_DEF=$(PIMD_OUT)/final/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/final/picture.log 2>&1
 
 .PHONY: final_picture

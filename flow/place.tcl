@@ -5,7 +5,17 @@ read_timing
 estimate_clock_latency
 set_routing_layers -signal [join $signal_layers -]
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The injector's region shapes global placement alone. Legalisation takes a region for a fence and would
+# push every buffer, spare and cell of another unit that lies among the injector's cells out of its box.
+foreach region [[ord::get_db_block] getRegions] {
+  puts "placement: region [$region getName] removed after global placement"
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # spare cells
 # Groups of gates and flops where the logic lies: the placed cells, summed in 2 um bins, are split into
@@ -140,7 +150,9 @@ repair_design -case_ports
 # setup repair before legalisation, judged on placement wires
 estimate_parasitics -placement
 file mkdir $out_dir/place
+report_clock_pairs $out_dir/place/clock_pairs_before_repair.rpt
 report_unit_slack $out_dir/place/unit_slack_before_repair.rpt
+report_register_groups $out_dir/place/injector_before_repair.rpt u_injector $injector_sum_stage
 # only the cells of failing paths, as at the tree and on global routes
 repair_timing -setup -few_cells
 
@@ -160,6 +172,7 @@ report_wns >> $out_dir/place/setup_groups.rpt
 report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} > $out_dir/place/setup_paths.rpt
 report_clock_pairs $out_dir/place/clock_pairs.rpt
 report_unit_slack $out_dir/place/unit_slack.rpt
+report_register_groups $out_dir/place/injector.rpt u_injector $injector_sum_stage
 
 save_stage place
 write_verilog $out_dir/place/pimd.v

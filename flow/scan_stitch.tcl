@@ -4,6 +4,11 @@ open_stage scan_swap
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# the injector's region, kept in the database for the placement stage
+if {[llength $injector_region] > 0} {
+  source [file join [file dirname [info script]] injector_region.tcl]
+}
+
 # rough placement for the chain order
 global_placement -density $stitch_density
 

@@ -61,6 +61,12 @@ set lockup_cell      DLLx1
 
 # placement
 set place_density    0.70
+set place_seed       1
+# placement region of the injector, none at the grade: the east end of its box as a share of the core
+# width, and the fill of the box
+set injector_region  {}
+# the injector's sum of products, reported at placement before and after its repair
+set injector_sum_stage {sum u_injector/product_9* u_injector/corr_*_10*}
 # pre-tree clock latencies at SS from release 1.4's trees, in ps, so that placement and its repair see what
 # a crossing among the synchronous clocks pays once the trees are built: the trees' difference, and the
 # derate on both trees less their common root (the plan, section "Release 2.0: a speed grade at 1474.56 MHz")
@@ -123,9 +129,11 @@ set eco_spare_tolerance  2.0
 set fill_cells           {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set gds_allow_empty      {fake.*}
 
-# the configuration's own settings (configs/*.mk), which replace the grade's above
-if {[info exists ::env(PIMD_SETTINGS)] && $::env(PIMD_SETTINGS) ne ""} {
-  source $::env(PIMD_SETTINGS)
+# the configuration's own settings (configs/*.mk), which replace the grade's above, and any trial's after them
+if {[info exists ::env(PIMD_SETTINGS)]} {
+  foreach overlay $::env(PIMD_SETTINGS) {
+    source $overlay
+  }
 }
 if {[info exists ::env(PIMD_PINS)] && $::env(PIMD_PINS) ne ""} {
   set pin_table $::env(PIMD_PINS)

@@ -13,6 +13,11 @@ set north_band_min   31.42
 # M8 centres its straps on the core height, VSS first and VDD last: (182.79 - 33 x 5.4) / 2
 set mesh_offset_y    2.295
 
+# placement
+# The injector's region holds it together at global placement. Its box ends under the register block's
+# pins, since the register block reads both coefficient banks and the stream leaves east, and is 70% full.
+set injector_region  {0.67 0.70}
+
 # clock tree
 # core_clk: release 1.4's hold of its latest register after the root buffers
 set core_arrival_max     327.0

@@ -30,12 +30,8 @@ SETTINGS = os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl")
 
 
 def settings_files():
-    """flow/settings.tcl, then the configuration's own settings named by PIMD_SETTINGS, as the flow reads them."""
-    files = [SETTINGS]
-    overlay = os.environ.get("PIMD_SETTINGS", "")
-    if overlay:
-        files.append(overlay)
-    return files
+    """flow/settings.tcl, then the files that PIMD_SETTINGS names, as the flow reads them."""
+    return [SETTINGS] + os.environ.get("PIMD_SETTINGS", "").split()
 
 
 def read_settings(paths):
