@@ -44,14 +44,27 @@ $(eval $(call layout_stage,place,$(PIMD_OUT)/scan_stitch/pimd.odb,$(PIMD_SDC)))
 $(PIMD_OUT)/place/pimd.png: $(PIMD_OUT)/place/pimd.odb $(call content_stamp,$(LAYOUT_STAMP_DIR)/picture.sha,flow/picture.tcl flow/view.tcl)
 	PIMD_DEF=$(PIMD_OUT)/place/pimd.def PIMD_PNG=$@ $(PICTURE) flow/picture.tcl > $(PIMD_OUT)/place/picture.log 2>&1
 
+# the injector's registers by stage over the placed cells: input and basis blue, taps and banks green,
+# coefficient products orange, resolved products red, sums magenta, output cyan, register block brown
+$(PIMD_OUT)/place/injector.png: $(PIMD_OUT)/place/pimd.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $(PIMD_OUT)/place/pimd.def --lef $(PICTURE_LEF) \
+	    --mark name '^u_injector/(sample_1\[|u_basis/|sample_delay)' 1f5fd0 \
+	    --mark name '^u_injector/(g_history|active|shadow)' 18a018 \
+	    --mark name '^u_injector/product_cs_8' f08c00 \
+	    --mark name '^u_injector/product_9' d01010 \
+	    --mark name '^u_injector/corr_(re|im)_10' ff00ff \
+	    --mark name '^u_injector/(sample_(8|9|10|11)|head|skid|limit_11)' 00b8c8 \
+	    --mark name '^u_regs/' 806040 --png $@
+
 # runs every time, so a failed check is never taken as done
 check_floorplan: $(PIMD_OUT)/place/pimd.odb
 	$(PYTHON) scripts/check_floorplan.py $(PIMD_OUT)/place/pimd.def --settings flow/settings.tcl $(PIMD_SETTINGS) > $(PIMD_OUT)/place/check_floorplan.rpt; \
 	status=$$?; tail -n 1 $(PIMD_OUT)/place/check_floorplan.rpt; exit $$status
 
-.PHONY: layout $(LAYOUT_STAGES) layout_picture check_floorplan layout_clean
+.PHONY: layout $(LAYOUT_STAGES) layout_picture injector_picture check_floorplan layout_clean
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage): $(PIMD_OUT)/$(stage)/pimd.odb))
 layout_picture: $(PIMD_OUT)/place/pimd.png
+injector_picture: $(PIMD_OUT)/place/injector.png
 layout: place layout_picture check_floorplan
 
 layout_clean:
