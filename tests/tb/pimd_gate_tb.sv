@@ -1,5 +1,9 @@
 `timescale 1ns/1fs
 
+`ifndef PIMD_TAPS
+`define PIMD_TAPS 2
+`endif
+
 import pimd_model_pkg::*;
 
 interface pimd_gate_if;
@@ -56,9 +60,15 @@ class pimd_gate_bank;
 endclass
 
 class pimd_gate_bench;
-  localparam int TAPS = 2;
-  localparam int B = 2 * TAPS;
-  localparam int LATENCY = 12;
+  localparam int TAPS = `PIMD_TAPS;
+  localparam int B = basis_count(TAPS);
+  localparam int SEG_COUNT = segment_count(TAPS);
+  localparam int MIN_SEG_RESET = SEG_COUNT / 2;
+
+  // injector latency at TAPS 3 is still open between 12 and 13
+  localparam int LATENCY_T3 = 12;
+  localparam int LATENCY = (TAPS == 3) ? LATENCY_T3 : 12;
+  localparam int CLEAN_SPAN = LATENCY + 4;
   localparam int PATH_DELAY = 48;
   localparam int REC_SIZE = 1 << 19;
   localparam int IDLE_CYCLES = 6000;
@@ -302,7 +312,7 @@ class pimd_gate_bench;
       end
 
       lat = int'(outr.at_edge - inr.at_edge);
-      if (lat < LATENCY || (outr.notready < inr.at_edge - 16 && lat != LATENCY))
+      if (lat < LATENCY || (outr.notready < inr.at_edge - CLEAN_SPAN && lat != LATENCY))
         fail($sformatf("sample accepted at edge %0d left at edge %0d", inr.at_edge, outr.at_edge));
       checked++;
     end
@@ -521,7 +531,7 @@ class pimd_gate_bench;
     foreach (cfg_fd[j]) cfg_fd[j] = 0;
     cfg_fd[0] = 1024;
     cfg_gain = '{1024, 0};
-    cfg_min_seg = 8;
+    cfg_min_seg = MIN_SEG_RESET;
     cfg_pivot = 12;
     cfg_align = 0;
     cfg_irq_en = 32'h0;
@@ -1121,17 +1131,17 @@ class pimd_gate_bench;
   endtask
 
   // A clip every 1,500 coupler samples taints two or three segments of any capture, and MIN_SEG
-  // of 17 is more than the sixteen segments hold.
+  // of 17 is more than the segments of any TAPS.
   task test_after_segments();
     start_up();
     prepare_link();
     clip_every = 1500;
     wait_cycles(100);
     reg_write(A_MIN_SEG, 17);
-    update_pair("after SEGMENTS", RESULT_SEGMENTS, RESULT_OK, 8);
+    update_pair("after SEGMENTS", RESULT_SEGMENTS, RESULT_OK, MIN_SEG_RESET);
     reg_write(A_MIN_SEG, 17);
     run_update("SEGMENTS again", RESULT_SEGMENTS);
-    reg_write(A_MIN_SEG, 8);
+    reg_write(A_MIN_SEG, MIN_SEG_RESET);
     run_update("OK again", RESULT_OK);
     later_commands("after SEGMENTS");
     finish_test();
@@ -1183,7 +1193,7 @@ class pimd_gate_bench;
     reg_write(A_FD_TAP, 1022);
     reg_write(A_FD_TAP + 4, 2);
     for (int j = 2; j < FD_TAPS; j++) reg_write(A_FD_TAP + 4 * j, 0);
-    reg_write(A_MIN_SEG, 9);
+    reg_write(A_MIN_SEG, MIN_SEG_RESET + 1);
     reg_write(A_PIVOT, 14);
     reg_write(A_IRQ_EN, IRQ_UPDATE_DONE | IRQ_UPDATE_FAIL | IRQ_CAPTURE_DONE);
     reg_write(A_CAP_ADDR, 13'h1000 | 13'd3000);
@@ -1402,17 +1412,38 @@ class pimd_gate_bench;
   endtask
 
   // Two tones of 0.95 peak put the largest diagonal above 2^30, so the solve scales by a shift of
-  // one or more, which the other tests never reach. The second update follows a finished solve.
+  // one or more, which the other tests never reach. The second update follows a finished solve. Six
+  // basis terms need three tones at full peak, because two leave the 6x6 system below its pivot floor.
   task test_high_level();
+    int tones = (TAPS == 3) ? 3 : 2;
+    real peak = (TAPS == 3) ? 1.0 : 0.95;
     start_up();
     prepare_link();
-    set_tones(2, 0.95, 0.2);
+    set_tones(tones, peak, 0.2);
     wait_cycles(200);
     run_update("high level", RESULT_OK);
-    set_tones(2, 0.95, 0.2);
+    check_shift("high level");
+    set_tones(tones, peak, 0.2);
     wait_cycles(200);
     run_update("high level again", RESULT_OK);
+    check_shift("high level again");
     finish_test();
+  endtask
+
+  // scaling shift of the solve that the model ran last
+  task check_shift(string what);
+    int mask = clip_mask(TAPS, model_cpl);
+    longint largest = 0;
+    int shift = 0;
+    for (int i = 0; i < B; i++) begin
+      longint diagonal = 0;
+      for (int sg = 0; sg < SEG_COUNT; sg++)
+        if (!mask[sg]) diagonal += model_gram[sg][r_entry(TAPS, i, i)][0];
+      if (diagonal > largest) largest = diagonal;
+    end
+    while ((largest >>> shift) >= (64'sd1 <<< 30)) shift++;
+    $display("%s: largest diagonal %0d, scaling shift %0d", what, largest, shift);
+    if (shift < 1) fail($sformatf("stimulus: %s scales by a shift of %0d", what, shift));
   endtask
 
   task run();
