@@ -6,6 +6,9 @@
 
 import pimd_model_pkg::*;
 
+`define CHECK(condition) check(condition, `__LINE__, 1'b0)
+`define CHECK_MONITOR(condition) check(condition, `__LINE__, 1'b1)
+
 interface pimd_gate_if;
   logic        core_clk = 1'b0;
   logic        aclk = 1'b0;
@@ -131,6 +134,19 @@ class pimd_gate_bench;
   function void fail(string msg);
     failures++;
     if (failures <= 40) $display("BENCH FAIL [core edge %0d] %s", vif.core_cycle, msg);
+  endfunction
+
+  // Every comparison that can fail a run is counted, with the line it is made at. The monitors of the
+  // stream and the ports check in every cycle, so their share is given apart.
+  longint checks = 0;
+  longint monitor_checks = 0;
+  bit check_lines [int];
+
+  function bit check(logic condition, int line, bit monitor);
+    checks++;
+    if (monitor) monitor_checks++;
+    check_lines[line] = 1'b1;
+    return condition === 1'b1;
   endfunction
 
   function int unsigned rnd32();
@@ -296,7 +312,7 @@ class pimd_gate_bench;
       outr = out_q.pop_front();
       chk_model.push(inr.x, phi);
       correct_sample(TAPS, inr.x, phi, banks[chk_bank].coef, banks[chk_bank].enable, want, limited);
-      if (want != outr.u) begin
+      if (`CHECK_MONITOR(want != outr.u)) begin
         found = 1'b0;
         for (int j = chk_bank + 1; j < banks.size() && !found; j++) begin
           cint_t alt;
@@ -306,13 +322,13 @@ class pimd_gate_bench;
             found = 1'b1;
           end
         end
-        if (!found)
+        if (`CHECK_MONITOR(!found))
           fail($sformatf("tx_out at edge %0d is %s, the model gives %s for input %s accepted at edge %0d",
                          outr.at_edge, cstr(outr.u), cstr(want), cstr(inr.x), inr.at_edge));
       end
 
       lat = int'(outr.at_edge - inr.at_edge);
-      if (lat < LATENCY || (outr.notready < inr.at_edge - CLEAN_SPAN && lat != LATENCY))
+      if (`CHECK_MONITOR(lat < LATENCY || (outr.notready < inr.at_edge - CLEAN_SPAN && lat != LATENCY)))
         fail($sformatf("sample accepted at edge %0d left at edge %0d", inr.at_edge, outr.at_edge));
       checked++;
     end
@@ -352,7 +368,7 @@ class pimd_gate_bench;
         out_edge[out_count] = e;
         air_rec[e] = {dout.tx_out_i, dout.tx_out_q};
         out_count++;
-      end else if (out_count == REC_SIZE || e == REC_SIZE) begin
+      end else if (`CHECK_MONITOR(out_count == REC_SIZE || e == REC_SIZE)) begin
         fail("transmit record full");
       end
     end
@@ -498,7 +514,7 @@ class pimd_gate_bench;
         rdata = dout.s_axi_rdata;
         done = 1'b1;
       end
-      if (cycles > 64) begin
+      if (`CHECK(cycles > 64)) begin
         fail($sformatf("AXI %s of 0x%03h did not complete", write ? "write" : "read", addr));
         break;
       end
@@ -560,26 +576,26 @@ class pimd_gate_bench;
     logic [1:0] resp;
     logic [31:0] unused;
     axi_access(1'b1, addr, data, resp, unused);
-    if (resp !== OKAY) fail($sformatf("write 0x%08h to 0x%03h answered %b", data, addr, resp));
+    if (`CHECK(resp !== OKAY)) fail($sformatf("write 0x%08h to 0x%03h answered %b", data, addr, resp));
     else note_write(addr, data);
   endtask
 
   task reg_read(input logic [11:0] addr, output logic [31:0] data);
     logic [1:0] resp;
     axi_access(1'b0, addr, 32'h0, resp, data);
-    if (resp !== OKAY) fail($sformatf("read of 0x%03h answered %b", addr, resp));
+    if (`CHECK(resp !== OKAY)) fail($sformatf("read of 0x%03h answered %b", addr, resp));
   endtask
 
   task read_expect(logic [11:0] addr, logic [31:0] want, string what);
     logic [31:0] data;
     reg_read(addr, data);
-    if (data !== want) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, want));
+    if (`CHECK(data !== want)) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, want));
   endtask
 
   task expect_status(int bit_index, bit value, string what);
     logic [31:0] st;
     reg_read(A_STATUS, st);
-    if (st[bit_index] !== value)
+    if (`CHECK(st[bit_index] !== value))
       fail($sformatf("%s: STATUS 0x%02h, bit %0d should be %0b", what, st[7:0], bit_index, value));
   endtask
 
@@ -611,7 +627,7 @@ class pimd_gate_bench;
     forever begin
       reg_read(A_STATUS, st);
       if (st[ST_BUSY] === 1'b0) break;
-      if (vif.core_cycle - start > limit_cycles) begin
+      if (`CHECK(vif.core_cycle - start > limit_cycles)) begin
         fail($sformatf("BUSY still set %0d cycles after the command", limit_cycles));
         break;
       end
@@ -628,7 +644,7 @@ class pimd_gate_bench;
       core_step();
       raised = (dout.irq === 1'b1);
     end
-    if (raised) seen = vif.core_cycle;
+    if (`CHECK(raised)) seen = vif.core_cycle;
     else fail($sformatf("irq not raised within %0d cycles: %s", limit_cycles, what));
   endtask
 
@@ -645,7 +661,7 @@ class pimd_gate_bench;
     for (int k = 0; k < B; k++) begin
       reg_read(A_ACTIVE + 4 * k, v);
       coef[k] = pair_from_reg(v);
-      if (v !== pair_readback(coef[k])) fail($sformatf("ACTIVE %0d reads 0x%08h, not sign-extended", k, v));
+      if (`CHECK(v !== pair_readback(coef[k]))) fail($sformatf("ACTIVE %0d reads 0x%08h, not sign-extended", k, v));
     end
     cfg_active = coef;
     reg_read(A_CTRL, v);
@@ -677,7 +693,7 @@ class pimd_gate_bench;
     issue_command(CMD_SWAP, 1'b0, at_edge);
     bank_settle();
     for (int k = 0; k < B; k++)
-      if (cfg_active[k] != cfg_shadow[k])
+      if (`CHECK(cfg_active[k] != cfg_shadow[k]))
         fail($sformatf("%s: after SWAP ACTIVE %0d is %s, SHADOW %s", what, k, cstr(cfg_active[k]),
                        cstr(cfg_shadow[k])));
     read_expect(A_RESULT, v, {what, ", RESULT after SWAP"});
@@ -738,7 +754,7 @@ class pimd_gate_bench;
       if (unpack_sample(out_u[j]) == r[0] && unpack_sample(out_u[j + 1]) == r[1] &&
           unpack_sample(out_u[j + 2]) == r[2] && unpack_sample(out_u[j + 3]) == r[3])
         if (best < 0 || nearer(out_edge[j], out_edge[best], center)) best = j;
-    if (best < 0) begin
+    if (`CHECK(best < 0)) begin
       fail($sformatf("%s: transmit capture %s %s ... not found near edge %0d", what, cstr(r[0]), cstr(r[1]), cmd_edge));
       return;
     end
@@ -757,7 +773,7 @@ class pimd_gate_bench;
           unpack_sample(y_rec[n + 1]) == c[1] && unpack_sample(y_rec[n + 2]) == c[2] &&
           unpack_sample(y_rec[n + 3]) == c[3])
         if (best < 0 || nearer(n, best, center)) best = n;
-    if (best < 0) begin
+    if (`CHECK(best < 0)) begin
       fail($sformatf("%s: coupler capture %s %s ... not found near %0d", what, cstr(c[0]), cstr(c[1]), center));
       return;
     end
@@ -767,10 +783,10 @@ class pimd_gate_bench;
       read_samples(spots[i], 2, r);
       read_samples(13'h1000 | spots[i], 2, c);
       for (int k = 0; k < 2; k++) begin
-        if (r[k] != unpack_sample(out_u[cap_m0 + spots[i] + k]))
+        if (`CHECK(r[k] != unpack_sample(out_u[cap_m0 + spots[i] + k])))
           fail($sformatf("%s: transmit capture sample %0d is %s, tx_out gave %s", what, spots[i] + k, cstr(r[k]),
                          cstr(unpack_sample(out_u[cap_m0 + spots[i] + k]))));
-        if (c[k] != unpack_sample(y_rec[cap_n0 + spots[i] + k]))
+        if (`CHECK(c[k] != unpack_sample(y_rec[cap_n0 + spots[i] + k])))
           fail($sformatf("%s: coupler capture sample %0d is %s, the link sent %s", what, spots[i] + k, cstr(c[k]),
                          cstr(unpack_sample(y_rec[cap_n0 + spots[i] + k]))));
       end
@@ -782,7 +798,7 @@ class pimd_gate_bench;
   task check_alignment(string what);
     longint offset = cap_n0 - out_edge[cap_m0] - cfg_align;
     if (k_fifo_starts == fifo_starts) begin
-      if (offset != k_fifo)
+      if (`CHECK(offset != k_fifo))
         fail($sformatf("%s: with DELAY %0d the coupler capture sits %0d samples after the transmit capture, expected %0d",
                        what, cfg_align, offset + cfg_align, k_fifo + cfg_align));
     end else begin
@@ -799,7 +815,7 @@ class pimd_gate_bench;
     for (int i = first; i < first + count; i++) begin
       reg_read(A_CAP_DATA, v);
       want = unpack_sample(coupler ? y_rec[cap_n0 + i] : out_u[cap_m0 + i]);
-      if (unpack_sample(v) != want)
+      if (`CHECK(unpack_sample(v) != want))
         fail($sformatf("%s: sample %0d is %s, %s %s", what, i, cstr(unpack_sample(v)),
                        coupler ? "the link sent" : "tx_out gave", cstr(want)));
     end
@@ -811,7 +827,7 @@ class pimd_gate_bench;
     issue_command(CMD_CAPTURE, 1'b1, at_edge);
     wait_idle(20000);
     reg_read(A_STATUS, st);
-    if (st[ST_CAPTURED] !== 1'b1 || st[ST_CAPTURE_VALID] !== 1'b1)
+    if (`CHECK(st[ST_CAPTURED] !== 1'b1 || st[ST_CAPTURE_VALID] !== 1'b1))
       fail($sformatf("%s: STATUS 0x%02h after a capture of a steady stream", what, st[7:0]));
   endtask
 
@@ -825,7 +841,7 @@ class pimd_gate_bench;
     if (!ok) return;
     check_alignment("alignment capture");
     delay = int'(path_delay - k_fifo);
-    if (delay < 0 || delay > 1023) begin
+    if (`CHECK(delay < 0 || delay > 1023)) begin
       fail($sformatf("needed DELAY %0d out of range", delay));
       return;
     end
@@ -921,32 +937,36 @@ class pimd_gate_bench;
              seen.cycles, irq_edge - cmd_edge, bank_str(seen.active));
     $display("%s: model RESULT %s, N_SEG %0d, CLIP_MASK %04h, coefficients %s", what, result_name(model_code),
              model_nseg, model_mask, bank_str(coef));
-    if (seen.code != model_code) fail($sformatf("%s: RESULT %s, the model gives %s", what, result_name(seen.code),
+    if (`CHECK(seen.code != model_code))
+      fail($sformatf("%s: RESULT %s, the model gives %s", what, result_name(seen.code),
                                                 result_name(model_code)));
-    if (seen.n_seg != model_nseg) fail($sformatf("%s: N_SEG %0d, the model gives %0d", what, seen.n_seg, model_nseg));
-    if (with_mask && seen.mask !== model_mask)
+    if (`CHECK(seen.n_seg != model_nseg))
+      fail($sformatf("%s: N_SEG %0d, the model gives %0d", what, seen.n_seg, model_nseg));
+    if (`CHECK(with_mask && seen.mask !== model_mask))
       fail($sformatf("%s: CLIP_MASK %04h, the model gives %04h", what, seen.mask, model_mask));
-    if (model_code != want)
+    if (`CHECK(model_code != want))
       fail($sformatf("%s: stimulus gives %s where the case needs %s", what, result_name(model_code), result_name(want)));
 
     if (seen.code == RESULT_OK) begin
       for (int k = 0; k < B; k++) begin
-        if (seen.shadow[k] != coef[k]) fail($sformatf("%s: SHADOW %0d is %s, the model gives %s", what, k,
+        if (`CHECK(seen.shadow[k] != coef[k])) fail($sformatf("%s: SHADOW %0d is %s, the model gives %s", what, k,
                                                       cstr(seen.shadow[k]), cstr(coef[k])));
-        if (seen.active[k] != coef[k]) fail($sformatf("%s: ACTIVE %0d is %s, the model gives %s", what, k,
+        if (`CHECK(seen.active[k] != coef[k])) fail($sformatf("%s: ACTIVE %0d is %s, the model gives %s", what, k,
                                                       cstr(seen.active[k]), cstr(coef[k])));
       end
-      if (seen.cycles == 0 || seen.cycles > 16384) fail($sformatf("%s: UPDATE_CYCLES %0d", what, seen.cycles));
-      else if (span < 0 || span > 24)
+      if (`CHECK(seen.cycles == 0 || seen.cycles > 16384)) fail($sformatf("%s: UPDATE_CYCLES %0d", what, seen.cycles));
+      else if (`CHECK(span < 0 || span > 24))
         fail($sformatf("%s: UPDATE_CYCLES %0d against %0d core cycles from the command to irq", what, seen.cycles,
                        irq_edge - cmd_edge));
-      if (seen.irq_status[0] !== 1'b1) fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_DONE", what, seen.irq_status));
+      if (`CHECK(seen.irq_status[0] !== 1'b1))
+        fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_DONE", what, seen.irq_status));
     end else begin
       for (int k = 0; k < B; k++)
-        if (seen.shadow[k] != setup.shadow[k] || seen.active[k] != setup.active[k])
+        if (`CHECK(seen.shadow[k] != setup.shadow[k] || seen.active[k] != setup.active[k]))
           fail($sformatf("%s: bank %0d changed by an update that ended with %s", what, k, result_name(seen.code)));
-      if (seen.cycles !== setup.cycles) fail($sformatf("%s: UPDATE_CYCLES changed without a swap", what));
-      if (seen.irq_status[1] !== 1'b1) fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_FAIL", what, seen.irq_status));
+      if (`CHECK(seen.cycles !== setup.cycles)) fail($sformatf("%s: UPDATE_CYCLES changed without a swap", what));
+      if (`CHECK(seen.irq_status[1] !== 1'b1))
+        fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_FAIL", what, seen.irq_status));
     end
   endfunction
 
@@ -955,7 +975,7 @@ class pimd_gate_bench;
     bit ok;
     locate_capture(cmd_edge, what, ok);
     if (!ok) return;
-    if (!contiguous(cap_m0)) fail($sformatf("%s: update ran on a capture over a transmit gap", what));
+    if (`CHECK(!contiguous(cap_m0))) fail($sformatf("%s: update ran on a capture over a transmit gap", what));
     check_alignment(what);
     check_update(what, seen, setup, want, cap_m0, cap_n0, 1'b1, cmd_edge, irq_edge);
   endtask
@@ -982,12 +1002,12 @@ class pimd_gate_bench;
                          longint cmd_edge, longint irq_edge);
     int phase = int'(cmd_edge % 4);
     longint m0, n0;
-    if (!k_issue_known[phase]) begin
+    if (`CHECK(!k_issue_known[phase])) begin
       fail($sformatf("%s: no earlier capture in command phase %0d", what, phase));
       return;
     end
     m0 = first_out_at(cmd_edge + k_issue[phase]);
-    if (m0 >= out_count || out_edge[m0] != cmd_edge + k_issue[phase] || !contiguous(m0)) begin
+    if (`CHECK(m0 >= out_count || out_edge[m0] != cmd_edge + k_issue[phase] || !contiguous(m0))) begin
       fail($sformatf("%s: the transmit record has no steady capture at edge %0d", what, cmd_edge + k_issue[phase]));
       return;
     end
@@ -1029,7 +1049,8 @@ class pimd_gate_bench;
     $display("%s: first UPDATE at edge %0d, irq at %0d, second UPDATE at %0d", what, cmd_first, irq_first, cmd_second);
 
     reg_read(A_STATUS, st);
-    if (st[ST_BUSY] !== 1'b1) fail($sformatf("%s: STATUS 0x%02h, the second update did not start", what, st[7:0]));
+    if (`CHECK(st[ST_BUSY] !== 1'b1))
+      fail($sformatf("%s: STATUS 0x%02h, the second update did not start", what, st[7:0]));
     read_results(1'b0, seen_first);
     setup_second.shadow = seen_first.shadow;
     setup_second.active = seen_first.active;
@@ -1055,7 +1076,7 @@ class pimd_gate_bench;
     reg_read(A_RESULT, result);
     run_capture({what, ", later capture"}, at_edge);
     reg_read(A_IRQ_STATUS, v);
-    if (v[2] !== 1'b1 || v[1] !== 1'b0)
+    if (`CHECK(v[2] !== 1'b1 || v[1] !== 1'b0))
       fail($sformatf("%s: IRQ_STATUS 0x%02h after a later capture", what, v));
     locate_capture(at_edge, {what, ", later capture"}, ok);
     if (ok) check_alignment({what, ", later capture"});
@@ -1084,7 +1105,7 @@ class pimd_gate_bench;
     forever begin
       axi_access(1'b0, A_STATUS, 32'h0, resp, st);
       if (resp === OKAY && st[ST_READY] === 1'b1) break;
-      if (vif.core_cycle - start > 400) begin
+      if (`CHECK(vif.core_cycle - start > 400)) begin
         fail("STATUS.READY not set");
         break;
       end
@@ -1112,9 +1133,11 @@ class pimd_gate_bench;
     wait_cycles(64);
     pending_from = -1;
     check_stream();
-    if (in_q.size() > 0) fail($sformatf("%0d accepted inputs never left", in_q.size()));
-    if (out_q.size() > 0) fail($sformatf("%0d output samples without inputs", out_q.size()));
+    if (`CHECK(in_q.size() > 0)) fail($sformatf("%0d accepted inputs never left", in_q.size()));
+    if (`CHECK(out_q.size() > 0)) fail($sformatf("%0d output samples without inputs", out_q.size()));
     $display("checked %0d transmit samples over %0d core cycles", checked, vif.core_cycle);
+    $display("checks %0d at %0d places, %0d of them by the monitors", checks, check_lines.size(),
+             monitor_checks);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", failures);
     $finish;
@@ -1180,9 +1203,10 @@ class pimd_gate_bench;
     // address bits above the register map select nothing, so aliases of GAIN answer SLVERR and zero
     foreach (alias_bits[k]) begin
       axi_access(1'b1, A_GAIN | alias_bits[k], 32'h0000_5a5a, resp, v);
-      if (resp !== 2'b10) fail($sformatf("write to 0x%03h answered %b, expected SLVERR", A_GAIN | alias_bits[k], resp));
+      if (`CHECK(resp !== 2'b10))
+        fail($sformatf("write to 0x%03h answered %b, expected SLVERR", A_GAIN | alias_bits[k], resp));
       axi_access(1'b0, A_GAIN | alias_bits[k], 32'd0, resp, v);
-      if (resp !== 2'b10 || v !== 32'd0)
+      if (`CHECK(resp !== 2'b10 || v !== 32'd0))
         fail($sformatf("read of 0x%03h answered %b with 0x%08h, expected SLVERR and zero", A_GAIN | alias_bits[k], resp, v));
     end
     read_config("after writes to aliases");
@@ -1214,7 +1238,7 @@ class pimd_gate_bench;
     locate_capture(at_edge, "capture after an idle", ok);
     if (ok) begin
       check_alignment("capture after an idle");
-      if (r[0] != unpack_sample(y_rec[cap_n0 + 3000]))
+      if (`CHECK(r[0] != unpack_sample(y_rec[cap_n0 + 3000])))
         fail($sformatf("coupler capture sample 3000 is %s, the link sent %s", cstr(r[0]),
                        cstr(unpack_sample(y_rec[cap_n0 + 3000]))));
     end
@@ -1254,7 +1278,7 @@ class pimd_gate_bench;
     link_on = 1'b0;
     wait_cycles(IDLE_CYCLES);
     reg_read(A_STATUS, st);
-    if (st[ST_FIFO_RUN] !== 1'b0 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1)
+    if (`CHECK(st[ST_FIFO_RUN] !== 1'b0 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1))
       fail($sformatf("STATUS 0x%02h with the link stopped", st[7:0]));
     reg_read(A_RESULT, result);
     reg_write(A_IRQ_STATUS, IRQ_ALL);
@@ -1294,7 +1318,7 @@ class pimd_gate_bench;
     link_on = 1'b1;
     wait_cycles(600);
     reg_read(A_STATUS, st);
-    if (st[ST_FIFO_RUN] !== 1'b1 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1)
+    if (`CHECK(st[ST_FIFO_RUN] !== 1'b1 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1))
       fail($sformatf("STATUS 0x%02h after the FIFO start", st[7:0]));
 
     // no capture since the FIFO start, so DELAY is written and ALIGN_STALE stays set
@@ -1316,7 +1340,7 @@ class pimd_gate_bench;
     if (!ok) finish_test();
     check_alignment("capture at DELAY 0");
     reg_read(A_STATUS, st);
-    if (st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b0)
+    if (`CHECK(st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b0))
       fail($sformatf("STATUS 0x%02h after the first capture, ALIGN_STALE should hold until ALIGN is written", st[7:0]));
     $display("max delay: coupler capture %0d samples after the transmit capture at DELAY 0", k_fifo);
 
@@ -1377,7 +1401,7 @@ class pimd_gate_bench;
       issue_command(CMD_CAPTURE, 1'b1, at_edge);
       wait_idle(20000);
       reg_read(A_STATUS, st);
-      if (st[ST_CAPTURED] !== 1'b1) fail($sformatf("%s: STATUS 0x%02h after the capture", what, st[7:0]));
+      if (`CHECK(st[ST_CAPTURED] !== 1'b1)) fail($sformatf("%s: STATUS 0x%02h after the capture", what, st[7:0]));
       if (st[ST_CAPTURE_VALID] !== 1'b1) begin
         if (valid_tries == 0) invalid_before++;
         continue;
@@ -1395,7 +1419,7 @@ class pimd_gate_bench;
         for (int i = 0; i < HEAD_SAMPLES && same; i++) same = unpack_sample(y_rec[n + i]) == c[i];
         if (same) n0 = n;
       end
-      if (n0 < 0)
+      if (`CHECK(n0 < 0))
         fail($sformatf("%s: coupler capture %s %s %s %s ... is not a run of link samples", what, cstr(c[0]),
                        cstr(c[1]), cstr(c[2]), cstr(c[3])));
       else
@@ -1405,7 +1429,7 @@ class pimd_gate_bench;
 
     $display("restart capture: %0d invalid captures before the first valid one, %0d valid of %0d", invalid_before,
              valid_tries, TRIES);
-    if (invalid_before == 0 || valid_tries < 4)
+    if (`CHECK(invalid_before == 0 || valid_tries < 4))
       fail($sformatf("the sweep did not cross the restart: %0d invalid before the first valid capture, %0d valid",
                      invalid_before, valid_tries));
     finish_test();
@@ -1443,7 +1467,7 @@ class pimd_gate_bench;
     end
     while ((largest >>> shift) >= (64'sd1 <<< 30)) shift++;
     $display("%s: largest diagonal %0d, scaling shift %0d", what, largest, shift);
-    if (shift < 1) fail($sformatf("stimulus: %s scales by a shift of %0d", what, shift));
+    if (`CHECK(shift < 1)) fail($sformatf("stimulus: %s scales by a shift of %0d", what, shift));
   endtask
 
   task run();
