@@ -472,6 +472,7 @@ class pimd_gate_bench;
   // AXI4-Lite master, one access at a time
 
   longint issue_edge = 0;
+  longint taken_edge = 0;
 
   task axi_step();
     @(posedge vif.aclk);
@@ -482,6 +483,8 @@ class pimd_gate_bench;
                   output logic [1:0] resp, output logic [31:0] rdata);
     int cycles = 0;
     bit done = 1'b0;
+    bit aw_done = 1'b0;
+    bit w_done = 1'b0;
     resp = 2'bxx;
     rdata = 'x;
     axi_step();
@@ -505,6 +508,10 @@ class pimd_gate_bench;
       aw_taken = vif.s_axi_awvalid && dout.s_axi_awready === 1'b1;
       w_taken = vif.s_axi_wvalid && dout.s_axi_wready === 1'b1;
       ar_taken = vif.s_axi_arvalid && dout.s_axi_arready === 1'b1;
+      if ((aw_taken || w_taken) && (aw_done || aw_taken) && (w_done || w_taken)) taken_edge = issue_edge + 2 * cycles;
+      if (ar_taken) taken_edge = issue_edge + 2 * cycles;
+      aw_done = aw_done || aw_taken;
+      w_done = w_done || w_taken;
       if (write && vif.s_axi_bready && dout.s_axi_bvalid === 1'b1) begin
         resp = dout.s_axi_bresp;
         done = 1'b1;
@@ -646,6 +653,17 @@ class pimd_gate_bench;
     end
     if (`CHECK(raised)) seen = vif.core_cycle;
     else fail($sformatf("irq not raised within %0d cycles: %s", limit_cycles, what));
+  endtask
+
+  // a write that the idle slave takes at aclk edge 'at_edge'
+  task write_taken_at(logic [11:0] addr, logic [31:0] data, longint at_edge, string what,
+                      output logic [1:0] resp);
+    logic [31:0] unused;
+    while (vif.core_cycle < at_edge - 4) axi_step();
+    axi_access(1'b1, addr, data, resp, unused);
+    if (`CHECK(taken_edge != at_edge))
+      fail($sformatf("stimulus: %s: write to 0x%03h taken at edge %0d, planned %0d", what, addr, taken_edge, at_edge));
+    if (resp === OKAY) note_write(addr, data);
   endtask
 
   // bank bookkeeping
@@ -980,6 +998,9 @@ class pimd_gate_bench;
     check_update(what, seen, setup, want, cap_m0, cap_n0, 1'b1, cmd_edge, irq_edge);
   endtask
 
+  longint last_cmd_edge = 0;
+  longint last_irq_edge = 0;
+
   task run_update(string what, int want);
     update_setup_t setup;
     update_seen_t seen;
@@ -989,6 +1010,8 @@ class pimd_gate_bench;
     bank_begin();
     issue_command(CMD_UPDATE, 1'b1, cmd_edge);
     wait_irq(80000, what, irq_edge);
+    last_cmd_edge = cmd_edge;
+    last_irq_edge = irq_edge;
     expect_status(ST_BUSY, 1'b0, {what, ", after irq"});
     read_results(1'b1, seen);
     finish_located(what, seen, setup, want, cmd_edge, irq_edge);
@@ -1454,11 +1477,10 @@ class pimd_gate_bench;
     finish_test();
   endtask
 
-  // scaling shift of the solve that the model ran last
-  task check_shift(string what);
-    int mask = clip_mask(TAPS, model_cpl);
-    longint largest = 0;
+  // scaling shift of the solve that the model ran last, over its clear segments
+  function int model_shift(int mask, output longint largest);
     int shift = 0;
+    largest = 0;
     for (int i = 0; i < B; i++) begin
       longint diagonal = 0;
       for (int sg = 0; sg < SEG_COUNT; sg++)
@@ -1466,8 +1488,123 @@ class pimd_gate_bench;
       if (diagonal > largest) largest = diagonal;
     end
     while ((largest >>> shift) >= (64'sd1 <<< 30)) shift++;
+    return shift;
+  endfunction
+
+  task check_shift(string what);
+    longint largest;
+    int shift = model_shift(clip_mask(TAPS, model_cpl), largest);
     $display("%s: largest diagonal %0d, scaling shift %0d", what, largest, shift);
     if (`CHECK(shift < 1)) fail($sformatf("stimulus: %s scales by a shift of %0d", what, shift));
+  endtask
+
+  // A solve that stops with RANGE in its read pass leaves its range flag set until the next solve
+  // clears it. The solver's last edge after BUSY falls loads MIN_SEG, so a write in the first slot
+  // after BUSY falls, above the count of clear segments, is what the next start sees first. The
+  // update after MIN_SEG is lowered again must run as the model does. The slot is found from capture
+  // ends, where a MIN_SEG write is refused until BUSY falls, and placed against the end of an update
+  // that ended with RANGE in the same phase.
+  task test_range_carry();
+    localparam int HIGH_MIN_SEG = 17;
+    cint_t gain;
+    logic [1:0] resp;
+    longint cmd_edge, irq_edge, span;
+    int lead;
+    update_setup_t setup;
+    update_seen_t seen;
+
+    start_up();
+    prepare_link();
+    busy_end_lead(lead);
+
+    gain = inverse_gain();
+    reg_write(A_GAIN, pack_pair(cint_t'{-gain.re, -gain.im}));
+    wait_cycles(200);
+    run_update("range, first", RESULT_RANGE);
+    check_read_range("range, first");
+    span = last_irq_edge - last_cmd_edge;
+
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    snapshot(setup);
+    bank_begin();
+    issue_command(CMD_UPDATE, 1'b1, cmd_edge);
+    fork
+      wait_irq(80000, "range, second", irq_edge);
+      write_taken_at(A_MIN_SEG, HIGH_MIN_SEG, cmd_edge + span - lead, "range, second", resp);
+    join
+    if (`CHECK(irq_edge - cmd_edge != span))
+      fail($sformatf("stimulus: range, second: irq %0d core cycles after the command, the first %0d",
+                     irq_edge - cmd_edge, span));
+    if (`CHECK(resp !== OKAY))
+      fail($sformatf("stimulus: MIN_SEG write %0d edges ahead of irq answered %b", lead, resp));
+    expect_status(ST_BUSY, 1'b0, "range, second, after irq");
+    read_results(1'b1, seen);
+    finish_located("range, second", seen, setup, RESULT_RANGE, cmd_edge, irq_edge);
+    check_read_range("range, second");
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    read_expect(A_MIN_SEG, HIGH_MIN_SEG, "MIN_SEG written as the update ended");
+
+    reg_write(A_GAIN, pack_pair(gain));
+    reg_write(A_MIN_SEG, MIN_SEG_RESET);
+    wait_cycles(200);
+    run_update("after RANGE and MIN_SEG", RESULT_OK);
+    finish_test();
+  endtask
+
+  // Captures with a MIN_SEG write taken at aclk edges one solve_clk cycle apart, counted back from
+  // the irq of CAPTURE_DONE; the first that is performed after BUSY falls gives the lead
+  task busy_end_lead(output int lead);
+    logic [1:0] resp;
+    longint cmd_edge, irq_edge, span;
+    bit refused = 1'b0;
+    lead = -1;
+    reg_write(A_IRQ_EN, cfg_irq_en | IRQ_CAPTURE_DONE);
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    issue_command(CMD_CAPTURE, 1'b1, cmd_edge);
+    wait_irq(20000, "capture ahead of the MIN_SEG writes", irq_edge);
+    span = irq_edge - cmd_edge;
+    wait_idle(20000);
+    for (int back = 12; back >= 0 && lead < 0; back -= 4) begin
+      string what = $sformatf("MIN_SEG write %0d edges ahead of CAPTURE_DONE", back);
+      reg_write(A_IRQ_STATUS, IRQ_ALL);
+      issue_command(CMD_CAPTURE, 1'b1, cmd_edge);
+      fork
+        wait_irq(20000, what, irq_edge);
+        write_taken_at(A_MIN_SEG, cfg_min_seg, cmd_edge + span - back, what, resp);
+      join
+      wait_idle(20000);
+      if (`CHECK(irq_edge - cmd_edge != span))
+        fail($sformatf("stimulus: %s: irq %0d core cycles after the command, before %0d", what,
+                       irq_edge - cmd_edge, span));
+      if (resp === OKAY) begin
+        if (refused) lead = back;
+      end else if (`CHECK(resp !== 2'b10)) begin
+        fail($sformatf("%s answered %b", what, resp));
+      end else begin
+        refused = 1'b1;
+      end
+    end
+    $display("a MIN_SEG write taken %0d edges ahead of irq is the first performed after BUSY falls", lead);
+    if (`CHECK(lead < 0)) fail("stimulus: no MIN_SEG write was refused and then taken around the end of a capture");
+    reg_write(A_IRQ_EN, cfg_irq_en & ~IRQ_CAPTURE_DONE);
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // the model's RANGE must come from p'' in the read pass, ahead of the factorization
+  task check_read_range(string what);
+    int mask = clip_mask(TAPS, model_cpl);
+    longint largest;
+    int shift = model_shift(mask, largest);
+    bit saturated = 1'b0;
+    for (int i = 0; i < B; i++)
+      for (int q = 0; q < 2; q++) begin
+        longint total = 0;
+        for (int sg = 0; sg < SEG_COUNT; sg++)
+          if (!mask[sg]) total += model_gram[sg][p_entry(TAPS, i)][q];
+        total = total >>> (shift + 3);
+        if (total > 64'sd2147483647 || total < -64'sd2147483648) saturated = 1'b1;
+      end
+    if (`CHECK(!saturated)) fail($sformatf("stimulus: %s: no p'' entry saturates", what));
   endtask
 
   task run();
@@ -1517,6 +1654,7 @@ class pimd_gate_bench;
       "max_delay":      test_max_delay();
       "restart_capture": test_restart_capture();
       "high_level":     test_high_level();
+      "range_carry":    test_range_carry();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
