@@ -1,6 +1,13 @@
 `timescale 1ns/1fs
 
+`ifndef PIMD_TAPS
+`define PIMD_TAPS 2
+`endif
+
 import pimd_model_pkg::*;
+
+`define CHECK(condition) check(condition, `__LINE__, 1'b0)
+`define CHECK_MONITOR(condition) check(condition, `__LINE__, 1'b1)
 
 interface pimd_gate_if;
   logic        core_clk = 1'b0;
@@ -56,9 +63,15 @@ class pimd_gate_bank;
 endclass
 
 class pimd_gate_bench;
-  localparam int TAPS = 2;
-  localparam int B = 2 * TAPS;
-  localparam int LATENCY = 12;
+  localparam int TAPS = `PIMD_TAPS;
+  localparam int B = basis_count(TAPS);
+  localparam int SEG_COUNT = segment_count(TAPS);
+  localparam int MIN_SEG_RESET = SEG_COUNT / 2;
+
+  // injector latency at TAPS 3 is still open between 12 and 13
+  localparam int LATENCY_T3 = 12;
+  localparam int LATENCY = (TAPS == 3) ? LATENCY_T3 : 12;
+  localparam int CLEAN_SPAN = LATENCY + 4;
   localparam int PATH_DELAY = 48;
   localparam int REC_SIZE = 1 << 19;
   localparam int IDLE_CYCLES = 6000;
@@ -121,6 +134,19 @@ class pimd_gate_bench;
   function void fail(string msg);
     failures++;
     if (failures <= 40) $display("BENCH FAIL [core edge %0d] %s", vif.core_cycle, msg);
+  endfunction
+
+  // Every comparison that can fail a run is counted, with the line it is made at. The monitors of the
+  // stream and the ports check in every cycle, so their share is given apart.
+  longint checks = 0;
+  longint monitor_checks = 0;
+  bit check_lines [int];
+
+  function bit check(logic condition, int line, bit monitor);
+    checks++;
+    if (monitor) monitor_checks++;
+    check_lines[line] = 1'b1;
+    return condition === 1'b1;
   endfunction
 
   function int unsigned rnd32();
@@ -286,7 +312,7 @@ class pimd_gate_bench;
       outr = out_q.pop_front();
       chk_model.push(inr.x, phi);
       correct_sample(TAPS, inr.x, phi, banks[chk_bank].coef, banks[chk_bank].enable, want, limited);
-      if (want != outr.u) begin
+      if (`CHECK_MONITOR(want != outr.u)) begin
         found = 1'b0;
         for (int j = chk_bank + 1; j < banks.size() && !found; j++) begin
           cint_t alt;
@@ -296,13 +322,13 @@ class pimd_gate_bench;
             found = 1'b1;
           end
         end
-        if (!found)
+        if (`CHECK_MONITOR(!found))
           fail($sformatf("tx_out at edge %0d is %s, the model gives %s for input %s accepted at edge %0d",
                          outr.at_edge, cstr(outr.u), cstr(want), cstr(inr.x), inr.at_edge));
       end
 
       lat = int'(outr.at_edge - inr.at_edge);
-      if (lat < LATENCY || (outr.notready < inr.at_edge - 16 && lat != LATENCY))
+      if (`CHECK_MONITOR(lat < LATENCY || (outr.notready < inr.at_edge - CLEAN_SPAN && lat != LATENCY)))
         fail($sformatf("sample accepted at edge %0d left at edge %0d", inr.at_edge, outr.at_edge));
       checked++;
     end
@@ -342,7 +368,7 @@ class pimd_gate_bench;
         out_edge[out_count] = e;
         air_rec[e] = {dout.tx_out_i, dout.tx_out_q};
         out_count++;
-      end else if (out_count == REC_SIZE || e == REC_SIZE) begin
+      end else if (`CHECK_MONITOR(out_count == REC_SIZE || e == REC_SIZE)) begin
         fail("transmit record full");
       end
     end
@@ -446,6 +472,7 @@ class pimd_gate_bench;
   // AXI4-Lite master, one access at a time
 
   longint issue_edge = 0;
+  longint taken_edge = 0;
 
   task axi_step();
     @(posedge vif.aclk);
@@ -456,6 +483,8 @@ class pimd_gate_bench;
                   output logic [1:0] resp, output logic [31:0] rdata);
     int cycles = 0;
     bit done = 1'b0;
+    bit aw_done = 1'b0;
+    bit w_done = 1'b0;
     resp = 2'bxx;
     rdata = 'x;
     axi_step();
@@ -479,6 +508,10 @@ class pimd_gate_bench;
       aw_taken = vif.s_axi_awvalid && dout.s_axi_awready === 1'b1;
       w_taken = vif.s_axi_wvalid && dout.s_axi_wready === 1'b1;
       ar_taken = vif.s_axi_arvalid && dout.s_axi_arready === 1'b1;
+      if ((aw_taken || w_taken) && (aw_done || aw_taken) && (w_done || w_taken)) taken_edge = issue_edge + 2 * cycles;
+      if (ar_taken) taken_edge = issue_edge + 2 * cycles;
+      aw_done = aw_done || aw_taken;
+      w_done = w_done || w_taken;
       if (write && vif.s_axi_bready && dout.s_axi_bvalid === 1'b1) begin
         resp = dout.s_axi_bresp;
         done = 1'b1;
@@ -488,7 +521,7 @@ class pimd_gate_bench;
         rdata = dout.s_axi_rdata;
         done = 1'b1;
       end
-      if (cycles > 64) begin
+      if (`CHECK(cycles > 64)) begin
         fail($sformatf("AXI %s of 0x%03h did not complete", write ? "write" : "read", addr));
         break;
       end
@@ -521,7 +554,7 @@ class pimd_gate_bench;
     foreach (cfg_fd[j]) cfg_fd[j] = 0;
     cfg_fd[0] = 1024;
     cfg_gain = '{1024, 0};
-    cfg_min_seg = 8;
+    cfg_min_seg = MIN_SEG_RESET;
     cfg_pivot = 12;
     cfg_align = 0;
     cfg_irq_en = 32'h0;
@@ -550,26 +583,26 @@ class pimd_gate_bench;
     logic [1:0] resp;
     logic [31:0] unused;
     axi_access(1'b1, addr, data, resp, unused);
-    if (resp !== OKAY) fail($sformatf("write 0x%08h to 0x%03h answered %b", data, addr, resp));
+    if (`CHECK(resp !== OKAY)) fail($sformatf("write 0x%08h to 0x%03h answered %b", data, addr, resp));
     else note_write(addr, data);
   endtask
 
   task reg_read(input logic [11:0] addr, output logic [31:0] data);
     logic [1:0] resp;
     axi_access(1'b0, addr, 32'h0, resp, data);
-    if (resp !== OKAY) fail($sformatf("read of 0x%03h answered %b", addr, resp));
+    if (`CHECK(resp !== OKAY)) fail($sformatf("read of 0x%03h answered %b", addr, resp));
   endtask
 
   task read_expect(logic [11:0] addr, logic [31:0] want, string what);
     logic [31:0] data;
     reg_read(addr, data);
-    if (data !== want) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, want));
+    if (`CHECK(data !== want)) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, want));
   endtask
 
   task expect_status(int bit_index, bit value, string what);
     logic [31:0] st;
     reg_read(A_STATUS, st);
-    if (st[bit_index] !== value)
+    if (`CHECK(st[bit_index] !== value))
       fail($sformatf("%s: STATUS 0x%02h, bit %0d should be %0b", what, st[7:0], bit_index, value));
   endtask
 
@@ -601,7 +634,7 @@ class pimd_gate_bench;
     forever begin
       reg_read(A_STATUS, st);
       if (st[ST_BUSY] === 1'b0) break;
-      if (vif.core_cycle - start > limit_cycles) begin
+      if (`CHECK(vif.core_cycle - start > limit_cycles)) begin
         fail($sformatf("BUSY still set %0d cycles after the command", limit_cycles));
         break;
       end
@@ -618,8 +651,19 @@ class pimd_gate_bench;
       core_step();
       raised = (dout.irq === 1'b1);
     end
-    if (raised) seen = vif.core_cycle;
+    if (`CHECK(raised)) seen = vif.core_cycle;
     else fail($sformatf("irq not raised within %0d cycles: %s", limit_cycles, what));
+  endtask
+
+  // a write that the idle slave takes at aclk edge 'at_edge'
+  task write_taken_at(logic [11:0] addr, logic [31:0] data, longint at_edge, string what,
+                      output logic [1:0] resp);
+    logic [31:0] unused;
+    while (vif.core_cycle < at_edge - 4) axi_step();
+    axi_access(1'b1, addr, data, resp, unused);
+    if (`CHECK(taken_edge != at_edge))
+      fail($sformatf("stimulus: %s: write to 0x%03h taken at edge %0d, planned %0d", what, addr, taken_edge, at_edge));
+    if (resp === OKAY) note_write(addr, data);
   endtask
 
   // bank bookkeeping
@@ -635,7 +679,7 @@ class pimd_gate_bench;
     for (int k = 0; k < B; k++) begin
       reg_read(A_ACTIVE + 4 * k, v);
       coef[k] = pair_from_reg(v);
-      if (v !== pair_readback(coef[k])) fail($sformatf("ACTIVE %0d reads 0x%08h, not sign-extended", k, v));
+      if (`CHECK(v !== pair_readback(coef[k]))) fail($sformatf("ACTIVE %0d reads 0x%08h, not sign-extended", k, v));
     end
     cfg_active = coef;
     reg_read(A_CTRL, v);
@@ -667,7 +711,7 @@ class pimd_gate_bench;
     issue_command(CMD_SWAP, 1'b0, at_edge);
     bank_settle();
     for (int k = 0; k < B; k++)
-      if (cfg_active[k] != cfg_shadow[k])
+      if (`CHECK(cfg_active[k] != cfg_shadow[k]))
         fail($sformatf("%s: after SWAP ACTIVE %0d is %s, SHADOW %s", what, k, cstr(cfg_active[k]),
                        cstr(cfg_shadow[k])));
     read_expect(A_RESULT, v, {what, ", RESULT after SWAP"});
@@ -728,7 +772,7 @@ class pimd_gate_bench;
       if (unpack_sample(out_u[j]) == r[0] && unpack_sample(out_u[j + 1]) == r[1] &&
           unpack_sample(out_u[j + 2]) == r[2] && unpack_sample(out_u[j + 3]) == r[3])
         if (best < 0 || nearer(out_edge[j], out_edge[best], center)) best = j;
-    if (best < 0) begin
+    if (`CHECK(best < 0)) begin
       fail($sformatf("%s: transmit capture %s %s ... not found near edge %0d", what, cstr(r[0]), cstr(r[1]), cmd_edge));
       return;
     end
@@ -747,7 +791,7 @@ class pimd_gate_bench;
           unpack_sample(y_rec[n + 1]) == c[1] && unpack_sample(y_rec[n + 2]) == c[2] &&
           unpack_sample(y_rec[n + 3]) == c[3])
         if (best < 0 || nearer(n, best, center)) best = n;
-    if (best < 0) begin
+    if (`CHECK(best < 0)) begin
       fail($sformatf("%s: coupler capture %s %s ... not found near %0d", what, cstr(c[0]), cstr(c[1]), center));
       return;
     end
@@ -757,10 +801,10 @@ class pimd_gate_bench;
       read_samples(spots[i], 2, r);
       read_samples(13'h1000 | spots[i], 2, c);
       for (int k = 0; k < 2; k++) begin
-        if (r[k] != unpack_sample(out_u[cap_m0 + spots[i] + k]))
+        if (`CHECK(r[k] != unpack_sample(out_u[cap_m0 + spots[i] + k])))
           fail($sformatf("%s: transmit capture sample %0d is %s, tx_out gave %s", what, spots[i] + k, cstr(r[k]),
                          cstr(unpack_sample(out_u[cap_m0 + spots[i] + k]))));
-        if (c[k] != unpack_sample(y_rec[cap_n0 + spots[i] + k]))
+        if (`CHECK(c[k] != unpack_sample(y_rec[cap_n0 + spots[i] + k])))
           fail($sformatf("%s: coupler capture sample %0d is %s, the link sent %s", what, spots[i] + k, cstr(c[k]),
                          cstr(unpack_sample(y_rec[cap_n0 + spots[i] + k]))));
       end
@@ -772,7 +816,7 @@ class pimd_gate_bench;
   task check_alignment(string what);
     longint offset = cap_n0 - out_edge[cap_m0] - cfg_align;
     if (k_fifo_starts == fifo_starts) begin
-      if (offset != k_fifo)
+      if (`CHECK(offset != k_fifo))
         fail($sformatf("%s: with DELAY %0d the coupler capture sits %0d samples after the transmit capture, expected %0d",
                        what, cfg_align, offset + cfg_align, k_fifo + cfg_align));
     end else begin
@@ -789,7 +833,7 @@ class pimd_gate_bench;
     for (int i = first; i < first + count; i++) begin
       reg_read(A_CAP_DATA, v);
       want = unpack_sample(coupler ? y_rec[cap_n0 + i] : out_u[cap_m0 + i]);
-      if (unpack_sample(v) != want)
+      if (`CHECK(unpack_sample(v) != want))
         fail($sformatf("%s: sample %0d is %s, %s %s", what, i, cstr(unpack_sample(v)),
                        coupler ? "the link sent" : "tx_out gave", cstr(want)));
     end
@@ -801,7 +845,7 @@ class pimd_gate_bench;
     issue_command(CMD_CAPTURE, 1'b1, at_edge);
     wait_idle(20000);
     reg_read(A_STATUS, st);
-    if (st[ST_CAPTURED] !== 1'b1 || st[ST_CAPTURE_VALID] !== 1'b1)
+    if (`CHECK(st[ST_CAPTURED] !== 1'b1 || st[ST_CAPTURE_VALID] !== 1'b1))
       fail($sformatf("%s: STATUS 0x%02h after a capture of a steady stream", what, st[7:0]));
   endtask
 
@@ -815,7 +859,7 @@ class pimd_gate_bench;
     if (!ok) return;
     check_alignment("alignment capture");
     delay = int'(path_delay - k_fifo);
-    if (delay < 0 || delay > 1023) begin
+    if (`CHECK(delay < 0 || delay > 1023)) begin
       fail($sformatf("needed DELAY %0d out of range", delay));
       return;
     end
@@ -911,32 +955,36 @@ class pimd_gate_bench;
              seen.cycles, irq_edge - cmd_edge, bank_str(seen.active));
     $display("%s: model RESULT %s, N_SEG %0d, CLIP_MASK %04h, coefficients %s", what, result_name(model_code),
              model_nseg, model_mask, bank_str(coef));
-    if (seen.code != model_code) fail($sformatf("%s: RESULT %s, the model gives %s", what, result_name(seen.code),
+    if (`CHECK(seen.code != model_code))
+      fail($sformatf("%s: RESULT %s, the model gives %s", what, result_name(seen.code),
                                                 result_name(model_code)));
-    if (seen.n_seg != model_nseg) fail($sformatf("%s: N_SEG %0d, the model gives %0d", what, seen.n_seg, model_nseg));
-    if (with_mask && seen.mask !== model_mask)
+    if (`CHECK(seen.n_seg != model_nseg))
+      fail($sformatf("%s: N_SEG %0d, the model gives %0d", what, seen.n_seg, model_nseg));
+    if (`CHECK(with_mask && seen.mask !== model_mask))
       fail($sformatf("%s: CLIP_MASK %04h, the model gives %04h", what, seen.mask, model_mask));
-    if (model_code != want)
+    if (`CHECK(model_code != want))
       fail($sformatf("%s: stimulus gives %s where the case needs %s", what, result_name(model_code), result_name(want)));
 
     if (seen.code == RESULT_OK) begin
       for (int k = 0; k < B; k++) begin
-        if (seen.shadow[k] != coef[k]) fail($sformatf("%s: SHADOW %0d is %s, the model gives %s", what, k,
+        if (`CHECK(seen.shadow[k] != coef[k])) fail($sformatf("%s: SHADOW %0d is %s, the model gives %s", what, k,
                                                       cstr(seen.shadow[k]), cstr(coef[k])));
-        if (seen.active[k] != coef[k]) fail($sformatf("%s: ACTIVE %0d is %s, the model gives %s", what, k,
+        if (`CHECK(seen.active[k] != coef[k])) fail($sformatf("%s: ACTIVE %0d is %s, the model gives %s", what, k,
                                                       cstr(seen.active[k]), cstr(coef[k])));
       end
-      if (seen.cycles == 0 || seen.cycles > 16384) fail($sformatf("%s: UPDATE_CYCLES %0d", what, seen.cycles));
-      else if (span < 0 || span > 24)
+      if (`CHECK(seen.cycles == 0 || seen.cycles > 16384)) fail($sformatf("%s: UPDATE_CYCLES %0d", what, seen.cycles));
+      else if (`CHECK(span < 0 || span > 24))
         fail($sformatf("%s: UPDATE_CYCLES %0d against %0d core cycles from the command to irq", what, seen.cycles,
                        irq_edge - cmd_edge));
-      if (seen.irq_status[0] !== 1'b1) fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_DONE", what, seen.irq_status));
+      if (`CHECK(seen.irq_status[0] !== 1'b1))
+        fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_DONE", what, seen.irq_status));
     end else begin
       for (int k = 0; k < B; k++)
-        if (seen.shadow[k] != setup.shadow[k] || seen.active[k] != setup.active[k])
+        if (`CHECK(seen.shadow[k] != setup.shadow[k] || seen.active[k] != setup.active[k]))
           fail($sformatf("%s: bank %0d changed by an update that ended with %s", what, k, result_name(seen.code)));
-      if (seen.cycles !== setup.cycles) fail($sformatf("%s: UPDATE_CYCLES changed without a swap", what));
-      if (seen.irq_status[1] !== 1'b1) fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_FAIL", what, seen.irq_status));
+      if (`CHECK(seen.cycles !== setup.cycles)) fail($sformatf("%s: UPDATE_CYCLES changed without a swap", what));
+      if (`CHECK(seen.irq_status[1] !== 1'b1))
+        fail($sformatf("%s: IRQ_STATUS 0x%02h without UPDATE_FAIL", what, seen.irq_status));
     end
   endfunction
 
@@ -945,10 +993,13 @@ class pimd_gate_bench;
     bit ok;
     locate_capture(cmd_edge, what, ok);
     if (!ok) return;
-    if (!contiguous(cap_m0)) fail($sformatf("%s: update ran on a capture over a transmit gap", what));
+    if (`CHECK(!contiguous(cap_m0))) fail($sformatf("%s: update ran on a capture over a transmit gap", what));
     check_alignment(what);
     check_update(what, seen, setup, want, cap_m0, cap_n0, 1'b1, cmd_edge, irq_edge);
   endtask
+
+  longint last_cmd_edge = 0;
+  longint last_irq_edge = 0;
 
   task run_update(string what, int want);
     update_setup_t setup;
@@ -959,6 +1010,8 @@ class pimd_gate_bench;
     bank_begin();
     issue_command(CMD_UPDATE, 1'b1, cmd_edge);
     wait_irq(80000, what, irq_edge);
+    last_cmd_edge = cmd_edge;
+    last_irq_edge = irq_edge;
     expect_status(ST_BUSY, 1'b0, {what, ", after irq"});
     read_results(1'b1, seen);
     finish_located(what, seen, setup, want, cmd_edge, irq_edge);
@@ -972,12 +1025,12 @@ class pimd_gate_bench;
                          longint cmd_edge, longint irq_edge);
     int phase = int'(cmd_edge % 4);
     longint m0, n0;
-    if (!k_issue_known[phase]) begin
+    if (`CHECK(!k_issue_known[phase])) begin
       fail($sformatf("%s: no earlier capture in command phase %0d", what, phase));
       return;
     end
     m0 = first_out_at(cmd_edge + k_issue[phase]);
-    if (m0 >= out_count || out_edge[m0] != cmd_edge + k_issue[phase] || !contiguous(m0)) begin
+    if (`CHECK(m0 >= out_count || out_edge[m0] != cmd_edge + k_issue[phase] || !contiguous(m0))) begin
       fail($sformatf("%s: the transmit record has no steady capture at edge %0d", what, cmd_edge + k_issue[phase]));
       return;
     end
@@ -1019,7 +1072,8 @@ class pimd_gate_bench;
     $display("%s: first UPDATE at edge %0d, irq at %0d, second UPDATE at %0d", what, cmd_first, irq_first, cmd_second);
 
     reg_read(A_STATUS, st);
-    if (st[ST_BUSY] !== 1'b1) fail($sformatf("%s: STATUS 0x%02h, the second update did not start", what, st[7:0]));
+    if (`CHECK(st[ST_BUSY] !== 1'b1))
+      fail($sformatf("%s: STATUS 0x%02h, the second update did not start", what, st[7:0]));
     read_results(1'b0, seen_first);
     setup_second.shadow = seen_first.shadow;
     setup_second.active = seen_first.active;
@@ -1045,7 +1099,7 @@ class pimd_gate_bench;
     reg_read(A_RESULT, result);
     run_capture({what, ", later capture"}, at_edge);
     reg_read(A_IRQ_STATUS, v);
-    if (v[2] !== 1'b1 || v[1] !== 1'b0)
+    if (`CHECK(v[2] !== 1'b1 || v[1] !== 1'b0))
       fail($sformatf("%s: IRQ_STATUS 0x%02h after a later capture", what, v));
     locate_capture(at_edge, {what, ", later capture"}, ok);
     if (ok) check_alignment({what, ", later capture"});
@@ -1074,7 +1128,7 @@ class pimd_gate_bench;
     forever begin
       axi_access(1'b0, A_STATUS, 32'h0, resp, st);
       if (resp === OKAY && st[ST_READY] === 1'b1) break;
-      if (vif.core_cycle - start > 400) begin
+      if (`CHECK(vif.core_cycle - start > 400)) begin
         fail("STATUS.READY not set");
         break;
       end
@@ -1102,9 +1156,11 @@ class pimd_gate_bench;
     wait_cycles(64);
     pending_from = -1;
     check_stream();
-    if (in_q.size() > 0) fail($sformatf("%0d accepted inputs never left", in_q.size()));
-    if (out_q.size() > 0) fail($sformatf("%0d output samples without inputs", out_q.size()));
+    if (`CHECK(in_q.size() > 0)) fail($sformatf("%0d accepted inputs never left", in_q.size()));
+    if (`CHECK(out_q.size() > 0)) fail($sformatf("%0d output samples without inputs", out_q.size()));
     $display("checked %0d transmit samples over %0d core cycles", checked, vif.core_cycle);
+    $display("checks %0d at %0d places, %0d of them by the monitors", checks, check_lines.size(),
+             monitor_checks);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", failures);
     $finish;
@@ -1121,17 +1177,17 @@ class pimd_gate_bench;
   endtask
 
   // A clip every 1,500 coupler samples taints two or three segments of any capture, and MIN_SEG
-  // of 17 is more than the sixteen segments hold.
+  // of 17 is more than the segments of any TAPS.
   task test_after_segments();
     start_up();
     prepare_link();
     clip_every = 1500;
     wait_cycles(100);
     reg_write(A_MIN_SEG, 17);
-    update_pair("after SEGMENTS", RESULT_SEGMENTS, RESULT_OK, 8);
+    update_pair("after SEGMENTS", RESULT_SEGMENTS, RESULT_OK, MIN_SEG_RESET);
     reg_write(A_MIN_SEG, 17);
     run_update("SEGMENTS again", RESULT_SEGMENTS);
-    reg_write(A_MIN_SEG, 8);
+    reg_write(A_MIN_SEG, MIN_SEG_RESET);
     run_update("OK again", RESULT_OK);
     later_commands("after SEGMENTS");
     finish_test();
@@ -1170,9 +1226,10 @@ class pimd_gate_bench;
     // address bits above the register map select nothing, so aliases of GAIN answer SLVERR and zero
     foreach (alias_bits[k]) begin
       axi_access(1'b1, A_GAIN | alias_bits[k], 32'h0000_5a5a, resp, v);
-      if (resp !== 2'b10) fail($sformatf("write to 0x%03h answered %b, expected SLVERR", A_GAIN | alias_bits[k], resp));
+      if (`CHECK(resp !== 2'b10))
+        fail($sformatf("write to 0x%03h answered %b, expected SLVERR", A_GAIN | alias_bits[k], resp));
       axi_access(1'b0, A_GAIN | alias_bits[k], 32'd0, resp, v);
-      if (resp !== 2'b10 || v !== 32'd0)
+      if (`CHECK(resp !== 2'b10 || v !== 32'd0))
         fail($sformatf("read of 0x%03h answered %b with 0x%08h, expected SLVERR and zero", A_GAIN | alias_bits[k], resp, v));
     end
     read_config("after writes to aliases");
@@ -1183,7 +1240,7 @@ class pimd_gate_bench;
     reg_write(A_FD_TAP, 1022);
     reg_write(A_FD_TAP + 4, 2);
     for (int j = 2; j < FD_TAPS; j++) reg_write(A_FD_TAP + 4 * j, 0);
-    reg_write(A_MIN_SEG, 9);
+    reg_write(A_MIN_SEG, MIN_SEG_RESET + 1);
     reg_write(A_PIVOT, 14);
     reg_write(A_IRQ_EN, IRQ_UPDATE_DONE | IRQ_UPDATE_FAIL | IRQ_CAPTURE_DONE);
     reg_write(A_CAP_ADDR, 13'h1000 | 13'd3000);
@@ -1204,7 +1261,7 @@ class pimd_gate_bench;
     locate_capture(at_edge, "capture after an idle", ok);
     if (ok) begin
       check_alignment("capture after an idle");
-      if (r[0] != unpack_sample(y_rec[cap_n0 + 3000]))
+      if (`CHECK(r[0] != unpack_sample(y_rec[cap_n0 + 3000])))
         fail($sformatf("coupler capture sample 3000 is %s, the link sent %s", cstr(r[0]),
                        cstr(unpack_sample(y_rec[cap_n0 + 3000]))));
     end
@@ -1244,7 +1301,7 @@ class pimd_gate_bench;
     link_on = 1'b0;
     wait_cycles(IDLE_CYCLES);
     reg_read(A_STATUS, st);
-    if (st[ST_FIFO_RUN] !== 1'b0 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1)
+    if (`CHECK(st[ST_FIFO_RUN] !== 1'b0 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1))
       fail($sformatf("STATUS 0x%02h with the link stopped", st[7:0]));
     reg_read(A_RESULT, result);
     reg_write(A_IRQ_STATUS, IRQ_ALL);
@@ -1284,7 +1341,7 @@ class pimd_gate_bench;
     link_on = 1'b1;
     wait_cycles(600);
     reg_read(A_STATUS, st);
-    if (st[ST_FIFO_RUN] !== 1'b1 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1)
+    if (`CHECK(st[ST_FIFO_RUN] !== 1'b1 || st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b1))
       fail($sformatf("STATUS 0x%02h after the FIFO start", st[7:0]));
 
     // no capture since the FIFO start, so DELAY is written and ALIGN_STALE stays set
@@ -1306,7 +1363,7 @@ class pimd_gate_bench;
     if (!ok) finish_test();
     check_alignment("capture at DELAY 0");
     reg_read(A_STATUS, st);
-    if (st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b0)
+    if (`CHECK(st[ST_ALIGN_STALE] !== 1'b1 || st[ST_EVENT] !== 1'b0))
       fail($sformatf("STATUS 0x%02h after the first capture, ALIGN_STALE should hold until ALIGN is written", st[7:0]));
     $display("max delay: coupler capture %0d samples after the transmit capture at DELAY 0", k_fifo);
 
@@ -1367,7 +1424,7 @@ class pimd_gate_bench;
       issue_command(CMD_CAPTURE, 1'b1, at_edge);
       wait_idle(20000);
       reg_read(A_STATUS, st);
-      if (st[ST_CAPTURED] !== 1'b1) fail($sformatf("%s: STATUS 0x%02h after the capture", what, st[7:0]));
+      if (`CHECK(st[ST_CAPTURED] !== 1'b1)) fail($sformatf("%s: STATUS 0x%02h after the capture", what, st[7:0]));
       if (st[ST_CAPTURE_VALID] !== 1'b1) begin
         if (valid_tries == 0) invalid_before++;
         continue;
@@ -1385,7 +1442,7 @@ class pimd_gate_bench;
         for (int i = 0; i < HEAD_SAMPLES && same; i++) same = unpack_sample(y_rec[n + i]) == c[i];
         if (same) n0 = n;
       end
-      if (n0 < 0)
+      if (`CHECK(n0 < 0))
         fail($sformatf("%s: coupler capture %s %s %s %s ... is not a run of link samples", what, cstr(c[0]),
                        cstr(c[1]), cstr(c[2]), cstr(c[3])));
       else
@@ -1395,24 +1452,159 @@ class pimd_gate_bench;
 
     $display("restart capture: %0d invalid captures before the first valid one, %0d valid of %0d", invalid_before,
              valid_tries, TRIES);
-    if (invalid_before == 0 || valid_tries < 4)
+    if (`CHECK(invalid_before == 0 || valid_tries < 4))
       fail($sformatf("the sweep did not cross the restart: %0d invalid before the first valid capture, %0d valid",
                      invalid_before, valid_tries));
     finish_test();
   endtask
 
   // Two tones of 0.95 peak put the largest diagonal above 2^30, so the solve scales by a shift of
-  // one or more, which the other tests never reach. The second update follows a finished solve.
+  // one or more, which the other tests never reach. The second update follows a finished solve. Six
+  // basis terms need three tones at full peak, because two leave the 6x6 system below its pivot floor.
   task test_high_level();
+    int tones = (TAPS == 3) ? 3 : 2;
+    real peak = (TAPS == 3) ? 1.0 : 0.95;
     start_up();
     prepare_link();
-    set_tones(2, 0.95, 0.2);
+    set_tones(tones, peak, 0.2);
     wait_cycles(200);
     run_update("high level", RESULT_OK);
-    set_tones(2, 0.95, 0.2);
+    check_shift("high level");
+    set_tones(tones, peak, 0.2);
     wait_cycles(200);
     run_update("high level again", RESULT_OK);
+    check_shift("high level again");
     finish_test();
+  endtask
+
+  // scaling shift of the solve that the model ran last, over its clear segments
+  function int model_shift(int mask, output longint largest);
+    int shift = 0;
+    largest = 0;
+    for (int i = 0; i < B; i++) begin
+      longint diagonal = 0;
+      for (int sg = 0; sg < SEG_COUNT; sg++)
+        if (!mask[sg]) diagonal += model_gram[sg][r_entry(TAPS, i, i)][0];
+      if (diagonal > largest) largest = diagonal;
+    end
+    while ((largest >>> shift) >= (64'sd1 <<< 30)) shift++;
+    return shift;
+  endfunction
+
+  task check_shift(string what);
+    longint largest;
+    int shift = model_shift(clip_mask(TAPS, model_cpl), largest);
+    $display("%s: largest diagonal %0d, scaling shift %0d", what, largest, shift);
+    if (`CHECK(shift < 1)) fail($sformatf("stimulus: %s scales by a shift of %0d", what, shift));
+  endtask
+
+  // A solve that stops with RANGE in its read pass leaves its range flag set until the next solve
+  // clears it. The solver's last edge after BUSY falls loads MIN_SEG, so a write in the first slot
+  // after BUSY falls, above the count of clear segments, is what the next start sees first. The
+  // update after MIN_SEG is lowered again must run as the model does. The slot is found from capture
+  // ends, where a MIN_SEG write is refused until BUSY falls, and placed against the end of an update
+  // that ended with RANGE in the same phase.
+  task test_range_carry();
+    localparam int HIGH_MIN_SEG = 17;
+    cint_t gain;
+    logic [1:0] resp;
+    longint cmd_edge, irq_edge, span;
+    int lead;
+    update_setup_t setup;
+    update_seen_t seen;
+
+    start_up();
+    prepare_link();
+    busy_end_lead(lead);
+
+    gain = inverse_gain();
+    reg_write(A_GAIN, pack_pair(cint_t'{-gain.re, -gain.im}));
+    wait_cycles(200);
+    run_update("range, first", RESULT_RANGE);
+    check_read_range("range, first");
+    span = last_irq_edge - last_cmd_edge;
+
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    snapshot(setup);
+    bank_begin();
+    issue_command(CMD_UPDATE, 1'b1, cmd_edge);
+    fork
+      wait_irq(80000, "range, second", irq_edge);
+      write_taken_at(A_MIN_SEG, HIGH_MIN_SEG, cmd_edge + span - lead, "range, second", resp);
+    join
+    if (`CHECK(irq_edge - cmd_edge != span))
+      fail($sformatf("stimulus: range, second: irq %0d core cycles after the command, the first %0d",
+                     irq_edge - cmd_edge, span));
+    if (`CHECK(resp !== OKAY))
+      fail($sformatf("stimulus: MIN_SEG write %0d edges ahead of irq answered %b", lead, resp));
+    expect_status(ST_BUSY, 1'b0, "range, second, after irq");
+    read_results(1'b1, seen);
+    finish_located("range, second", seen, setup, RESULT_RANGE, cmd_edge, irq_edge);
+    check_read_range("range, second");
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    read_expect(A_MIN_SEG, HIGH_MIN_SEG, "MIN_SEG written as the update ended");
+
+    reg_write(A_GAIN, pack_pair(gain));
+    reg_write(A_MIN_SEG, MIN_SEG_RESET);
+    wait_cycles(200);
+    run_update("after RANGE and MIN_SEG", RESULT_OK);
+    finish_test();
+  endtask
+
+  // Captures with a MIN_SEG write taken at aclk edges one solve_clk cycle apart, counted back from
+  // the irq of CAPTURE_DONE; the first that is performed after BUSY falls gives the lead
+  task busy_end_lead(output int lead);
+    logic [1:0] resp;
+    longint cmd_edge, irq_edge, span;
+    bit refused = 1'b0;
+    lead = -1;
+    reg_write(A_IRQ_EN, cfg_irq_en | IRQ_CAPTURE_DONE);
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+    issue_command(CMD_CAPTURE, 1'b1, cmd_edge);
+    wait_irq(20000, "capture ahead of the MIN_SEG writes", irq_edge);
+    span = irq_edge - cmd_edge;
+    wait_idle(20000);
+    for (int back = 12; back >= 0 && lead < 0; back -= 4) begin
+      string what = $sformatf("MIN_SEG write %0d edges ahead of CAPTURE_DONE", back);
+      reg_write(A_IRQ_STATUS, IRQ_ALL);
+      issue_command(CMD_CAPTURE, 1'b1, cmd_edge);
+      fork
+        wait_irq(20000, what, irq_edge);
+        write_taken_at(A_MIN_SEG, cfg_min_seg, cmd_edge + span - back, what, resp);
+      join
+      wait_idle(20000);
+      if (`CHECK(irq_edge - cmd_edge != span))
+        fail($sformatf("stimulus: %s: irq %0d core cycles after the command, before %0d", what,
+                       irq_edge - cmd_edge, span));
+      if (resp === OKAY) begin
+        if (refused) lead = back;
+      end else if (`CHECK(resp !== 2'b10)) begin
+        fail($sformatf("%s answered %b", what, resp));
+      end else begin
+        refused = 1'b1;
+      end
+    end
+    $display("a MIN_SEG write taken %0d edges ahead of irq is the first performed after BUSY falls", lead);
+    if (`CHECK(lead < 0)) fail("stimulus: no MIN_SEG write was refused and then taken around the end of a capture");
+    reg_write(A_IRQ_EN, cfg_irq_en & ~IRQ_CAPTURE_DONE);
+    reg_write(A_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // the model's RANGE must come from p'' in the read pass, ahead of the factorization
+  task check_read_range(string what);
+    int mask = clip_mask(TAPS, model_cpl);
+    longint largest;
+    int shift = model_shift(mask, largest);
+    bit saturated = 1'b0;
+    for (int i = 0; i < B; i++)
+      for (int q = 0; q < 2; q++) begin
+        longint total = 0;
+        for (int sg = 0; sg < SEG_COUNT; sg++)
+          if (!mask[sg]) total += model_gram[sg][p_entry(TAPS, i)][q];
+        total = total >>> (shift + 3);
+        if (total > 64'sd2147483647 || total < -64'sd2147483648) saturated = 1'b1;
+      end
+    if (`CHECK(!saturated)) fail($sformatf("stimulus: %s: no p'' entry saturates", what));
   endtask
 
   task run();
@@ -1462,6 +1654,7 @@ class pimd_gate_bench;
       "max_delay":      test_max_delay();
       "restart_capture": test_restart_capture();
       "high_level":     test_high_level();
+      "range_carry":    test_range_carry();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
