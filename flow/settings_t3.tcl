@@ -1,17 +1,20 @@
 # the derivative pimd_t3, TAPS 3 at 1228.8 MHz: the settings that differ from flow/settings.tcl
 
 # floorplan
-# First outline from the synthesized netlist: 10,607.9 um2 of cells times 1.12 for scan and 1.16 for the
-# tree and repair, 196.2 um2 of taps (6,727 in this core) and 12,359.4 um2 of macros make 26,337.4 um2,
-# which at 56.25% and 1.4:1 is 46,822 um2 and 182.9 um high: 677 rows of 4,744 sites.
-set core_size        {256.176 182.790}
-# the injector's band grows with its cells, 2,365.6 against the grade's 1,871.1 um2, on a core 1.091 times
-# as wide: 27.12 x 1.264 / 1.091
-set north_band_min   31.42
+# Outline derived from the routed used area of the first full pass (run l60, 25,131 um2 of cells, taps
+# and macros) at 56.25%: 44,677 um2, at 1.4:1 178.6 um high. Heights from 172.8 to 179.8 um leave one
+# supply more than 8.1 um from an edge on M8 (pitch 10.8 um), so the core takes 666 rows, the nearest
+# height above that gap, and the width for the same area: 4,600 sites.
+set core_size        {248.400 179.820}
+# the injector's band grows with its cells, 2,365.6 against the grade's 1,871.1 um2, on a core 1.058 times
+# as wide: 27.12 x 1.264 / 1.058
+set north_band_min   32.40
 
 # power grid
-# M8 centres its straps on the core height, VSS first and VDD last: (182.79 - 33 x 5.4) / 2
-set mesh_offset_y    2.295
+# M8 and M9 centre their straps on the core, VSS first and VDD last: (179.82 - 33 x 5.4) / 2 and
+# (248.4 - 45 x 5.4) / 2
+set mesh_offset_y    0.81
+set mesh_offset_x    2.7
 
 # placement
 # The injector's region holds it together at global placement. Its box ends under the register block's
