@@ -38,3 +38,16 @@ $(PIMD_OUT)/final/pimd_gates.png: $(PIMD_OUT)/final/pimd.gds scripts/eco_picture
 
 .PHONY: gates_picture
 gates_picture: $(PIMD_OUT)/final/pimd_gates.png
+
+# picture of the routed block with each unit in its colour: injector red, capture orange, FIFO brown,
+# training engine green, solver purple, register block blue, the rest grey
+UNIT_MARKS := --unit injector '^u_injector/' d62728 --unit capture '^u_capture/' ff7f0e \
+    --unit fifo '^u_orx_fifo/' 8c564b --unit training '^u_train/' 2ca02c --unit solver '^u_solver/' 9467bd \
+    --unit registers '^u_regs/' 1f77b4
+
+$(PIMD_OUT)/final/pimd_units.png: $(PIMD_OUT)/final/pimd.gds scripts/unit_picture.py scripts/eco_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $(PIMD_OUT)/final/pimd.def --lef $(PICTURE_LEF) $(UNIT_MARKS) \
+	    --png $@ --table $(PIMD_OUT)/final/pimd_units.tsv
+
+.PHONY: units_picture
+units_picture: $(PIMD_OUT)/final/pimd_units.png
