@@ -9,7 +9,8 @@ stream itself. The block also captures the transmit output and the coupler signa
 receiver, trains a model of the path from those captures and installs the new coefficients without
 interrupting the stream.
 
-The block is implemented flat on ASAP7 at 1474.56 MHz (release 2.0; releases 1.0 to 1.4 at 1228.8 MHz). The register interface is in ``interface.rst``,
+The block is implemented flat on ASAP7 at 1474.56 MHz (release 2.0; releases 1.0 to 1.4 at 1228.8 MHz).
+The three-tap derivative ``pimd_t3`` (release 3.0) runs at 1228.8 MHz (Three-tap derivative). The register interface is in ``interface.rst``,
 which also gives everything that is visible at the ports.
 
 Data flow
@@ -969,3 +970,152 @@ Routing. Only the nets that the change touches are routed. A net that only gains
 gets a stub to each new pin; every other touched net is routed anew. The router sees every other net as
 fixed wiring, so that it cannot move them, and the released filler cells stay. Release 1.2 has no metal
 fill, so none is redone.
+
+Three-tap derivative
+====================
+
+Release 3.0 adds the derivative ``pimd_t3``: the same RTL, ports, register map, REVISION 2, CTRL.LOCK and
+20 macros at TAPS 3, at the specification's clocks (core_clk 1228.8 MHz, 813.8 ps), for radio units whose
+antenna's passive nonlinearity has a longer memory. It is laid out as a level of its own, built in
+``build/pimd_t3`` from ``design_t3.json`` and signed off with ``signoff/pimd_t3.toml``. The top module stays
+``pimd``, and ``PIMD_TAPS`` in the design file sets the top's TAPS and the testbench's. The grade keeps
+TAPS 2 at 678.2 ps.
+
+Size at TAPS 3
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TAPS 2
+     - TAPS 3
+   * - basis terms B, coefficients per bank
+     - 4
+     - 6 (SHADOW and ACTIVE k = 0 to 5)
+   * - entries E (Gram, cross-correlation)
+     - 14 (10, 4)
+     - 27 (21, 6)
+   * - segments S, segment length SL
+     - 16, 256
+     - 8, 512
+   * - Gram store words 2ES, of 512
+     - 448
+     - 432
+   * - leading samples LEAD
+     - 8
+     - 9
+   * - system solved
+     - 4x4
+     - 6x6
+   * - PARAMS
+     - 0x00021042
+     - 0x00020863
+   * - MIN_SEG at reset, S/2
+     - 8
+     - 4
+   * - CLIP_MASK bits in use
+     - [15:0]
+     - [7:0]
+   * - first unlisted bank words
+     - 0x110, 0x190
+     - 0x118, 0x198
+   * - synthesized cells, flops
+     - 55,078, 9,059 (first synthesis)
+     - 73,227, 12,452 (commit 0b79ef8), planned 75,000
+
+MIN_SEG resets to S/2, so that at TAPS 3 a single clipped segment does not fail every update. A clipped
+coupler sample at index m taints samples m to m + 9, which can reach the next segment: a clip at 505 taints
+samples 505 to 514, so both segment 0 and segment 1 are clipped.
+
+Widths at 512-sample segments
+-----------------------------
+
+A basis term has 12-bit signed parts (magnitude at most 2,047) and d(n) has 17-bit parts (magnitude at most
+65,535). A part of one product is a sum of two products of parts, so it is below 2 x 2,047^2 < 2^23 for a
+Gram entry and 2 x 2,047 x 65,535 < 2^28 for a cross-correlation entry. Over SL samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - TAPS 2 (256 samples)
+     - TAPS 3 (512 samples)
+     - headroom in 48 bits at TAPS 3
+   * - Gram entry of a segment
+     - below 2^31
+     - below 2^32 (33 bits)
+     - 15 bits
+   * - cross-correlation entry of a segment
+     - below 2^36
+     - below 2^37 (38 bits)
+     - 10 bits
+   * - Gram total over the clear segments
+     - below 2^35 (16 segments)
+     - below 2^35 (8 segments)
+     -
+   * - cross-correlation total
+     - below 2^40
+     - below 2^40
+     -
+
+The segment accumulators stay 48 bits at every TAPS. At TAPS 3 the solver adds each entry over the eight
+segments in 51 bits (64 at TAPS 2), in two halves whose upper half is formed for either carry out of the
+lower one, and the combination in step 1 of Solve stays exact. The diagonal's total is below 2^35, so the scaling shift of step 2 is at most 5 at both TAPS.
+
+Latency for each TAPS
+---------------------
+
+The injector latency is 12 core_clk cycles at TAPS 1, 2 and 3, with the stages of Latency and update
+budgets. At TAPS 3 each part of the sum adds twelve partial-product rows in place of eight, one more
+level of 3:2 compressors in the same stage. At TAPS 3 the banks store Booth-recoded coefficients (36 bits
+a word in place of 24), so that the coefficient products keep their two stages. TAPS 2 keeps release
+2.0's banks and is proved equal to release 2.0's RTL. The latency was held at 12 after three placements of the
+injector with its placement region at 813.8 ps, each with the sum stage (product_9 to corr_10) within
+the placement gate of -41 ps before the placement's repair: +31.9, +6.0 and +17.4 ps with the first RTL
+at TAPS 3, -3.6 ps (run l60) and +21.0 ps (run l61) with the Booth-recoded bank.
+
+Update at TAPS 3
+----------------
+
+The full update must take at most 16,384 solve_clk cycles, at every TAPS. At TAPS 3 it takes about 1,030
+cycles of capture, 4,300 of training with the segment-end writes, and about 3,000 to read the store and
+solve the 6x6 system (B(B-1) + 2B = 42 divisions), about 8,350 in all. The bench measures 8,261 cycles
+at TAPS 3 (run s69) and 6,852 at TAPS 2.
+
+Outline at TAPS 3
+-----------------
+
+The outline follows the method of Outline. The first outline came from the synthesized cell area (10,607.9
+um2 grown by 1.12 for scan and 1.16 for the tree and repair, 196.2 um2 of taps and 12,359.4 um2 of
+macros) at 56.25% and 1.4:1, a core of 256.176 by 182.790 um. Its first routed design used 25,131 um2
+(run l60, 53.7%), and the outline was derived once more from that area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core for 56.25% of 25,131 um2
+     - 44,677 um2, at 1.4:1 178.6 um high
+   * - core, on whole rows and sites
+     - 248.400 x 179.820 um (666 rows of 4,600 sites), 44,667 um2
+   * - die, with 2.16 um margins
+     - 252.720 x 184.140 um, 46,536 um2
+   * - used area of the routed design, run l61
+     - 25,042 um2 (12,494 um2 of cells, 188 um2 of taps, 12,359 um2 of macros)
+   * - utilization, run l61
+     - 56.06%
+   * - die at 56.0% of the used area, at 1.4:1
+     - 46,588 um2
+
+The core is 666 rows high, not 661.6, because the power mesh's M8 straps (pitch 10.8 um, 1.6 um wide)
+must bring both supplies within 8.1 um of each core edge. Any height from 172.8 to 179.8 um leaves one
+supply further than that from an edge, so the height is the nearest above that range and the width is
+taken for the same area. The M8 and M9 straps are centred on the core (offsets 0.81 and 2.7 um). The
+injector's band is at least 32.40 um, its grade height of 27.12 um grown by its cell area at TAPS 3 (1.264
+times) over a core 1.058 times as wide, and is 34.1 um after the rows snap. The bands, the macro order,
+the channels and the blockage over the coefficient gap are release 1.4's.
+
+The outline is kept while the routed utilization stays within 56.0% to 56.5%. At the derivative's RTL
+freeze the used area is 25,042 um2 (run l61, commit 5ddc6a2).
