@@ -137,6 +137,96 @@ at 100 MHz (the shift constraints). scan_mode may change only with core_clk stop
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
 
+Release 3.0
+===========
+
+Release 3.0 is the three-tap derivative ``pimd_t3``: release 2.0's RTL at TAPS 3, at the specification's
+clocks of releases 1.0 to 1.4, laid out as a level of its own for radio units whose antenna's passive
+nonlinearity has a longer memory. Ports, pin names, directions, layers, sizes, sides and order along each
+edge, the register addresses, CTRL.LOCK and PARAMS.REVISION 2 are unchanged. Software sees six
+coefficients per bank (SHADOW and ACTIVE k = 0 to 5), eight segments of 512 samples, and these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 2.0
+     - release 3.0 (pimd_t3)
+   * - TAPS, PARAMS
+     - 2, 0x00021042
+     - 2, 0x00021042
+     - 3, 0x00020863
+   * - MIN_SEG at reset, CLIP_MASK bits
+     - 8, [15:0]
+     - 8, [15:0]
+     - 4, [7:0]
+   * - injector latency
+     - 12 core_clk cycles, 9.77 ns
+     - 12 core_clk cycles, 8.14 ns
+     - 12 core_clk cycles, 9.77 ns
+   * - update
+     - 6,852 solve_clk cycles
+     - 6,852 solve_clk cycles
+     - 8,261 solve_clk cycles
+   * - core_clk
+     - 1228.8 MHz, 813.8 ps
+     - 1474.56 MHz, 678.2 ps
+     - 1228.8 MHz, 813.8 ps
+   * - aclk and orx_clk
+     - 614.4 MHz, 1627.6 ps
+     - 737.28 MHz, 1356.4 ps
+     - 614.4 MHz, 1627.6 ps
+   * - transmit in, transmit out
+     - 300 ps, 400 ps
+     - 250 ps, 334 ps
+     - 300 ps, 400 ps
+   * - observation in, AXI4-Lite in, out and irq
+     - 700 ps, 720 ps, 800 ps
+     - 584 ps, 600 ps, 667 ps
+     - 700 ps, 720 ps, 800 ps
+   * - die
+     - 238.140 x 171.180 um, 40,765 um2
+     - 239.058 x 171.720 um, 41,051 um2
+     - 252.720 x 184.140 um, 46,536 um2
+   * - core
+     - 233.820 x 166.860 um (618 rows)
+     - 234.738 x 167.400 um (620 rows)
+     - 248.400 x 179.820 um (666 rows)
+   * - east pins (tx_out)
+     - x = 238.140 um
+     - x = 239.058 um
+     - x = 252.720 um, the same y
+   * - north pins
+     - y = 171.180 um
+     - y = 171.720 um
+     - y = 184.140 um; the groups east of the middle of the edge 12.528 um east of release 1.1's
+   * - south pins (observation port)
+     - 2.160 um west of release 1.1's
+     - 0.864 um west of release 1.1's
+     - 12.528 um east of release 1.1's, with the east coupler capture pairs
+   * - VDD and VSS
+     - 22 M9 straps a net, M8 offset 2.43 um
+     - 22 M9 straps a net, M8 offset 2.7 um
+     - 23 M9 straps a net, M9 offset 2.7 um, M8 offset 0.81 um
+   * - power at TT on the workload
+     - 81.1 mW (66.0 pJ a sample)
+     - 96.3 mW (65.3 pJ a sample)
+     - 83.1 mW (67.7 pJ a sample), run s70
+   * - static drop at the M9 pins
+     - 1.12% on VDD, 1.02% on VSS
+     - 1.24% on VDD, 1.22% on VSS
+     - 1.48% on VDD, 1.13% on VSS, run s70
+
+Against release 1.4 the clocks, port budgets and ALIGN's scale are the same, so a DELAY measured for
+release 1.4 holds. Against release 2.0 the clocks and every port budget return to release 1.4's, and a
+DELAY measured at the grade must be measured again, since twelve cycles are 9.77 ns again. The west pins
+keep release 1.1's positions. The chip must take the derivative's own LEF, abstract and timing views.
+
+The hand-off views are written with the cell name ``pimd_t3``, so that a chip can carry both the grade and
+the derivative. The signed-off database, DEF and GDS keep the top ``pimd`` that the sign-off reads (Hand-off
+views).
+
 Release 2.0
 ===========
 
