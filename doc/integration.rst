@@ -366,7 +366,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the routed block into ``build/pimd/handoff`` (below ``PIMD_OUT``) from
 the finish stage's database, and then reads each of them back. Both steps take under a minute. The scripts
-are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``.
+are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``. Two
+sessions run side by side, of 4 threads each when writing and 3 when checking. ``HANDOFF_THREADS`` and
+``CHECK_THREADS`` can lower these counts.
 ``make check_pins`` then compares the LEF's outline, pin names, directions, layers, shapes and order
 along each edge with release 2.0's pin table (``signoff/pins_release20.tsv``, derived by
 ``scripts/pin_move.py`` from release 1.1's table), and each signal pin's side, order, layer and size, and

@@ -2,7 +2,9 @@
 
 HANDOFF_DIR ?= $(PIMD_OUT)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
-export HANDOFF_DIR
+# threads of each session; empty keeps the script's own count
+HANDOFF_THREADS ?=
+export HANDOFF_DIR HANDOFF_THREADS
 
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast

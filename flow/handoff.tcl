@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 # two of these sessions run side by side
-set_thread_count 4
+if {[info exists ::env(HANDOFF_THREADS)] && $::env(HANDOFF_THREADS) ne ""} {
+  set_thread_count $::env(HANDOFF_THREADS)
+} else {
+  set_thread_count 4
+}
 
 set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
