@@ -5,3 +5,4 @@ LIMITS_FILE := signoff/pimd.limits.toml
 SDC_FUNC := constraints/pimd.func.sdc
 PIMD_SETTINGS :=
 PIN_TABLE := signoff/pins_release20.tsv
+HANDOFF_CELL := pimd

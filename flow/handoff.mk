@@ -4,13 +4,19 @@ HANDOFF_DIR ?= $(PIMD_OUT)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 # threads of each session; empty keeps the script's own count
 HANDOFF_THREADS ?=
-export HANDOFF_DIR HANDOFF_THREADS
+export HANDOFF_DIR HANDOFF_CELL HANDOFF_THREADS
 
+# Every view is named after the configuration's hand-off cell, in its file name and inside. The
+# database, DEF and GDS of final/ keep the RTL top, pimd.
+ifeq ($(HANDOFF_CELL),)
+$(error configs/$(CONFIG).mk sets no HANDOFF_CELL)
+endif
+HANDOFF_VIEW := $(HANDOFF_DIR)/$(HANDOFF_CELL)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,pimd.gds pimd.lef pimd.v pimd.pg.v pimd.spef)
-HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pimd.$(mode).sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pimd.$(mode).$(corner).lib))
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_VIEW).,gds lef v pg.v spef)
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW).$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW).$(mode).$(corner).lib))
 HANDOFF_SCRIPTS := flow/handoff.tcl $(LAYOUT_COMMON)
 HANDOFF_VERDICTS := $(words lef gds $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),flat model)))
 
@@ -29,13 +35,18 @@ handoff_read = HANDOFF_CHECK=$(1) $(2) $(PNR) scripts/check_handoff.tcl
 
 # The finish stage writes its database beside the GDS, which is the stage's target.
 $(HANDOFF_LAYOUT) &: $(PIMD_OUT)/final/pimd.gds $(wildcard $(PIMD_OUT)/final/pimd.odb) \
-    $(call content_stamp,$(HANDOFF_DIR)/stamps/layout.sha,$(HANDOFF_SCRIPTS))
+    $(call content_stamp,$(HANDOFF_DIR)/stamps/layout.sha,$(HANDOFF_SCRIPTS) flow/handoff_gds.py)
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(call handoff_session,views,$(call handoff_write,views))
-	cp $(PIMD_OUT)/final/pimd.gds $(HANDOFF_DIR)/pimd.gds
+# a copy of the merged GDS, its top cell renamed where the hand-off cell differs
+ifeq ($(HANDOFF_CELL),pimd)
+	cp $(PIMD_OUT)/final/pimd.gds $(HANDOFF_VIEW).gds
+else
+	$(PYTHON) flow/handoff_gds.py $(PIMD_OUT)/final/pimd.gds $(HANDOFF_VIEW).gds --top pimd --cell $(HANDOFF_CELL)
+endif
 
 # constraints of each mode, then a model of each mode at each corner, two sessions at a time
-$(HANDOFF_TIMING) &: $(HANDOFF_DIR)/pimd.spef \
+$(HANDOFF_TIMING) &: $(HANDOFF_VIEW).spef \
     $(call content_stamp,$(HANDOFF_DIR)/stamps/timing.sha,$(HANDOFF_SCRIPTS) $(PIMD_SDC) $(PIMD_SHIFT_SDC))
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(call handoff_pair,constraints.func,$(call handoff_write,constraints,HANDOFF_MODE=func), \
@@ -52,8 +63,8 @@ handoff_check: handoff_views
 	@mkdir -p $(HANDOFF_LOGS)
 	@rm -f $(HANDOFF_LOGS)/check.*.log
 	@$(call handoff_pair,check.lef,$(call handoff_read,lef,HANDOFF_DEF=$(PIMD_OUT)/final/pimd.def), \
-	    check.gds,$(PYTHON) scripts/check_handoff.py --gds $(HANDOFF_DIR)/pimd.gds --netlist $(HANDOFF_DIR)/pimd.v \
-	        --supply-netlist $(HANDOFF_DIR)/pimd.pg.v --kit-lef $(FLOW_HOME)/platforms/asap7/lef); \
+	    check.gds,$(PYTHON) scripts/check_handoff.py --gds $(HANDOFF_VIEW).gds --netlist $(HANDOFF_VIEW).v \
+	        --supply-netlist $(HANDOFF_VIEW).pg.v --kit-lef $(FLOW_HOME)/platforms/asap7/lef --cell $(HANDOFF_CELL)); \
 	for mode in $(HANDOFF_MODES); do \
 	    for step in flat model; do \
 	        $(call handoff_pair,check.$$step.$$mode.slow,$(call handoff_read,$$step,HANDOFF_MODE=$$mode HANDOFF_CORNER=slow), \

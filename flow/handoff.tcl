@@ -10,6 +10,8 @@ if {[info exists ::env(HANDOFF_THREADS)] && $::env(HANDOFF_THREADS) ne ""} {
 
 set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
+set handoff_cell $::env(HANDOFF_CELL)
+set view $handoff_dir/$handoff_cell
 set mode_sdc [dict create func $::env(PIMD_SDC) shift $::env(PIMD_SHIFT_SDC)]
 
 # A model is written with its corner alone. With both loaded, the writer gives the fast model the
@@ -23,11 +25,35 @@ read_corners
 read_db $out_dir/final/pimd.odb
 set block [ord::get_db_block]
 
+# The database can't rename its block, so the writers give the RTL top and each written view has the
+# hand-off cell put into its one line that names the design.
+proc name_cell {path pattern replacement} {
+  global design_top handoff_cell
+  if {$handoff_cell eq $design_top} return
+  set input [open $path]
+  set output [open $path.named w]
+  set named 0
+  while {[gets $input line] >= 0} {
+    if {!$named && [regsub $pattern $line $replacement line]} {
+      set named 1
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {!$named} {
+    file delete $path.named
+    error "$path has no line that names $design_top"
+  }
+  file rename -force $path.named $path
+}
+
 switch $step {
   views {
     # parasitics
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $handoff_dir/pimd.spef
+    write_spef $view.spef
+    name_cell $view.spef "^\\*DESIGN \"$design_top\"\$" "*DESIGN \"$handoff_cell\""
 
     # netlists
     # Fill, decap and taps have no timing view, so only the netlist with supplies keeps them.
@@ -39,8 +65,11 @@ switch $step {
         }
       }
     }
-    write_verilog -remove_cells $physical $handoff_dir/pimd.v
-    write_verilog -include_pwr_gnd $handoff_dir/pimd.pg.v
+    write_verilog -remove_cells $physical $view.v
+    write_verilog -include_pwr_gnd $view.pg.v
+    foreach netlist [list $view.v $view.pg.v] {
+      name_cell $netlist "^module $design_top\\M" "module $handoff_cell"
+    }
 
     # abstract
     # The writer obstructs the whole die on every layer in use, implants and the supply layers too, and
@@ -95,7 +124,9 @@ switch $step {
     foreach line $written {
       set words [regexp -all -inline {\S+} $line]
       lassign $words first second
-      if {$section eq "" && $first eq "PIN" && [dict exists $straps $second]} {
+      if {$section eq "" && $first in {MACRO FOREIGN END} && $second eq $design_top} {
+        regsub "\\m$design_top\\M" $line $handoff_cell line
+      } elseif {$section eq "" && $first eq "PIN" && [dict exists $straps $second]} {
         set section supply
         set pin $second
         set pin_layers {}
@@ -130,7 +161,7 @@ switch $step {
         lappend lef $line
       }
     }
-    set handle [open $handoff_dir/pimd.lef w]
+    set handle [open $view.lef w]
     puts -nonewline $handle [join $lef \n]
     close $handle
   }
@@ -138,17 +169,18 @@ switch $step {
   constraints {
     # constraints as the chip reads them, with the reference registers that both corners choose
     foreach corner_name [dict keys $corner_libs] {
-      read_spef -corner $corner_name $handoff_dir/pimd.spef
+      read_spef -corner $corner_name $view.spef
     }
     set ::clock_tree_built 1
     set mode $::env(HANDOFF_MODE)
     read_sdc [dict get $mode_sdc $mode]
     set_propagated_clock [all_clocks]
-    write_sdc $handoff_dir/pimd.$mode.sdc
+    write_sdc $view.$mode.sdc
+    name_cell $view.$mode.sdc "^current_design $design_top\$" "current_design $handoff_cell"
   }
 
   model {
-    read_spef $handoff_dir/pimd.spef
+    read_spef $view.spef
     set ::clock_tree_built 1
 
     # The driving cell would be counted into every arc, the clock's too, and it names a slow-corner
@@ -168,8 +200,8 @@ switch $step {
     read_sdc $model_sdc
     set_propagated_clock [all_clocks]
 
-    write_timing_model -library_name pimd_${mode}_$corner -cell_name $design_top \
-      $handoff_dir/pimd.$mode.$corner.lib
+    write_timing_model -library_name ${handoff_cell}_${mode}_$corner -cell_name $handoff_cell \
+      $view.$mode.$corner.lib
   }
 
   default {

@@ -51,16 +51,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--supply-netlist", required=True)
     parser.add_argument("--kit-lef", required=True)
-    parser.add_argument("--top", default="pimd")
+    parser.add_argument("--cell", required=True)
     args = parser.parse_args()
 
     failures = []
     layout = db.Layout()
     layout.read(args.gds)
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [args.top]:
-        raise ValueError("%s has top cells %s, expected %s" % (args.gds, tops, args.top))
-    top = layout.cell(args.top)
+    if tops != [args.cell]:
+        raise ValueError("%s has top cells %s, expected %s" % (args.gds, tops, args.cell))
+    top = layout.cell(args.cell)
     placed = Counter()
     for inst in top.each_inst():
         placed[layout.cell(inst.cell_index).name] += inst.size()

@@ -8,6 +8,8 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 set interpolation_ps 2.0
 
 set handoff_dir [required_env HANDOFF_DIR]
+set handoff_cell [required_env HANDOFF_CELL]
+set view $handoff_dir/$handoff_cell
 set check_dir $handoff_dir/check
 file mkdir $check_dir
 set step [required_env HANDOFF_CHECK]
@@ -132,16 +134,16 @@ proc group_slacks {grouped} {
 switch $step {
   lef {
     run_check HANDOFF_LEF {
-      set lef_path $handoff_dir/pimd.lef
+      set lef_path $view.lef
       set def_path [required_file HANDOFF_DEF]
       read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
       if {![file readable $lef_path]} {
         error "no file $lef_path"
       }
       read_lef $lef_path
-      set master [[ord::get_db] findMaster $design_top]
+      set master [[ord::get_db] findMaster $handoff_cell]
       if {$master eq "NULL"} {
-        error "$lef_path holds no macro $design_top"
+        error "$lef_path holds no macro $handoff_cell"
       }
       set tech [[ord::get_db] getTech]
       set dbu [$tech getDbUnitsPerMicron]
@@ -202,7 +204,7 @@ switch $step {
       }
 
       # pins against the netlist's ports
-      set ports [netlist_ports $handoff_dir/pimd.v]
+      set ports [netlist_ports $view.v]
       set io_types {input INPUT output OUTPUT inout INOUT}
       set seen {}
       set edge_layers [dict create $pin_hor_layer {x} $pin_ver_layer {y}]
@@ -276,18 +278,18 @@ switch $step {
       set corner [required_env HANDOFF_CORNER]
       keep_corner $corner
       read_corners
-      if {![file readable $handoff_dir/pimd.v]} {
-        error "no file $handoff_dir/pimd.v"
+      if {![file readable $view.v]} {
+        error "no file $view.v"
       }
-      read_verilog $handoff_dir/pimd.v
-      link_design $design_top
-      if {![file readable $handoff_dir/pimd.spef]} {
-        error "no file $handoff_dir/pimd.spef"
+      read_verilog $view.v
+      link_design $handoff_cell
+      if {![file readable $view.spef]} {
+        error "no file $view.spef"
       }
-      read_spef $handoff_dir/pimd.spef
+      read_spef $view.spef
 
       # the written constraints without their driving cell, like the model
-      set lines [split [string map {"\\\n" " "} [read_file $handoff_dir/pimd.$mode.sdc]] \n]
+      set lines [split [string map {"\\\n" " "} [read_file $view.$mode.sdc]] \n]
       set flat_sdc $check_dir/flat.$mode.$corner.sdc
       write_file $flat_sdc [join [lmap line $lines { expr {[string match set_driving_cell* $line] ? [continue] : $line} }] \n]
       read_sdc $flat_sdc
@@ -312,7 +314,7 @@ switch $step {
         } elseif {[string match set_*put_delay* $line]} {
           if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? (\[get_ports \{[^\}]+\}\])$} \
               $line -> direction value clock side reference ports]} {
-            error "unread port delay in $handoff_dir/pimd.$mode.sdc: $line"
+            error "unread port delay in $view.$mode.sdc: $line"
           }
           if {$reference ne ""} {
             set pin [get_pins $reference]
@@ -336,7 +338,7 @@ switch $step {
       write_file $check_dir/top.$mode.$corner.sdc [join $top \n]\n
       figure port_delays $delays
 
-      set groups [group_ports [port_groups signoff/pimd.limits.toml $mode] [netlist_ports $handoff_dir/pimd.v]]
+      set groups [group_ports [port_groups signoff/pimd.limits.toml $mode] [netlist_ports $view.v]]
       set rows {}
       foreach row [group_slacks $groups] {
         lassign $row group direction
@@ -358,12 +360,12 @@ switch $step {
     run_check HANDOFF_MODEL {
       set mode [required_env HANDOFF_MODE]
       set corner [required_env HANDOFF_CORNER]
-      set model $handoff_dir/pimd.$mode.$corner.lib
+      set model $view.$mode.$corner.lib
       set flat_rows [split [string trim [read_file $check_dir/flat.$mode.$corner.txt]] \n]
       set top_sdc $check_dir/top.$mode.$corner.sdc
 
       # the model alone in a top of the same ports
-      set ports [netlist_ports $handoff_dir/pimd.v]
+      set ports [netlist_ports $view.v]
       set directions [dict create]
       set bits [dict create]
       dict for {port direction} $ports {
@@ -386,7 +388,7 @@ switch $step {
       write_file $check_dir/top.$mode.$corner.v [join [list \
         "module handoff_top ([join [dict keys $directions] {, }]);" \
         {*}$declarations \
-        "  $design_top u_block (" \
+        "  $handoff_cell u_block (" \
         [join $connections ",\n"] \
         "  );" \
         "endmodule"] \n]\n
@@ -394,8 +396,8 @@ switch $step {
         error "no file $model"
       }
       read_liberty $model
-      if {[llength [get_lib_cells -quiet */$design_top]] != 1} {
-        error "$model holds no cell $design_top"
+      if {[llength [get_lib_cells -quiet */$handoff_cell]] != 1} {
+        error "$model holds no cell $handoff_cell"
       }
       read_verilog $check_dir/top.$mode.$corner.v
       link_design handoff_top

@@ -19,7 +19,8 @@ pin_move:
 	$(PYTHON) scripts/pin_move.py $(PIN_REFERENCE) -o $(PIN_TABLE) --settings flow/settings.tcl $(PIMD_SETTINGS)
 
 check_pins:
-	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/pimd.lef $(PIN_TABLE) --reference $(PIN_REFERENCE)
+	$(PYTHON) scripts/check_pins.py $(HANDOFF_DIR)/$(HANDOFF_CELL).lef $(PIN_TABLE) --reference $(PIN_REFERENCE) \
+	    --macro $(HANDOFF_CELL)
 
 power_breakdown:
 	@mkdir -p $(POWER_DIR)
