@@ -12,23 +12,24 @@ import klayout.db as db
 NO_LAYOUT = {"fakeram_256x64", "fakeregfile_128x64"}
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(")
+MODULE = re.compile(r"^module\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
 def netlist_masters(path):
     counts = Counter()
-    modules = 0
+    modules = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("module "):
-                modules += 1
+                modules.append(MODULE.match(line).group(1))
                 continue
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
                 counts[match.group(1)] += 1
-    if modules != 1 or not counts:
-        raise ValueError("%s: %d modules, %d instances" % (path, modules, sum(counts.values())))
-    return counts
+    if len(modules) != 1 or not counts:
+        raise ValueError("%s: %d modules, %d instances" % (path, len(modules), sum(counts.values())))
+    return modules[0], counts
 
 
 def physical_masters(lef_dir):
@@ -58,6 +59,7 @@ def main():
     layout = db.Layout()
     layout.read(args.gds)
     tops = [cell.name for cell in layout.top_cells()]
+    print("FIGURE gds_top %s" % ",".join(tops))
     if tops != [args.cell]:
         raise ValueError("%s has top cells %s, expected %s" % (args.gds, tops, args.cell))
     top = layout.cell(args.cell)
@@ -67,10 +69,15 @@ def main():
     print("FIGURE gds_cells %d" % (layout.cells() - 1))
     print("FIGURE gds_instances %d" % sum(count for name, count in placed.items() if not name.startswith("VIA_")))
 
-    supplied = netlist_masters(args.supply_netlist)
-    plain = netlist_masters(args.netlist)
+    supply_module, supplied = netlist_masters(args.supply_netlist)
+    plain_module, plain = netlist_masters(args.netlist)
+    print("FIGURE netlist_module %s" % plain_module)
+    print("FIGURE supply_netlist_module %s" % supply_module)
     print("FIGURE netlist_instances %d" % sum(plain.values()))
     print("FIGURE supply_netlist_instances %d" % sum(supplied.values()))
+    for path, module in ((args.netlist, plain_module), (args.supply_netlist, supply_module)):
+        if module != args.cell:
+            failures.append("%s holds module %s, expected %s" % (path, module, args.cell))
 
     # every master of the netlist has a layout, and as many instances
     for name, count in sorted(supplied.items()):

@@ -30,6 +30,40 @@ proc write_file {path text} {
   close $handle
 }
 
+# the names that a view gives its design, one for each line that matches; reading stops at a line that
+# matches the stop pattern
+proc view_names {path pattern {stop ""}} {
+  if {![file readable $path]} {
+    error "no file $path"
+  }
+  set handle [open $path]
+  set names {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp $pattern $line -> name]} {
+      lappend names $name
+    } elseif {$stop ne "" && [regexp $stop $line]} {
+      break
+    }
+  }
+  close $handle
+  return $names
+}
+
+# failures unless there is a name and every name is the hand-off cell
+proc name_failures {what names} {
+  global handoff_cell
+  if {![llength $names]} {
+    return [list "$what names no design"]
+  }
+  set failures {}
+  foreach name [lsort -unique $names] {
+    if {$name ne $handoff_cell} {
+      lappend failures "$what names $name, expected $handoff_cell"
+    }
+  }
+  return $failures
+}
+
 # ports of the netlist, bit by bit, with their directions
 proc netlist_ports {path} {
   set handle [open $path]
@@ -136,10 +170,23 @@ switch $step {
     run_check HANDOFF_LEF {
       set lef_path $view.lef
       set def_path [required_file HANDOFF_DEF]
-      read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-      if {![file readable $lef_path]} {
-        error "no file $lef_path"
+      set failures {}
+
+      # cell name, before anything else
+      set names [view_names $lef_path {^MACRO\s+(\S+)}]
+      figure lef_macro [join $names ,]
+      lappend failures {*}[name_failures "MACRO of $lef_path" $names]
+      set names [view_names $lef_path {^\s+FOREIGN\s+(\S+)}]
+      if {[llength $names]} {
+        lappend failures {*}[name_failures "FOREIGN of $lef_path" $names]
       }
+      set names [view_names $lef_path {^END\s+((?!(LIBRARY|UNITS|PROPERTYDEFINITIONS)\M)\S+)}]
+      lappend failures {*}[name_failures "END of the macro in $lef_path" $names]
+      if {[llength $failures]} {
+        verdict HANDOFF_LEF $failures
+      }
+
+      read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
       read_lef $lef_path
       set master [[ord::get_db] findMaster $handoff_cell]
       if {$master eq "NULL"} {
@@ -183,7 +230,6 @@ switch $step {
       set scale [expr {double($dbu) / $def_dbu}]
       lassign [lmap value $die { expr {round($value * $scale)} }] die_x0 die_y0 die_x1 die_y1
 
-      set failures {}
       set width [$master getWidth]
       set height [$master getHeight]
       figure lef_size_um "[expr {double($width) / $dbu}] x [expr {double($height) / $dbu}]"
@@ -276,20 +322,34 @@ switch $step {
     run_check HANDOFF_FLAT {
       set mode [required_env HANDOFF_MODE]
       set corner [required_env HANDOFF_CORNER]
+      set sdc_path $view.$mode.sdc
+      set failures {}
+
+      # The model check compares with the table that this check writes, so a failed run leaves none.
+      file delete $check_dir/flat.$mode.$corner.txt
+
+      # cell name, before anything else
+      set names [view_names $view.v {^module\s+([^\s(]+)} {^\s*(input|output|inout|wire)\M}]
+      figure netlist_module [join $names ,]
+      lappend failures {*}[name_failures "module of $view.v" $names]
+      set names [view_names $view.spef {^\*DESIGN\s+"([^"]*)"} {^\*(NAME_MAP|PORTS|D_NET)\M}]
+      figure spef_design [join $names ,]
+      lappend failures {*}[name_failures "*DESIGN of $view.spef" $names]
+      set names [view_names $sdc_path {^current_design\s+(\S+)}]
+      figure sdc_design [join $names ,]
+      lappend failures {*}[name_failures "current_design of $sdc_path" $names]
+      if {[llength $failures]} {
+        verdict HANDOFF_FLAT $failures
+      }
+
       keep_corner $corner
       read_corners
-      if {![file readable $view.v]} {
-        error "no file $view.v"
-      }
       read_verilog $view.v
       link_design $handoff_cell
-      if {![file readable $view.spef]} {
-        error "no file $view.spef"
-      }
       read_spef $view.spef
 
       # the written constraints without their driving cell, like the model
-      set lines [split [string map {"\\\n" " "} [read_file $view.$mode.sdc]] \n]
+      set lines [split [string map {"\\\n" " "} [read_file $sdc_path]] \n]
       set flat_sdc $check_dir/flat.$mode.$corner.sdc
       write_file $flat_sdc [join [lmap line $lines { expr {[string match set_driving_cell* $line] ? [continue] : $line} }] \n]
       read_sdc $flat_sdc
@@ -314,7 +374,7 @@ switch $step {
         } elseif {[string match set_*put_delay* $line]} {
           if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? (\[get_ports \{[^\}]+\}\])$} \
               $line -> direction value clock side reference ports]} {
-            error "unread port delay in $view.$mode.sdc: $line"
+            error "unread port delay in $sdc_path: $line"
           }
           if {$reference ne ""} {
             set pin [get_pins $reference]
@@ -353,7 +413,7 @@ switch $step {
       write_file $check_dir/flat.$mode.$corner.txt [join $rows \n]\n
       figure port_groups [llength $rows]
     }
-    verdict HANDOFF_FLAT {}
+    verdict HANDOFF_FLAT $failures
   }
 
   model {
@@ -396,8 +456,11 @@ switch $step {
         error "no file $model"
       }
       read_liberty $model
-      if {[llength [get_lib_cells -quiet */$handoff_cell]] != 1} {
-        error "$model holds no cell $handoff_cell"
+      set names [lmap lib_cell [get_lib_cells -quiet */*] { get_full_name $lib_cell }]
+      figure model_cell [join $names ,]
+      set expected ${handoff_cell}_${mode}_$corner/$handoff_cell
+      if {$names ne [list $expected]} {
+        verdict HANDOFF_MODEL [list "$model holds [join $names ,], expected $expected alone"]
       }
       read_verilog $check_dir/top.$mode.$corner.v
       link_design handoff_top
