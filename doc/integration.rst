@@ -137,6 +137,57 @@ at 100 MHz (the shift constraints). scan_mode may change only with core_clk stop
 asserted, and functional operation after shift starts with all three resets. Each chain ends on a
 core_clk register, so scan_out carries a core_clk register in the functional mode too.
 
+Release 3.0 hand-off name
+=========================
+
+The derivative (``CONFIG=pimd_t3``) is placed in the chip as a cell of its own, ``pimd_t3``, so its
+hand-off views carry that name, in their file names and inside. The routed database, DEF and GDS in
+``build/pimd_t3/final`` keep the RTL top ``pimd``, which the sign-off reads. Each configuration sets the
+name once, as ``HANDOFF_CELL`` in ``configs/pimd.mk`` and ``configs/pimd_t3.mk``. The grade's views keep
+the name ``pimd`` and are written exactly as before.
+
+The database can't rename its block, so the writers give every view the name ``pimd`` and the flow
+renames it in the lines below. Apart from these lines, each view is the one that the grade's code writes
+from the same database. Each read-back check compares the names with ``HANDOFF_CELL`` before anything
+else, and a view with another name fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - name
+     - renamed by
+     - checked by
+   * - ``pimd_t3.gds``
+     - top cell
+     - ``flow/handoff_gds.py``, which reads the merged GDS with KLayout, renames the top cell and writes
+       the layout again with its library name and units
+     - the GDS check
+   * - ``pimd_t3.lef``
+     - ``MACRO``, ``FOREIGN`` and the macro's ``END``
+     - the rewrite of the abstract in ``flow/handoff.tcl``
+     - the LEF check
+   * - ``pimd_t3.v``, ``pimd_t3.pg.v``
+     - top module
+     - ``flow/handoff.tcl``, in the line that declares the module
+     - the GDS check (both) and each flat check (``pimd_t3.v``)
+   * - ``pimd_t3.spef``
+     - ``*DESIGN``
+     - ``flow/handoff.tcl``, in the header
+     - each flat check
+   * - ``pimd_t3.func.sdc``, ``pimd_t3.shift.sdc``
+     - ``current_design``
+     - ``flow/handoff.tcl``, after ``write_sdc``
+     - the flat checks of the mode
+   * - ``pimd_t3.func.slow.lib`` and the other models
+     - cell ``pimd_t3`` in library ``pimd_t3_func_slow`` (mode and corner as in the file name)
+     - ``write_timing_model -cell_name -library_name``
+     - the model check of the mode and corner
+
+The constraint and model sessions read ``pimd_t3.spef`` into the database of ``pimd``. The timer warns
+that the names differ and annotates the parasitics all the same. ``make check_pins`` reads the LEF of the
+configuration's hand-off cell.
+
 Release 2.0
 ===========
 
@@ -368,7 +419,8 @@ Hand-off views
 the finish stage's database, and then reads each of them back. Both steps take under a minute. The scripts
 are ``flow/handoff.tcl`` and ``scripts/check_handoff.tcl``, and the rules are in ``flow/handoff.mk``. Two
 sessions run side by side, of 4 threads each when writing and 3 when checking. ``HANDOFF_THREADS`` and
-``CHECK_THREADS`` can lower these counts.
+``CHECK_THREADS`` can lower these counts. The files below are the grade's. Those of the derivative are
+named after its own cell (see Release 3.0 hand-off name).
 ``make check_pins`` then compares the LEF's outline, pin names, directions, layers, shapes and order
 along each edge with release 2.0's pin table (``signoff/pins_release20.tsv``, derived by
 ``scripts/pin_move.py`` from release 1.1's table), and each signal pin's side, order, layer and size, and
