@@ -52,3 +52,12 @@ $(PIMD_OUT)/final/pimd_units.png: $(PIMD_OUT)/final/pimd.gds scripts/unit_pictur
 
 .PHONY: units_picture
 units_picture: $(PIMD_OUT)/final/pimd_units.png
+
+# the configuration's power beside a reference layout's, by class, unit, clock domain and hold-buffer cause
+POWER_REFERENCE ?= runs/r15-t3/release14_power.tsv
+POWER_REFERENCE_NAME ?= release 1.4
+power_compare: $(POWER_DIR)/breakdown.tsv
+	$(PYTHON) scripts/power_compare.py --reference $(POWER_REFERENCE) --reference-name "$(POWER_REFERENCE_NAME)" \
+	    --head $(POWER_DIR)/breakdown.tsv --head-name "$(CONFIG)" --out $(POWER_DIR)/compare.rst
+
+.PHONY: power_compare
