@@ -1607,6 +1607,33 @@ class pimd_gate_bench;
     if (`CHECK(!saturated)) fail($sformatf("stimulus: %s: no p'' entry saturates", what));
   endtask
 
+  // GAIN 2.5% above the inverse of the path, on six tones of half-scale peak, leaves d with a linear
+  // error that the fit loads onto the fifth-order terms. The quotient w(TAPS) of step 5 then saturates
+  // and the update must stop with RANGE, although the back substitution would bring every coefficient
+  // back within 32 bits. A solve that went on past the saturated quotient ends with COEF.
+  task test_divide_range();
+    cint_t gain;
+    start_up();
+    prepare_link();
+    set_tones(6, 0.5, 0.2);
+    gain = inverse_gain();
+    reg_write(A_GAIN, pack_pair(cint_t'{round_int(gain.re * 1.025), round_int(gain.im * 1.025)}));
+    wait_cycles(200);
+    run_update("divide range", RESULT_RANGE);
+    check_divide_range("divide range");
+    finish_test();
+  endtask
+
+  // the model's RANGE must come from a quotient of step 5
+  task check_divide_range(string what);
+    cint_t coef [MAX_B];
+    int code, n_seg, step;
+    code = solve_steps(TAPS, model_gram, clip_mask(TAPS, model_cpl), cfg_min_seg, cfg_pivot, coef, n_seg, step);
+    if (`CHECK(code != RESULT_RANGE || step != 5))
+      fail($sformatf("stimulus: %s: the model's solve ends with %s in step %0d, not with RANGE in step 5", what,
+                     result_name(code), step));
+  endtask
+
   task run();
     int seed;
     real watchdog_us = 500.0;
@@ -1655,6 +1682,7 @@ class pimd_gate_bench;
       "restart_capture": test_restart_capture();
       "high_level":     test_high_level();
       "range_carry":    test_range_carry();
+      "divide_range":   test_divide_range();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
