@@ -56,13 +56,14 @@ model = ["models/fakeregfile_128x64.v"]
 # settings rewritten after a long idle and the FIFO after a stopped link, captures and updates at the
 # largest coupler delays (DELAY 1023 and 1022), captures that open as the FIFO restarts after an orx reset
 # with the link running, two updates whose solve scales by a shift of one or more, and an update after
-# one that stopped with RANGE in its read pass and a MIN_SEG write in the first slot after BUSY fell
+# one that stopped with RANGE in its read pass and a MIN_SEG write in the first slot after BUSY fell, and
+# an update that must stop with RANGE where a quotient of the diagonal step saturates
 [[extra_bench]]
 top = "pimd_gate_tb"
 files = ["tests/model/pimd_model_pkg.sv", "tests/tb/pimd_gate_tb.sv"]
 plusargs = ["+test=back_to_back +seed=1", "+test=after_segments +seed=2", "+test=idle_reload +seed=3",
             "+test=idle_fifo +seed=4", "+test=max_delay +seed=5", "+test=restart_capture +seed=6",
-            "+test=high_level +seed=7", "+test=range_carry +seed=8"]
+            "+test=high_level +seed=7", "+test=range_carry +seed=8", "+test=divide_range +seed=9"]
 
 [[inserted]]
 hold = { scan_en = 0 }
