@@ -13,7 +13,8 @@ scripts and notes, was then reviewed from the requirements, the plan and the int
 (W1 to W9). The area recovery of release 1.4, a new layout of release 1.3's function at a smaller
 outline, was planned with the findings A1 to A5. The speed grade of release 2.0 was planned with the
 findings G1 to G5, and its re-timed RTL and constraints were then read by a reader who had no part in them,
-against release 1.4's RTL, the interface specification and the limits (X1 to X4). Each row gives the
+against release 1.4's RTL, the interface specification and the limits (X1 to X4). The three-tap derivative
+of release 3.0 was planned with the findings D1 to D6. Each row gives the
 failing case, its severity, the fix and the test or run that covers it.
 Runs are the testbench runs named by their ``+test`` argument.
 
@@ -587,3 +588,54 @@ Runs are the testbench runs named by their ``+test`` argument.
      - low
      - Written again from the release database.
      - ``make handoff`` on the release database
+   * - D1
+     - Release 2.0's testbench expects values that hold only at TAPS 2 (0x110 and 0x190 unlisted, PARAMS
+       0x00021042, MIN_SEG reset to 8, latency 12, in-flight bound 14), so its axi and reset runs fail at
+       TAPS 3 and a check could be dropped to mend them.
+     - medium
+     - Every TAPS-dependent expectation of the testbench and the further testbench is derived from
+       ``PIMD_TAPS``: B, S, LEAD, the latency, the in-flight bound, PARAMS, MIN_SEG at reset, CLIP_MASK and
+       the first unlisted bank words 0x100 + 4B and 0x180 + 4B. Each run counts its checks and the places
+       in the testbench that made them.
+     - every run at TAPS 3 (s69 derivative_sources, s70) and at TAPS 2 (s69 grade_sources), with the same
+       number of check places per run at both TAPS; ``runs/r15-t3.rst``, Testbench
+   * - D2
+     - A clipped coupler sample taints the next LEAD samples, not the next TAPS - 1, so near a segment edge
+       the taint reaches the next segment.
+     - medium
+     - The specification gives the reach as the sample and the next LEAD (9 at TAPS 3). The clip run adds a
+       clipped coupler sample 3 to 9 samples before a 512-sample segment edge.
+     - clip at TAPS 3, with CLIP_MASK and the SEGMENTS result checked against the model (s69, s70)
+   * - D3
+     - The derivative's limits had no outline, and a die goal derived from the project's own routed area
+       would pass whatever that area came to.
+     - medium
+     - The outline is derived from the first routed design's used area, and at RTL freeze the die at 56.0%
+       of the used area goes into the locked limits before the derivative is closed.
+     - ``doc/plan.rst``, Outline at TAPS 3, and ``runs/r15-t3.rst``, RTL freeze: 25,042 um2 used (run
+       l61), core 248.400 x 179.820 um, die 46,536 um2, die goal 46,588 um2
+   * - D4
+     - The latency of 12 at TAPS 3 rested on an injector sum stage whose slack moved by up to 137 ps
+       between placements of the same RTL.
+     - medium
+     - The latency was decided from three placements with the injector's placement region before the
+       specification and the testbench were written. It stays 12, and a latency of 13 would have split the
+       sum in a TAPS 3 branch.
+     - the sum stage before the placement's repair (+31.9, +6.0 and +17.4 ps with the first RTL; +21.0,
+       +15.6 and +16.8 ps at seeds 1 to 3 on the final outline, l61, l63 and l64; gate -41 ps); the
+       equivalence check of the TAPS 2 RTL against release 2.0 (``make equiv_release20``, s69)
+   * - D5
+     - Testbench and integration run times at TAPS 3 were not budgeted.
+     - minor
+     - The integration run records each step's time and the testbench's total against its bound.
+     - s69: ``.ci/run`` on a fresh clone with an empty HOME, 12 of 12 steps in 553 s; testbench 19.1 s of
+       simulation against 40 s
+   * - D6
+     - Both layouts would hand off a cell named ``pimd``, and the integration notes compared the derivative
+       with release 1.4 only.
+     - minor
+     - The derivative's views name the cell ``pimd_t3`` while its database keeps ``pimd``, and the
+       integration notes compare it with releases 1.4 and 2.0.
+     - ``doc/integration.rst``, Release 3.0; ``make CONFIG=pimd_t3 handoff`` on l61's database, 10 of 10
+       read-back checks with every view named ``pimd_t3`` and seen to fail on views left as ``pimd``;
+       ``make check_pins``, 280 pins

@@ -1,0 +1,1 @@
+set place_seed       3
