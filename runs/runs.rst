@@ -733,3 +733,133 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - README.rst, Build and test
+   * - s66
+     - 0b79ef8
+     - lock, design and bench of pimd_t3 (TAPS 3): PASS, 17 of 17, update 8,261 cycles, latency 12
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - s67
+     - 0b79ef8
+     - lock, design and bench of the grade (TAPS 2): PASS, 17 of 17
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - s68
+     - 0b79ef8
+     - mutants and coverage of pimd_t3: PASS; survivors 95 and 108
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - l60
+     - 0b79ef8
+     - GDS of pimd_t3 on the first outline (256.176 x 182.790 um); placed core_clk -10.3 ps before repair; used area 25,131 um2 (53.7%)
+     - +17.9 (core_clk, SS, flow)
+     - 0
+     - +21.1 (core_clk, FF, flow)
+     - 2 tracks
+     -
+     -
+     - r15-t3.rst
+   * - s69
+     - fba5655
+     - .ci/run on a fresh clone with an empty HOME, three lanes: 12 of 12 steps in 553 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - l61
+     - 5ddc6a2
+     - GDS of pimd_t3 on the outline from l60's used area (248.400 x 179.820 um); placed core_clk +3.2 ps before repair; utilization 56.06%
+     - +20.3 (core_clk, SS, flow)
+     - 0
+     - +12.9 (shift, flow)
+     - 2 tracks
+     - 0
+     - 12,494
+     - r15-t3.rst
+   * - s70
+     - d2e4987
+     - whole sign-off of pimd_t3 on l61: 28 passed, record failed (no row for pimd_t3 yet); own checks 5 of 5, clock script and gate checks passed; 83.15 mW
+     - +29.0 (func, SS)
+     - 0
+     - +12.7 (shift, FF)
+     -
+     - 0
+     - 12,494
+     - r15-t3.rst
+   * - l62
+     - b985965
+     - release 1.4 rebuilt to GDS for its power by unit and clock
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - s71
+     - b985965
+     - power of the rebuilt release 1.4 (--only power): 81.129 mW, as released
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - l63
+     - 475762a
+     - placement of pimd_t3 with seed 2: core_clk +6.7 ps before repair, sum stage +15.6 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - l64
+     - 475762a
+     - placement of pimd_t3 with seed 3: core_clk -19.2 ps before repair, sum stage +16.8 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - l65
+     - 475762a
+     - placement of pimd_t3 with the injector's region 62% full: core_clk -31.7 ps before repair, sum stage -10.1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15-t3.rst
+   * - s72
+     - 475762a
+     - whole sign-off of pimd_t3 on l61 with --record: SIGNOFF PASS, 28 checks; own checks 5 of 5, clock script and gate checks passed; 83.15 mW
+     - +29.0 (func, SS)
+     - 0
+     - +12.7 (shift, FF)
+     - 2 tracks
+     - 0
+     - 12,494
+     - r15-t3.rst
