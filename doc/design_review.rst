@@ -628,8 +628,8 @@ Runs are the testbench runs named by their ``+test`` argument.
      - Testbench and integration run times at TAPS 3 were not budgeted.
      - minor
      - The integration run records each step's time and the testbench's total against its bound.
-     - s69: ``.ci/run`` on a fresh clone with an empty HOME, 12 of 12 steps in 553 s; testbench 19.1 s of
-       simulation against 40 s
+     - s73: ``.ci/run`` on a fresh clone of 43ecbe4 with an empty HOME, 12 of 12 steps in 450 s; the
+       testbench's runs 15.9 s of simulation at TAPS 3 and 13.7 s at TAPS 2, against 40 s (s69: 553 s)
    * - D6
      - Both layouts would hand off a cell named ``pimd``, and the integration notes compared the derivative
        with release 1.4 only.

@@ -223,7 +223,7 @@ s_axi_aresetn.
    * - 0x028
      - MIN_SEG
      - RW
-     - 8
+     - S/2 (8 at TAPS 2, 4 at TAPS 3)
      - MIN_SEG [4:0], fewest unclipped segments a solve accepts
    * - 0x02C
      - PIVOT
@@ -249,7 +249,7 @@ s_axi_aresetn.
      - CLIP_MASK
      - RO
      - 0
-     - clip bit of each segment of the last capture [15:0]
+     - clip bit of each segment of the last capture [S-1:0] ([15:0] at TAPS 2, [7:0] at TAPS 3), 0 above
    * - 0x040 + 4j
      - FD_TAP j
      - RW

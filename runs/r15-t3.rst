@@ -26,22 +26,22 @@ across a 512-sample edge, and add the further bench's tests range_carry and divi
 bench counted no checks, so the count of check places is the measure that no check was dropped: each run
 has the same number of places at both TAPS (s69, derivative_sources and grade_sources).
 
-=========== ========== ============ ===========
-run         places     checks TAPS 2 checks TAPS 3
-=========== ========== ============ ===========
-workload    52         322,963      373,499
-stalls      31         64,067       66,131
-axi         70         1,094,690    1,254,395
-reset_core  63         515,594      570,377
-reset_axi   70         407,204      464,649
-reset_orx   54         261,957      262,577
-fifo        57         853,696      853,842
-clip        54         714,907      766,256
-solver      58         2,995,322    3,400,766
-coupler     51         312,411      362,949
-corners     63         831,214      834,127
-capture     64         804,617      805,095
-=========== ========== ============ ===========
+==========  ======  =============  =============
+run         places  checks TAPS 2  checks TAPS 3
+==========  ======  =============  =============
+workload    52      322,963        373,499
+stalls      31      64,067         66,131
+axi         70      1,094,690      1,254,395
+reset_core  63      515,594        570,377
+reset_axi   70      407,204        464,649
+reset_orx   54      261,957        262,577
+fifo        57      853,696        853,842
+clip        54      714,907        766,256
+solver      58      2,995,322      3,400,766
+coupler     51      312,411        362,949
+corners     63      831,214        834,127
+capture     64      804,617        805,095
+==========  ======  =============  =============
 
 The bench passes 17 of 17 items at TAPS 3 (s66, s69, s70) and at TAPS 2 (s67, s69). At TAPS 3 the
 update takes 8,261 solve_clk cycles, against 16,384 and the plan's estimate of about 8,350, and the
@@ -92,17 +92,17 @@ The latency stays 12 at TAPS 3. The injector's sum stage (product_9 to corr_10) 
 slack at SS before the placement's repair, in ps, against the gates of -41 ps (core_clk), -81 ps
 (train_clk, aclk, orx_clk) and -163 ps (solve_clk):
 
-======================== ============ ============ ======= ======= ======== ==========
-placement                sum stage    u_injector   train   solve   aclk     RTL
-======================== ============ ============ ======= ======= ======== ==========
-first RTL, A, B, C       +31.9, +6.0,                                        before the
-                         +17.4                                               two changes
-l60, first outline       -3.6         -10.3        +9.4    +108.2  +178.7   0b79ef8
-l61, seed 1              +21.0        +3.2         +31.2   +123.7  +552.0   0b79ef8
-l63, seed 2              +15.6        +6.7         +38.9   +154.2  +567.7   0b79ef8
-l64, seed 3              +16.8        -19.2        +28.4   +85.9   +568.7   0b79ef8
-l65, region 62% full     -10.1        -31.7        +30.4   +134.6  +567.9   0b79ef8
-======================== ============ ============ ======= ======= ======== ==========
+====================  ============  ==========  =====  ======  ======  ===========
+placement             sum stage     u_injector  train  solve   aclk    RTL
+====================  ============  ==========  =====  ======  ======  ===========
+first RTL, A, B, C    +31.9, +6.0,                                     before the
+                      +17.4                                            two changes
+l60, first outline    -3.6          -10.3       +9.4   +108.2  +178.7  0b79ef8
+l61, seed 1           +21.0         +3.2        +31.2  +123.7  +552.0  0b79ef8
+l63, seed 2           +15.6         +6.7        +38.9  +154.2  +567.7  0b79ef8
+l64, seed 3           +16.8         -19.2       +28.4  +85.9   +568.7  0b79ef8
+l65, region 62% full  -10.1         -31.7       +30.4  +134.6  +567.9  0b79ef8
+====================  ============  ==========  =====  ======  ======  ===========
 
 Over the three seeds on the final outline the injector's worst path spreads over 25.9 ps (+6.7 to
 -19.2), against up to 137 ps in release 2.0, and the sum stage over 5.4 ps. Every placement is within
@@ -114,14 +114,14 @@ environment it is overridden by the configuration, and the run repeats seed 1.
 Two RTL changes at TAPS 3 brought the units within their gates, each at its cause. Worst setup at
 synthesis, default seed and seeds 1 to 3, in ps (commit messages of 4e1ebcb and 41c2d26):
 
-========================================== ================================ ================================
-path or unit                               before                           after
-========================================== ================================ ================================
-injector, active bank to product_cs_8      -149.5, -56.6, -75.8, -68.4      -27.9, -54.6, -40.0, -65.8
-u_injector (4e1ebcb, Booth digits stored)  -149.5, -56.6, -75.8, -68.4      -40.2, -63.3, -51.4, -65.8
-solver's Gram sum total                    -40.0, +99.5, +57.9, +38.1       +302.9, +365.6, +343.5, +200.0
-u_solver (41c2d26, 51-bit sum in halves)   -60.1, -116.5, -148.9, -103.4    -107.0, -50.3, -211.2, -92.8
-========================================== ================================ ================================
+=========================================  =============================  ==============================
+path or unit                               before                         after
+=========================================  =============================  ==============================
+injector, active bank to product_cs_8      -149.5, -56.6, -75.8, -68.4    -27.9, -54.6, -40.0, -65.8
+u_injector (4e1ebcb, Booth digits stored)  -149.5, -56.6, -75.8, -68.4    -40.2, -63.3, -51.4, -65.8
+solver's Gram sum total                    -40.0, +99.5, +57.9, +38.1     +302.9, +365.6, +343.5, +200.0
+u_solver (41c2d26, 51-bit sum in halves)   -60.1, -116.5, -148.9, -103.4  -107.0, -50.3, -211.2, -92.8
+=========================================  =============================  ==============================
 
 Placement A of the first RTL read u_solver at -172.3 ps before repair, on the 64-bit Gram sum, against
 the gate of -163 ps. After the change the solver reads +85.9 to +154.2 ps placed.
@@ -150,16 +150,16 @@ The whole flow took 4 min 20 s. Global routing ended with 2 tracks of overflow o
 detailed routing with 0 violations. Setup and hold after the routed-database stage
 (``eco/slack_after.rpt``), in ps:
 
-========== ============== ============== ============= =============
-clock      setup slow     hold slow      setup fast    hold fast
-========== ============== ============== ============= =============
-core_clk   +20.3          +62.9          +237.3        +21.7
-train_clk  +22.5          +58.6          +412.8        +21.4
-solve_clk  +154.1         +71.5          +528.6        +26.7
-aclk       +119.1         +85.4          +437.6        +34.2
-orx_clk    +292.0         +68.7          +570.1        +28.9
-scan shift +4,528.5       +12.9
-========== ============== ============== ============= =============
+==========  ==========  =========  ==========  =========
+clock       setup slow  hold slow  setup fast  hold fast
+==========  ==========  =========  ==========  =========
+core_clk    +20.3       +62.9      +237.3      +21.7
+train_clk   +22.5       +58.6      +412.8      +21.4
+solve_clk   +154.1      +71.5      +528.6      +26.7
+aclk        +119.1      +85.4      +437.6      +34.2
+orx_clk     +292.0      +68.7      +570.1      +28.9
+scan shift  +4,528.5    +12.9
+==========  ==========  =========  ==========  =========
 
 Hold buffers by stage: 2,549 after the clock tree, 905 more at routing and 1,071 in the routed-database
 stage, 4,525 in all against release 1.4's 3,960 and release 2.0's 5,900 or so. By cause (``make
@@ -215,21 +215,20 @@ Release 1.4 was rebuilt from b985965 (l62) and its power measured again (s71, 81
 ``runs/r15-t3/release14_power.tsv`` and ``pimd_t3_power.tsv``, which ``make power_breakdown`` wrote).
 The derivative draws 83.148 mW, 2.02 mW more, 67.67 pJ a sample against 66.02:
 
-=================== =========== ======== ==================================================================
-unit                release 1.4 pimd_t3  cause
-=================== =========== ======== ==================================================================
-training engine     3.768       5.140    27 Gram and cross-correlation entries in place of 14: 4,823 flops
+=================  ===========  =======  =================================================================
+unit               release 1.4  pimd_t3  cause
+=================  ===========  =======  =================================================================
+training engine    3.768        5.140    27 Gram and cross-correlation entries in place of 14: 4,823 flops
                                          against 3,242, the two accumulator banks 1.154 mW against 0.592
-injector            6.898       7.555    six complex products in place of four and the third tap's
+injector           6.898        7.555    six complex products in place of four and the third tap's
                                          history: 2,451 flops against 1,790, product_cs_8 0.907 mW
                                          against 0.610
-solver              0.070       0.120    6x6 solve, 2,940 flops against 1,916
-capture, FIFO       30.757      30.791   unchanged
-Gram store          10.476      10.480   unchanged, 432 of 512 words in place of 448
-register block,     0.331       0.379    six coefficient words a bank
-sequencer, clocks
-top level           0.829       0.686    fewer repair buffers at the top
-=================== =========== ======== ==================================================================
+solver             0.070        0.120    6x6 solve, 2,940 flops against 1,916
+capture, FIFO      30.757       30.791   unchanged
+Gram store         10.476       10.480   unchanged, 432 of 512 words in place of 448
+regs, seq, clkrst  0.331        0.379    six coefficient words a bank in the register block
+top level          0.829        0.686    fewer repair buffers at the top
+=================  ===========  =======  =================================================================
 
 By clock, core_clk rises from 7.80 to 8.42 mW, train_clk from 33.75 to 35.15 mW and solve_clk from 0.13
 to 0.19 mW; aclk, orx_clk and the macros shared by train_clk and solve_clk are unchanged. By class, the
@@ -250,27 +249,29 @@ the west (2,636 um2), FIFO brown in the south east (759 um2), capture orange bes
 register block blue (502 um2). A register takes its unit from its name and any other cell the unit that
 most of its neighbours have, so that a cell between two units is drawn in one of them.
 
-Integration run s69
--------------------
+Integration runs s69 and s73
+----------------------------
 
-``.ci/run`` on a fresh clone of fba5655 with an empty HOME passed 12 of 12 steps in 553 s:
+``.ci/run`` on a fresh clone with an empty HOME passed 12 of 12 steps on fba5655 in 553 s (s69, below)
+and on 43ecbe4, with the further bench's new test and the renamed hand-off views, in 450 s (s73, with
+the bench's runs at 15.9 s of simulation at TAPS 3 and 13.7 s at TAPS 2, against 40 s). Steps of s69:
 
-===================== ======= ========
-step                  from s  took s
-===================== ======= ========
-derivative_mutants    0       351
-release20_equivalence 0       21
-synthesis             0       11
-layout                11      26
-settings              21      2
-grade_sources         23      49
-early                 37      516
-equivalence           37      46
-derivative_sources    72      64
-own_checks            83      16
-floorplan_rules       99      7
-gate_activity         136     110
-===================== ======= ========
+=====================  ======  ======
+step                   from s  took s
+=====================  ======  ======
+derivative_mutants     0       351
+release20_equivalence  0       21
+synthesis              0       11
+layout                 11      26
+settings               21      2
+grade_sources          23      49
+early                  37      516
+equivalence            37      46
+derivative_sources     72      64
+own_checks             83      16
+floorplan_rules        99      7
+gate_activity          136     110
+=====================  ======  ======
 
 Not done in this part
 ---------------------

@@ -863,3 +863,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 12,494
      - r15-t3.rst
+   * - s73
+     - 43ecbe4
+     - .ci/run on a fresh clone with an empty HOME, alone: 12 of 12 steps in 450 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.rst, Build and test
