@@ -25,6 +25,34 @@ def read_sizes(lef_files):
     return sizes
 
 
+def read_placement(path, sizes):
+    units = 1000
+    die = None
+    cells = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                break
+            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                die = [int(value) / units for value in match.groups()]
+            match = re.match(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if match:
+                name, master = match.group(1).replace("\\", ""), match.group(2)
+                if master not in sizes:
+                    raise SystemExit(f"no size for {master}")
+                width, height = sizes[master]
+                if match.group(5) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                cells.append((name, master, int(match.group(3)) / units, int(match.group(4)) / units, width, height))
+    if die is None:
+        raise SystemExit(f"no DIEAREA in {path}")
+    return die, cells
+
+
 def write_png(path, pixels):
     height, width, _ = pixels.shape
     rows = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
@@ -76,30 +104,8 @@ def main():
         raise SystemExit("nothing to mark: give --changes or --mark")
     sizes = read_sizes(args.lef)
 
-    units = 1000
-    die = None
-    cells = []
-    with open(args.def_file) as handle:
-        for line in handle:
-            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = int(match.group(1))
-            match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-            if match:
-                die = [int(value) / units for value in match.groups()]
-            match = re.match(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
-            if match:
-                name, master = match.group(1).replace("\\", ""), match.group(2)
-                name = renamed.get(name, name)
-                if master not in sizes:
-                    raise SystemExit(f"no size for {master}")
-                width, height = sizes[master]
-                if match.group(5) in ("E", "W", "FE", "FW"):
-                    width, height = height, width
-                cells.append((name, master, int(match.group(3)) / units, int(match.group(4)) / units, width, height))
-    if die is None:
-        raise SystemExit(f"no DIEAREA in {args.def_file}")
-
+    die, placed = read_placement(args.def_file, sizes)
+    cells = [(renamed.get(name, name), master, x, y, width, height) for name, master, x, y, width, height in placed]
     scale = args.width / (die[2] - die[0])
     columns = args.width
     rows = int(round((die[3] - die[1]) * scale))

@@ -8,58 +8,37 @@ import sys
 
 import numpy
 
-from eco_picture import read_sizes, write_png
+from eco_picture import read_placement, read_sizes, write_png
 
 # cells on larger nets (clocks, resets, scan enable) say nothing of the unit that they serve
 LARGEST_NET = 64
 
 
-def read_def(path, sizes):
-    units = 1000
-    die = None
-    cells = {}
+def read_nets(path):
     nets = []
-    section = None
+    section = False
     pending = None
     with open(path) as handle:
         for line in handle:
-            if line.startswith(("COMPONENTS", "NETS", "SPECIALNETS", "PINS")):
-                section = line.split()[0]
+            if line.startswith("NETS"):
+                section = True
                 continue
-            if line.startswith("END "):
-                section = None
+            if not section:
                 continue
-            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = int(match.group(1))
-            match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-            if match:
-                die = [int(value) / units for value in match.groups()]
-            if section == "COMPONENTS":
-                match = re.match(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
-                if match:
-                    name, master = match.group(1).replace("\\", ""), match.group(2)
-                    if master not in sizes:
-                        raise SystemExit(f"no size for {master}")
-                    width, height = sizes[master]
-                    if match.group(5) in ("E", "W", "FE", "FW"):
-                        width, height = height, width
-                    cells[name] = (master, int(match.group(3)) / units, int(match.group(4)) / units, width, height)
-            elif section == "NETS":
-                # a net's connections end where its first option or its semicolon begins
-                if re.match(r"^\s*- ", line):
-                    pending = []
-                if pending is not None:
-                    head = re.split(r"\s\+\s|;", line, maxsplit=1)
-                    pending.extend(re.findall(r"\( (\S+) \S+ \)", head[0]))
-                    if len(head) > 1:
-                        nets.append([name.replace("\\", "") for name in pending if name != "PIN"])
-                        pending = None
-    if die is None:
-        raise SystemExit(f"no DIEAREA in {path}")
+            if line.startswith("END NETS"):
+                break
+            # a net's connections end where its first option or its semicolon begins
+            if re.match(r"^\s*- ", line):
+                pending = []
+            if pending is not None:
+                head = re.split(r"\s\+\s|;", line, maxsplit=1)
+                pending.extend(re.findall(r"\( (\S+) \S+ \)", head[0]))
+                if len(head) > 1:
+                    nets.append([name.replace("\\", "") for name in pending if name != "PIN"])
+                    pending = None
     if not nets:
         raise SystemExit(f"no NETS in {path}")
-    return die, cells, nets
+    return nets
 
 
 def label_cells(cells, nets, units):
@@ -110,7 +89,9 @@ def main():
             raise SystemExit(f"colour {colour} of {name} is not rrggbb")
         units[name] = (re.compile(pattern), numpy.array([int(colour[k:k + 2], 16) for k in (0, 2, 4)], float))
     sizes = read_sizes(args.lef)
-    die, cells, nets = read_def(args.def_file, sizes)
+    die, placed = read_placement(args.def_file, sizes)
+    cells = {name: (master, x, y, width, height) for name, master, x, y, width, height in placed}
+    nets = read_nets(args.def_file)
 
     logic = {name: cell for name, cell in cells.items()
              if not cell[0].startswith(("FILLER", "TAPCELL", "DECAP")) and not (cell[3] > 5 and cell[4] > 5)}
