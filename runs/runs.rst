@@ -873,3 +873,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - README.rst, Build and test
+   * - s74
+     - 631e32f
+     - .ci/run on a fresh clone with an empty HOME, alone: 12 of 12 steps in 446 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.rst, Build and test
