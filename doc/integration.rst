@@ -11,7 +11,9 @@ Clocks
 core_clk and aclk come from the same generator, with every aclk rising edge on a core_clk rising edge.
 The block times every path between them as a single core_clk cycle, so the two pins must arrive with the
 same insertion delay at the block's boundary. orx_clk may have any phase and a frequency offset of up to
-100 ppm from the core_clk generator's 737.28 MHz.
+100 ppm from the core_clk generator's 614.4 MHz (pimd_t3) or 737.28 MHz (pimd). The FIFO's write side is
+reset only while orx_clk runs; until orx_clk has run through a reset, the FIFO may report a start and a
+slip that the link did not cause.
 
 The port budgets count from the mean clock arrival at the block's own port registers, not from the clock
 pin. The neighbours' registers that launch into tx_in and capture tx_out (and the AXI master's) must be
@@ -25,7 +27,7 @@ Resets
 ======
 
 Each reset is synchronous to its own clock and may be asserted alone. core_rst_n must be held for at
-least four core_clk cycles. While core_rst_n is asserted the divided clocks stop, so train_clk and
+least four core_clk cycles, and s_axi_aresetn for at least two aclk cycles. While core_rst_n is asserted the divided clocks stop, so train_clk and
 solve_clk logic is reset only after the release. Software waits for STATUS.READY before it uses the block;
 until then every access except to ID and STATUS completes with SLVERR.
 

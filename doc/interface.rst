@@ -23,7 +23,7 @@ Ports
      - 1
      - 
      - north
-     - 1474.56 MHz core clock; in scan shift the shift clock
+     - core clock, 1228.8 MHz (pimd_t3) or 1474.56 MHz (pimd); in scan shift the shift clock
    * - core_rst_n
      - in
      - 1
@@ -71,7 +71,7 @@ Ports
      - 1
      - 
      - south
-     - 737.28 MHz observation clock, asynchronous
+     - observation clock, 614.4 MHz (pimd_t3) or 737.28 MHz (pimd), asynchronous
    * - orx_rst_n
      - in
      - 1
@@ -95,7 +95,7 @@ Ports
      - 1
      - 
      - north
-     - 737.28 MHz register clock, rising edges on core_clk rising edges
+     - register clock, 614.4 MHz (pimd_t3) or 737.28 MHz (pimd), rising edges on core_clk rising edges
    * - s_axi_aresetn
      - in
      - 1
@@ -158,7 +158,8 @@ The observation link sends one 64-bit word per orx_clk cycle with orx_valid high
 core reset the write side waits for the first orx_valid, then writes every cycle. Once the FIFO has
 started, any cycle with orx_valid low is a slip, as is an overflow or underflow. A slip flushes the FIFO,
 which restarts at the next orx_valid. With the link running, the read side is reading again within 64
-core_clk cycles of the slip. Every start and every slip sets STATUS.ALIGN_STALE, and a slip
+core_clk cycles of the slip. With the link sending, the read side is reading within 64 core_clk cycles of
+the link's first word after orx_rst_n, or of STATUS.READY after core_rst_n. Every start and every slip sets STATUS.ALIGN_STALE, and a slip
 invalidates a capture in progress.
 
 Registers
@@ -209,7 +210,8 @@ s_axi_aresetn.
      - RESULT
      - RO
      - 0
-     - RESULT [3:0] of the last update or refused command, N_SEG [12:8] of the last solve
+     - RESULT [3:0] of the last update or refused command, N_SEG [12:8] of the last solve, written when
+       the solve ends (B + 1 core_clk cycles before RESULT when the update swaps)
    * - 0x020
      - ALIGN
      - RW
@@ -264,7 +266,8 @@ s_axi_aresetn.
      - CAP_DATA
      - RO
      - 
-     - Q [15:0], I [31:16] of the sample at CAP_ADDR; a read increments INDEX
+     - Q [15:0], I [31:16] of the sample at CAP_ADDR of the last capture, taken by CAPTURE or by UPDATE;
+       a read increments INDEX
    * - 0x068
      - OUT_SAT
      - RW
@@ -306,13 +309,15 @@ STATUS
      - the last capture completed
    * - 3
      - CAPTURE_VALID
-     - the last capture had no transmit gap or stall and no FIFO slip
+     - the last capture had no transmit gap or stall, and the FIFO was reading, with no start or slip, at
+       every edge from the command to the capture's end
    * - 4
      - ALIGN_STALE
      - the FIFO has started or slipped since ALIGN was last accepted
    * - 5
      - FIFO_RUN
-     - the FIFO read side is reading
+     - the FIFO read side is reading; it can change up to five core_clk cycles before the start or slip
+       sets ALIGN_STALE and EVENT_SINCE_CAPTURE
    * - 6
      - EVENT_SINCE_CAPTURE
      - the FIFO has started or slipped since the last capture began
@@ -362,7 +367,11 @@ active bank from the shadow bank. A command written while BUSY is refused with R
 while ALIGN_STALE is set is refused with RESULT = STALE; a refused command completes with OKAY. SWAP
 while BUSY is refused the same way. IRQ_STATUS.UPDATE_DONE is set by a swap of an update,
 UPDATE_FAIL by any other end of an update or a refused command, and CAPTURE_DONE at the end of every
-capture. irq is a register on aclk that is high while any bit of IRQ_STATUS & IRQ_EN is set. It follows
+capture. A capture ends at one core_clk edge, at which CAPTURED and CAPTURE_VALID take their new values
+(and BUSY falls after CAPTURE). An update ends at the edge of its swap or of its stop, at which BUSY falls
+and RESULT is written. A refused command writes RESULT at its perform edge. UPDATE_DONE, UPDATE_FAIL and
+CAPTURE_DONE are set at the core_clk edge after these edges. IRQ_STATUS.ALIGN_STALE is set at the edge
+after each FIFO start or slip sets STATUS.ALIGN_STALE, also when that bit is already set. irq is a register on aclk that is high while any bit of IRQ_STATUS & IRQ_EN is set. It follows
 a change of those registers at the first aclk rising edge after the core_clk edge that makes it.
 
 Capture
@@ -370,18 +379,22 @@ Capture
 
 The transmit capture holds 4,096 consecutive samples that left on tx_out, and the coupler capture
 4,096 consecutive coupler samples from the FIFO. Coupler sample i is the one that the FIFO delivered
-DELAY sample periods (of 678.2 ps) after transmit sample i left, plus a fixed latency of the packer and
+DELAY sample periods (813.8 ps at pimd_t3, 678.2 ps at pimd) after transmit sample i left, plus a fixed latency of the packer and
 of the FIFO's read side. Between two captures with no FIFO start or slip in between, the coupler capture
 therefore moves against the transmit capture by exactly the change in DELAY. An odd DELAY delays the
 transmit stream by one sample ahead of the packer, and the coupler capture starts (DELAY + 1)/2 words
 after the transmit capture. A capture is invalid when one of its transmit samples did not leave in the
-cycle after the one before it (a gap, or tx_out_valid high with tx_out_ready low), or when the FIFO
-slips or is not running during it.
+cycle after the one before it (a gap, or tx_out_valid high with tx_out_ready low), or when the FIFO was
+not reading, or started or slipped, at any core_clk edge from the command's perform edge to the
+capture's end. The transmit capture begins with a sample that leaves within 16 core_clk cycles after the
+command's perform edge, and the capture ends within 64 core_clk cycles after its last coupler word
+arrives on orx_data.
 
 The analog loop that DELAY compensates (DAC transport to observation link) is fixed in time, so its value
-in samples follows the sample rate. At 1474.56 Msps the largest DELAY, 1,023, covers 694 ns of loop, against
-833 ns at release 1.4's 1228.8 Msps, and a loop of 100 ns takes a DELAY of about 147 rather than 123.
-ALIGN is measured again at this rate, as after any change to the loop.
+in samples follows the sample rate. The largest DELAY, 1,023, covers 833 ns of loop at 1228.8 Msps
+(pimd_t3 and releases 1.0 to 1.4) and 694 ns at 1474.56 Msps (pimd), and a loop of 100 ns takes a DELAY
+of about 123 and 147 respectively. ALIGN is measured again after a change of rate, as after any change
+to the loop.
 
 Alignment
 ---------
@@ -446,7 +459,7 @@ Requests that meet
      - SLVERR, the shadow bank keeps its value
    * - CMD write with several bits set
      - one command is taken, UPDATE before CAPTURE before SWAP; the others are dropped
-   * - command refused in the cycle in which an update ends
+   * - command performed at the edge at which an update ends
      - RESULT takes the refusal code, and IRQ_STATUS still gets the update's UPDATE_DONE or UPDATE_FAIL
    * - AXI read of CAP_DATA while BUSY
      - SLVERR, INDEX unchanged
@@ -498,7 +511,9 @@ Resets
        dropped. The transmit stream, the configuration and an update in progress are unaffected.
    * - orx_rst_n
      - The FIFO is flushed, which is a slip if it had started. The transmit stream and AXI are
-       unaffected.
+       unaffected. orx_rst_n acts from the orx_clk edge after the one at which it is first sampled low:
+       a word with orx_valid high at that edge is written, so the FIFO has started and the flush is a
+       slip.
 
 The first access after any reset ends is accepted and completes normally.
 
@@ -511,13 +526,18 @@ first. Each access completes within 16 aclk cycles, except a CAP_DATA read, whic
 macro and completes within 32.
 
 The core side performs each access at one core_clk rising edge. A read returns the register as it stood
-before that edge, and a write takes effect at that edge. An access other than to ID, taken alone by the
+before that edge, and a write takes effect at that edge (the interrupt bit of a refused command one edge
+later, see Commands). A read of ID, a write with any wstrb bit low, and an access refused because the
+core side is in reset or STATUS.READY is clear (a read of STATUS once the core side has left reset
+excepted) are answered at the first aclk rising edge after they are taken, and never reach the core side.
+An access other than to ID, taken alone by the
 idle slave at aclk edge a (the read's address, or the later of the write's address and data), is
 performed at the first core_clk edge e at or after a + 5 core_clk cycles whose previous core_clk edge,
 e - 1, is a rising edge of solve_clk. Its response rises at the first aclk rising edge after e, except for
 a CAP_DATA read, which waits for the capture macro. When a read and a write are taken at one edge, the
 write goes first and the read is performed as if it had been taken alone at the aclk edge of the write's
-B handshake.
+B handshake. An access taken while one that s_axi_aresetn cut off is still being performed on the core
+side is performed after it, up to 12 core_clk cycles later than this rule gives.
 
 A sample that leaves at edge n is therefore in the count that a read of OUT_SAT performed at edge n + 2
 or later returns, if COUNT was below 65,535 and no clear was performed from edge n + 2 up to the read,

@@ -135,7 +135,7 @@ TAPS-1. Delays count accepted samples, not clock cycles, and samples before the 
 count as zero.
 
 A full-scale sample (-32768, -32768) gives a = b = -2048, m = 2^23, e2 = 2047, e4 = 2046 and
-t3 = t5 = (-2047, -2047).
+t3 = (-2047, -2047) and t5 = (-2046, -2046).
 
 Correction
 ----------
@@ -281,23 +281,23 @@ Clocks and modes
      - sinks
    * - core_clk
      - pin, north edge
-     - 678.2 ps
+     - 813.8 ps (pimd_t3), 678.2 ps (pimd)
      - injector, capture packer, configuration registers, sequencer, core half of the bridge, dividers
    * - train_clk
      - core_clk divided by 2
-     - 1356.4 ps
+     - 1627.6 ps (pimd_t3), 1356.4 ps (pimd)
      - capture macros, FIFO read side, training engine, Gram store writes
    * - solve_clk
      - core_clk divided by 4
-     - 2712.8 ps
+     - 3255.2 ps (pimd_t3), 2712.8 ps (pimd)
      - solver, Gram store reads
    * - aclk
      - pin, north edge, 2:1 with core_clk
-     - 1356.4 ps
+     - 1627.6 ps (pimd_t3), 1356.4 ps (pimd)
      - AXI4-Lite slave, aclk half of the bridge
    * - orx_clk
      - pin, south edge, asynchronous
-     - 1356.4 ps
+     - 1627.6 ps (pimd_t3), 1356.4 ps (pimd)
      - FIFO write side
 
 Both divider flops are clocked by core_clk and held while the registered core reset is asserted. On the
@@ -479,7 +479,8 @@ Crossings
      - single cycle of the faster clock
    * - orx_clk to train_clk
      - 16-word FIFO in flops, 5-bit Gray pointers through two-flop synchronizers
-     - set_max_delay of 1356.4 ps on pointers and data words, false path for hold
+     - set_max_delay of one orx_clk period (1627.6 ps at pimd_t3, 1356.4 ps at pimd) on pointers and
+       data words, false path for hold
    * - core reset to orx_clk
      - reset synchronizer
      - holds the FIFO write side in flush
@@ -487,7 +488,8 @@ Crossings
 No path among core_clk, train_clk, solve_clk and aclk is false or multicycle. The aclk domain talks only to
 core_clk. A core_clk register that feeds a divided domain loads only in the core_clk cycle that begins with that
 domain's rising edge, so it changes half way through the divided cycle and is sampled at the next divided
-edge. A pulse from a divided domain is taken on the core side only in that same cycle. Loading at the
+edge. A pulse from a divided domain is taken on the core side only in that same cycle, except by the
+sequencer's check of the FIFO over a capture (Sequencer to units). Loading at the
 divided clock's own edge is avoided because the divided clock is a flop output: in RTL simulation a
 divided-domain flop would see the new value at that edge, where silicon sees the old one.
 
@@ -497,7 +499,7 @@ Observation FIFO
 Each Gray pointer reaches the other side one to three periods late: its register, up to one period of
 wire (the set_max_delay bound), and two synchronizer stages. The write side therefore sees a read up to
 three orx_clk periods after it happens, and the read side sees a write up to three train_clk periods
-later. Both clocks run at 737.28 MHz, so a full round trip takes up to six periods plus one period of
+later. Both clocks run at 614.4 MHz (pimd_t3) or 737.28 MHz (pimd), so a full round trip takes up to six periods plus one period of
 phase, about eight in all.
 
 The read side starts when it sees a fill of six words. By then up to three more words have been written,
@@ -924,6 +926,12 @@ held until the unit's done level rises; each unit clears done when its start fal
 as a registered value and is sampled with the phase signals above. The solver's coefficients stay on its
 ``coef`` bus from done until the next start, and the sequencer copies them into the shadow bank with the
 shadow write port of the injector, one word a core_clk cycle, and then requests the swap.
+
+Capture verdict. The sequencer reads the FIFO read side's run level and its start and slip pulses at
+every core_clk edge from the command's perform edge to the capture's end, with its own registered copy of
+the pulses, and the capture is valid only if the capture unit found no fault and the FIFO was reading
+with no pulse at each of these edges. A train_clk register is seen at two core_clk edges in each of its
+cycles, both timed as single core_clk cycles, and a pulse seen twice changes nothing.
 
 Capture read port. ``rd_en`` and a word address of 11 bits read the transmit and coupler words at that
 address together (2,048 words each); data is valid in the second train_clk cycle after the request.
