@@ -22,6 +22,8 @@ set mesh_offset_x    2.7
 set injector_region  {0.67 0.70}
 
 # clock tree
-# core_clk: release 1.4's hold of its latest register after the root buffers
-set core_arrival_max     327.0
-set core_arrival_floor   323.0
+# core_clk: 8 ps later than release 1.4's hold of its latest register after the root buffers, within its
+# 350 ps of insertion. At 327 ps the divided trees came out 77 ps later on average, and a reset pair of the
+# clock unit, core_clk to solve_clk, reached 82.0 ps against 80 (run l66).
+set core_arrival_max     335.0
+set core_arrival_floor   331.0
