@@ -99,15 +99,26 @@ equiv_place: $(EQUIV_PLACE_DIR)/pass
 # git into the check's folder and written as the reference; the head's are written as generic gates.
 # RELEASE20_HEAD_RTL names other sources in place of the head's, as for a planted fault.
 RELEASE20_COMMIT := 4b02fa0
+
+# Repairs since release 2.0 that change its function: the reference takes each commit's own RTL diff,
+# so the proof shows that nothing else differs. 73ab8dc: a capture is valid only if the FIFO read, with
+# no start or slip, from the command to the capture's end, which the bench's parts update_window,
+# capture_window and first_word require.
+RELEASE20_REPAIRS := 73ab8dc
 EQUIV_RELEASE20_DIR := build/equiv_release20
 RELEASE20_HEAD_RTL ?= $(RTL)
 EQUIV_RELEASE20_INPUTS := $(RELEASE20_HEAD_RTL) tools/rtl_gates.tcl tools/eqcheck_release20.job.in tools/tools.mk
 
-$(EQUIV_RELEASE20_DIR)/pass: $(call content_stamp,build/stamps/equiv_release20.sha,$(EQUIV_RELEASE20_INPUTS),$(RELEASE20_COMMIT) $(TOOL_VERSIONS))
+$(EQUIV_RELEASE20_DIR)/pass: $(call content_stamp,build/stamps/equiv_release20.sha,$(EQUIV_RELEASE20_INPUTS),$(RELEASE20_COMMIT) $(RELEASE20_REPAIRS) $(TOOL_VERSIONS))
 	rm -rf $(EQUIV_RELEASE20_DIR)
 	mkdir -p $(EQUIV_RELEASE20_DIR)/release20 $(EQUIV_RELEASE20_DIR)/in
 	git archive -o $(EQUIV_RELEASE20_DIR)/release20.tar $(RELEASE20_COMMIT) rtl
 	tar -xf $(EQUIV_RELEASE20_DIR)/release20.tar -C $(EQUIV_RELEASE20_DIR)/release20
+	for commit in $(RELEASE20_REPAIRS); do \
+	    git diff $$commit^ $$commit -- rtl > $(EQUIV_RELEASE20_DIR)/repair_$$commit.patch && \
+	    patch -d $(EQUIV_RELEASE20_DIR)/release20 -p1 --no-backup-if-mismatch < $(EQUIV_RELEASE20_DIR)/repair_$$commit.patch \
+	        > $(EQUIV_RELEASE20_DIR)/repair_$$commit.log || { cat $(EQUIV_RELEASE20_DIR)/repair_$$commit.log; exit 1; }; \
+	done
 	$(GATESYN) ref --top pimd $(addprefix --lib ,$(SLOW_LIBS)) -G TAPS=2 \
 	    -o $(EQUIV_RELEASE20_DIR)/in/release20.v --findings $(EQUIV_RELEASE20_DIR)/in/release20.findings \
 	    $(EQUIV_RELEASE20_DIR)/release20/rtl/*.v \
