@@ -51,8 +51,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 # checks beyond the locked bench: for the clock gates, updates back to back and after a SEGMENTS result,
 # settings rewritten after a long idle and the FIFO after a stopped link, captures and updates at the
-# largest coupler delays (DELAY 1023 and 1022), captures that open as the FIFO restarts after an orx reset
-# with the link running, two updates whose solve scales by a shift of one or more, and an update after
+# largest coupler delays (DELAY 1023 and 1022), captures commanded across the FIFO's restart after an orx
+# reset with the link running, invalid until the FIFO reads again and its start has set ALIGN_STALE and
+# valid from then on, two updates whose solve scales by a shift of one or more, and an update after
 # one that stopped with RANGE in its read pass and a MIN_SEG write in the first slot after BUSY fell, and
 # an update that must stop with RANGE where a quotient of the diagonal step saturates
 [[extra_bench]]

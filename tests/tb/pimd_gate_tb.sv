@@ -1391,17 +1391,62 @@ class pimd_gate_bench;
     finish_test();
   endtask
 
+  // One orx reset with the link sending, released at an orx_clk edge that follows core edge
+  // 'release_edge', and one access that the idle slave takes at aclk edge release_edge + 'offset'. While
+  // the reset is held, a capture begins after the reset's slip and ALIGN is written after it, so that
+  // ALIGN_STALE is clear until the FIFO starts again.
+  task restart_access(bit write, logic [11:0] addr, logic [31:0] data, int offset, int phase, string what,
+                      output logic [31:0] rdata, output longint release_edge);
+    logic [1:0] resp;
+    logic [31:0] st;
+    longint at_edge;
+    @(posedge vif.orx_clk);
+    orx_hold_reset = 1'b1;
+    wait_cycles(12);
+    issue_command(CMD_CAPTURE, 1'b0, at_edge);
+    wait_idle(20000);
+    reg_write(A_ALIGN, cfg_align);
+    reg_read(A_STATUS, st);
+    if (`CHECK(st[ST_ALIGN_STALE] !== 1'b0 || st[ST_FIFO_RUN] !== 1'b0))
+      fail($sformatf("stimulus: %s: STATUS 0x%02h while the orx reset is held", what, st[7:0]));
+
+    @(posedge vif.orx_clk);
+    release_edge = vif.core_cycle + 20;
+    while (release_edge % 4 != phase) release_edge += 2;
+    fork
+      begin
+        while (vif.core_cycle < release_edge) @(posedge vif.orx_clk);
+        if (`CHECK(vif.core_cycle != release_edge))
+          fail($sformatf("stimulus: %s: orx reset released after edge %0d, planned %0d", what, vif.core_cycle,
+                         release_edge));
+        orx_hold_reset = 1'b0;
+      end
+      begin
+        while (vif.core_cycle < release_edge + offset - 4) axi_step();
+        axi_access(write, addr, data, resp, rdata);
+        if (`CHECK(resp !== OKAY)) fail($sformatf("%s: access to 0x%03h answered %b", what, addr, resp));
+        if (`CHECK(taken_edge != release_edge + offset))
+          fail($sformatf("stimulus: %s: access taken at edge %0d, planned %0d", what, taken_edge, release_edge + offset));
+      end
+    join
+  endtask
+
   // The link keeps sending through each orx reset, so the write side sees orx_valid in every cycle of
-  // the flush. Each capture starts one word later against the restart than the one before. A valid
-  // capture must begin with link samples in order, and the sweep must run from invalid captures, whose
-  // coupler window opens before the read side, into valid ones.
+  // the flush. The CAPTURE command's perform edge is swept across the FIFO's restart in steps of four
+  // core cycles, with the release kept at one phase of the solve_clk period. A second reset with a STATUS
+  // read at the same offset gives FIFO_RUN and ALIGN_STALE at that perform edge. A capture whose command
+  // was performed before the FIFO was reading or before its start set ALIGN_STALE must be invalid. Any
+  // other must be valid and begin with link samples in order. The sweep must cross from the first kind
+  // into the second.
   task test_restart_capture();
+    localparam int FIRST = -8;
     localparam int TRIES = 16;
     localparam int HEAD_SAMPLES = 24;
-    logic [31:0] st, v;
-    longint at_edge;
-    int valid_tries = 0;
+    logic [31:0] st, v, probe;
+    longint release_edge;
+    int phase, first;
     int invalid_before = 0;
+    int valid_after = 0;
     cint_t c [HEAD_SAMPLES];
 
     start_up();
@@ -1411,25 +1456,42 @@ class pimd_gate_bench;
     link_on = 1'b1;
     wait_cycles(600);
     expect_status(ST_FIFO_RUN, 1'b1, "link running");
+    reg_write(A_ALIGN, 100);
+
+    // release phase, and a first offset on an aclk edge
+    @(posedge vif.orx_clk);
+    phase = int'(vif.core_cycle % 4);
+    axi_step();
+    first = FIRST;
+    if ((vif.core_cycle - phase - first) % 2 != 0) first++;
 
     for (int t = 0; t < TRIES; t++) begin
-      string what = $sformatf("restart %0d, DELAY %0d", t, 2 * t);
+      int offset = first + 4 * t;
+      string what = $sformatf("restart %0d, command %0d edges after the release", t, offset);
+      bit started, valid;
       longint n0 = -1;
-      longint last = 2 * orx_words - HEAD_SAMPLES;
+      longint last;
 
-      reg_write(A_ALIGN, 2 * t);
-      orx_hold_reset = 1'b1;
-      wait_cycles(40);
-      orx_hold_reset = 1'b0;
-      issue_command(CMD_CAPTURE, 1'b1, at_edge);
+      restart_access(1'b0, A_STATUS, 32'h0, offset, phase, what, probe, release_edge);
+      started = probe[ST_FIFO_RUN] === 1'b1 && probe[ST_ALIGN_STALE] === 1'b1;
+      wait_cycles(200);
+      restart_access(1'b1, A_CMD, CMD_CAPTURE, offset, phase, what, v, release_edge);
       wait_idle(20000);
       reg_read(A_STATUS, st);
+      valid = st[ST_CAPTURE_VALID];
+      $display("%s: STATUS 0x%02h, at the perform edge STATUS 0x%02h", what, st[7:0], probe[7:0]);
       if (`CHECK(st[ST_CAPTURED] !== 1'b1)) fail($sformatf("%s: STATUS 0x%02h after the capture", what, st[7:0]));
-      if (st[ST_CAPTURE_VALID] !== 1'b1) begin
-        if (valid_tries == 0) invalid_before++;
-        continue;
+      if (!started) begin
+        if (`CHECK(valid !== 1'b0))
+          fail($sformatf("%s: capture valid, its command was performed before the FIFO's start was reported", what));
+        else if (valid_after == 0) invalid_before++;
+      end else begin
+        if (`CHECK(valid !== 1'b1))
+          fail($sformatf("%s: capture invalid, its command was performed after the FIFO's start", what));
+        else valid_after++;
       end
-      valid_tries++;
+      wait_cycles(200);
+      if (valid !== 1'b1) continue;
 
       reg_write(A_CAP_ADDR, 13'h1000);
       for (int i = 0; i < HEAD_SAMPLES; i++) begin
@@ -1445,16 +1507,13 @@ class pimd_gate_bench;
       if (`CHECK(n0 < 0))
         fail($sformatf("%s: coupler capture %s %s %s %s ... is not a run of link samples", what, cstr(c[0]),
                        cstr(c[1]), cstr(c[2]), cstr(c[3])));
-      else
-        $display("%s: coupler capture from link sample %0d, %0d samples after the command", what, n0,
-                 n0 - 2 * (at_edge / 2));
     end
 
-    $display("restart capture: %0d invalid captures before the first valid one, %0d valid of %0d", invalid_before,
-             valid_tries, TRIES);
-    if (`CHECK(invalid_before == 0 || valid_tries < 4))
-      fail($sformatf("the sweep did not cross the restart: %0d invalid before the first valid capture, %0d valid",
-                     invalid_before, valid_tries));
+    $display("restart capture: %0d invalid captures before the FIFO's start was reported, %0d valid after it",
+             invalid_before, valid_after);
+    if (`CHECK(invalid_before == 0 || valid_after < 4))
+      fail($sformatf("the sweep did not cross the restart: %0d invalid before the start was reported, %0d valid after",
+                     invalid_before, valid_after));
     finish_test();
   endtask
 
