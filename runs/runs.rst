@@ -883,3 +883,63 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - README.rst, Build and test
+   * - l66
+     - 73ab8dc
+     - GDS of pimd_t3 from the capture repair on release 3.0's outline; clock script failed, core_clk to solve_clk gap 82.0 ps against 80
+     - +17.3 (core_clk, SS, flow)
+     - 0
+     - +12.6 (shift, flow)
+     -
+     - 0
+     -
+     - r16-capture.rst
+   * - s75
+     - 73ab8dc
+     - sign-off of pimd_t3 on l66, --only slack,electrical: both passed
+     - +24.6 (func, SS)
+     - 0
+     - +12.3 (shift, FF)
+     -
+     -
+     -
+     - r16-capture.rst
+   * - l67
+     - 780ba97
+     - GDS of pimd_t3 with core_clk's tree held at 335 ps; clock script passed, largest gap 70.7 ps; placed core_clk -36.5 ps before repair
+     - +13.8 (core_clk, SS, flow)
+     - 0
+     - +12.8 (shift, flow)
+     - 11 tracks
+     - 0
+     -
+     - r16-capture.rst
+   * - l68
+     - 780ba97
+     - GDS of the grade pimd from the capture repair; clock script passed, largest gap 47.8 ps; placed core_clk -3.7 ps before repair
+     - +6.7 (core_clk, SS, flow)
+     - 0
+     - +12.7 (shift, flow)
+     - 1 track
+     - 0
+     -
+     - r16-capture.rst
+   * - s76
+     - 780ba97
+     - sign-off of the grade on l68, --only slack,electrical: both passed
+     - +20.0 (func, SS)
+     - 0
+     - +12.2 (shift, FF)
+     -
+     -
+     -
+     - r16-capture.rst
+   * - s77
+     - b076bbe
+     - whole sign-off of pimd_t3 on l67 with --record: SIGNOFF PASS, 28 checks; own checks 5 of 5, clock script and gate checks passed; 83.47 mW
+     - +20.2 (func, SS)
+     - 0
+     - +12.2 (shift, FF)
+     - 11 tracks
+     - 0
+     - 12,653
+     - r16-capture.rst

@@ -36,18 +36,18 @@ pimd_eco,wire_length_um,447286
 pimd_t3,bench_injector_latency_cycles,12
 pimd_t3,bench_tx_samples_per_cycle,1
 pimd_t3,bench_update_solve_cycles,8261
-pimd_t3,cell_area_um2,12494.1
+pimd_t3,cell_area_um2,12653.3
 pimd_t3,core_area_um2,44667.3
 pimd_t3,die_area_um2,46535.9
-pimd_t3,energy_pj_per_sample,67.6662
+pimd_t3,energy_pj_per_sample,67.9243
 pimd_t3,excepted_endpoints,158
 pimd_t3,exceptions,11
-pimd_t3,hold_slack_ns,0.012713
+pimd_t3,hold_slack_ns,0.012212
 pimd_t3,injector_latency_spread,0
 pimd_t3,max_delays_ns,1.6276
 pimd_t3,period_ns,0.8138
-pimd_t3,power_mw,83.1482
-pimd_t3,setup_slack_ns,0.029035
-pimd_t3,synth_cells,73207
-pimd_t3,timed_endpoints,53020
-pimd_t3,wire_length_um,624844
+pimd_t3,power_mw,83.4653
+pimd_t3,setup_slack_ns,0.020213
+pimd_t3,synth_cells,73411
+pimd_t3,timed_endpoints,53024
+pimd_t3,wire_length_um,597913
