@@ -124,12 +124,35 @@ Power rises by 0.32 mW, 0.26 mW of it in the clock class, since core_clk's tree 
 both written by ``make power_breakdown power_compare`` from s77). ``make handoff`` on l67 passed 10 of 10
 read-back checks and ``make check_pins`` 280 pins.
 
+s76 (``--only slack,electrical`` on l68) and s78, the whole sign-off of the grade on l68 with
+``--record``, check the grade's configuration at the head::
+
+   SIGNOFF PASS pimd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: 5 passed, 0 failed
+   CLOCKS PASS
+
+=============================  ======================  =====================
+figure                         s61 (release 2.0, l59)  s78 (b076bbe, l68)
+=============================  ======================  =====================
+setup, func, SS                +7.9 ps                 +20.0 ps
+hold, func and shift, FF       +18.0 ps, +16.3 ps      +12.2 ps (shift)
+power at TT, workload          96.35 mW                96.33 mW
+IR drop, VDD and VSS           1.24%, 1.22%            1.23%, 1.22%
+mutants, all and control       29 of 30, 18 of 20      28 of 30, 19 of 20
+utilization (own check)        56.22%                  56.03%
+SLVT share (own check)         11.8%                   11.98%
+=============================  ======================  =====================
+
+runs/signoff.csv now holds the grade's figures of s78 in place of those of release 2.0's s61, which stay
+in the file's history at 4b02fa0.
+
 Mutant 8 of the draw survives, which s72 caught: in ``u_orx_fifo``, the read side's valid held at 1 in
 the cycle in which it sees the write side's flush. The read side's valid equals its run state in every
 other cycle, and the repaired sequencer already finds a capture invalid at any edge at which the read
 side is not running, so the capture unit's own check of the valid no longer changes any output. This is
 reasoning on the RTL; no proof was run. The check is kept, since the repair adds and removes nothing
-else. Survivors 3, 95 and 108 are those of r15.
+else. Survivors 3, 95 and 108 are those of r15. At TAPS 2 (s78) the same mutant, numbered 9, survives
+beside 2 and 95.
 
 Equivalence with release 2.0
 ----------------------------

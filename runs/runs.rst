@@ -943,3 +943,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 12,653
      - r16-capture.rst
+   * - s78
+     - b076bbe
+     - whole sign-off of the grade pimd on l68 with --record: SIGNOFF PASS, 28 checks; own checks 5 of 5, clock script and gate checks passed; 96.33 mW
+     - +20.0 (func, SS)
+     - 0
+     - +12.2 (shift, FF)
+     - 1 track
+     - 0
+     - 9,477
+     - r16-capture.rst

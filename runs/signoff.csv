@@ -2,20 +2,20 @@ name,figure,value
 pimd,bench_injector_latency_cycles,12
 pimd,bench_tx_samples_per_cycle,1
 pimd,bench_update_solve_cycles,6852
-pimd,cell_area_um2,9553.87
+pimd,cell_area_um2,9477.1
 pimd,core_area_um2,39295.1
 pimd,die_area_um2,41051
 pimd,excepted_endpoints,158
 pimd,exceptions,11
-pimd,hold_slack_ns,0.016253
+pimd,hold_slack_ns,0.01216
 pimd,injector_latency_spread,0
 pimd,max_delays_ns,1.3564
 pimd,period_ns,0.6782
-pimd,power_mw,96.3461
-pimd,setup_slack_ns,0.007934
-pimd,synth_cells,56611
-pimd,timed_endpoints,39919
-pimd,wire_length_um,424794
+pimd,power_mw,96.3313
+pimd,setup_slack_ns,0.019952
+pimd,synth_cells,56832
+pimd,timed_endpoints,39923
+pimd,wire_length_um,447111
 pimd_eco,bench_injector_latency_cycles,12
 pimd_eco,bench_tx_samples_per_cycle,1
 pimd_eco,bench_update_solve_cycles,6852
