@@ -953,3 +953,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      - 0
      - 9,477
      - r16-capture.rst
+   * - s79
+     - 7fd91c3
+     - .ci/run on a fresh clone with an empty HOME, alone: 12 of 12 steps in 411 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.rst, Build and test
