@@ -86,6 +86,13 @@ netlist (r15's seeds gave +6.7 to -19.2 ps). Global routing left 11 tracks over 
 with free tracks, and detailed routing ended with no violation. The routed-database stage added 1,454
 hold buffers, and the layout holds 5,614 in all, 2,786 of them on scan links (4,525 and 2,101 in s72).
 
+.. image:: ../doc/pimd_t3_layout.png
+   :width: 480
+   :alt: routed layout of pimd_t3 from l67, each unit in its colour: injector red, training engine green,
+         solver purple, FIFO brown, capture orange, register block blue, macros grey
+
+The picture is written by ``make units_picture`` from l67's routed DEF.
+
 The grade's configuration at the head was laid out in l68 with its own settings: core_clk +6.7 ps at SS
 in the flow, clock gaps at most 47.8 ps, the injector's sum stage at -3.7 ps before repair (the release
 placement of release 2.0 had -154.0 ps), 1 track over after global routing.
