@@ -963,3 +963,13 @@ wires of the stage reached; TNS in ps. Records of the runs that decided somethin
      -
      -
      - README.rst, Build and test
+   * - s80
+     - 1bb48d9
+     - .ci/run on a fresh clone with an empty HOME, alone: 12 of 12 steps in 455 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README.rst, Build and test
